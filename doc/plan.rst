@@ -1,0 +1,749 @@
+Casper-JPU
+==========
+
+Casper-JPU is the join-index star-probe engine of the columnar analytics
+accelerator. A fact row arrives as four 16-bit row IDs, one for each
+dimension table. The engine looks up every ID in its dimension table, tests
+the record against that dimension's range predicates, and passes the row on
+only when all four dimensions pass. It takes two fact rows per cycle at
+1.0 GHz in ASAP7.
+
+The top level, ``casper_jpu``, places one hardened partition, ``bank_slice``,
+eight times (``u_slice0`` to ``u_slice7``). Each slice holds a 512-row shard of
+the four tables in eight ``fakeram_256x64`` macros (16.72 x 42.0 um, 218 ps
+clock to output, pins on one long edge on M4), so the engine holds 64 macros.
+The design is about 193,000 cells as placed (estimate).
+
+Everything that you see at the ports and registers is specified in the
+interface specification. This document gives the structure, the timing, the
+floorplan and the budgets behind it.
+
+
+Function
+--------
+
+The ingress port (``in_``) carries two fact rows per beat. The router decodes
+the eight IDs of a beat, sends each one to the bank that holds its row, and
+gives the beat one pair of rows in the reorder buffer. Each bank reads the
+record, evaluates the predicates, and returns a pass bit and one projected
+code. The return merge writes the results into the reserved rows, and the
+retire stage frees the head pair in order, packs its survivors into lane 0
+first and sends them on the egress port (``out_``). The load port (``ld_``)
+writes records into the tables, and software reaches the registers over
+AXI4-Lite at 500 MHz.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ingress
+     - skid buffer on ``in_``, with ``in_tready`` from a flop
+   * - load
+     - skid buffer on ``ld_``, and record writes onto the request buses
+   * - router
+     - decodes the IDs of a beat, checks the credit counter of each addressed
+       bank and a free reorder-buffer pair, then issues the whole beat in one
+       cycle or stalls it
+   * - request drivers
+     - one register stage onto the north bus (slices 3 to 0) and one onto the
+       south bus (slices 4 to 7)
+   * - return merge
+     - takes up to two results per dimension from each bus and writes at most
+       two per dimension per cycle into the reorder buffer, oldest first
+   * - reorder buffer
+     - 20 pairs of rows in flops, each row holding its expected-dimension
+       mask, and done, pass and code for every dimension
+   * - retire and egress
+     - frees the head pair in one cycle, compacts its survivors, counts row
+       positions, and drives the ``out_`` register and skid buffer
+   * - control
+     - AXI4-Lite engine on ``ctl_clk``, the register file on ``clk``, and
+       access to slice registers over the buses
+   * - reset and test
+     - reset synchronizers, the reset pipeline to the slices, scan and test
+       mode control
+
+A slice contains one bank per dimension, one register stage of each bus, the
+slice registers and a BIST controller. A bank contains a queue of
+``QUEUE_DEPTH`` entries, two macros (``u_ram_lo`` and ``u_ram_hi``), each
+behind a ``macro_collar``, and the predicate unit.
+
+
+Data layout
+-----------
+
+A dimension table has 4,096 rows spread over the eight slices. The bits of
+an ID are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ID bits
+     - Use
+   * - [2:0]
+     - slice
+   * - [11:3]
+     - row in the slice's 512-row shard
+   * - [11]
+     - macro of the bank (0 selects ``u_ram_lo``, 1 selects ``u_ram_hi``)
+   * - [10:3]
+     - macro address
+   * - [15:12]
+     - must be 0, otherwise the ID is out of range
+
+Interleaving on the low bits spreads sequential IDs over every slice. A
+record is 64 bits and holds four 16-bit codes, code ``f`` in bits
+[16f+15:16f]. For each dimension and field there is an enable, an inclusive
+unsigned low and high bound, and for each dimension a projection select. A
+lookup passes when every enabled field lies within its bounds, and it returns
+the pass bit and the selected code.
+
+The range check applies only to enabled dimensions. A disabled dimension
+issues no lookup, passes, returns code 0 and counts no error, whatever its ID.
+An enabled dimension with an out-of-range ID issues no lookup, fails and is
+counted in ``RANGE_ERRORS``. The router writes each row's expected-dimension
+mask into the reorder buffer at issue, with done already set for a disabled
+dimension or an out-of-range ID. Retirement never reads the live enables.
+
+
+Pipeline and latency
+--------------------
+
+Every step below ends in a register. The count is for a row whose IDs go to
+a far slice (slice 0 or 7) with no contention.
+
+.. list-table:: Far-slice latency
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - handshake at ``in_``, beat into the ingress skid register
+   * - 1
+     - router decides and issues, request driver register
+   * - 2 to 5
+     - request stage in slices 3, 2, 1, 0 (south bus: 4, 5, 6, 7)
+   * - 6
+     - bank queue into the head register (bypassed into the head when the
+       queue is empty)
+   * - 7
+     - head register through the write-or-read select and the collar mux to
+       the macro pins, macro captures the address
+   * - 8
+     - macro read (218 ps), predicate, bank result register
+   * - 9 to 12
+     - return stage in slices 0, 1, 2, 3
+   * - 13
+     - return merge, reorder-buffer write
+   * - 14
+     - retire, egress register
+   * - 15
+     - ``out_tvalid`` is high with the beat
+
+The far-slice latency (``far_latency_cycles``) is 15 cycles against the limit
+of 18. A nearer slice skips the stages that it does not pass through (slice 3
+has its request stage in cycle 2 and its return stage in cycle 9). At most
+three stages may be added on this path, and a bus stage counts twice because
+the request and return buses both cross it.
+
+
+Request and return buses
+------------------------
+
+Each half of the die has a request bus running out from the center and a
+return bus running back. Every slice holds exactly one register stage of
+each. A slice takes what is addressed to it and passes the rest on. The lane
+index is ``2*d + k`` for dimension ``d`` and lane ``k``, and lane ``k`` of a
+dimension always carries row ``k`` of its beat.
+
+.. list-table:: Request bus (``req_in_*`` and ``req_out_*``, never stalls)
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``lookup_valid``
+     - 8
+     - lookup lane valid
+   * - ``lookup_slice``
+     - 24
+     - target slice, 3 bits per lane
+   * - ``lookup_row``
+     - 72
+     - ID[11:3], 9 bits per lane
+   * - ``lookup_tag``
+     - 56
+     - 7 bits per lane: wrap, pair (0 to 19), row
+   * - ``write_valid``, ``write_slice``, ``write_dim``
+     - 1, 3, 2
+     - record write and its target bank
+   * - ``write_row``, ``write_data``
+     - 9, 64
+     - row and record
+   * - ``reg_valid``, ``reg_write``, ``reg_broadcast``
+     - 1, 1, 1
+     - register access, write or read, write to every slice
+   * - ``reg_slice``, ``reg_addr``, ``reg_wdata``
+     - 3, 7, 32
+     - target slice, slice register word address, write data
+
+The request bus is 284 bits wide.
+
+.. list-table:: Return bus (``ret_in_*`` and ``ret_out_*``)
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``result_valid``
+     - 8
+     - result lane valid (stalls)
+   * - ``result_tag``
+     - 56
+     - 7-bit tag per lane
+   * - ``result_pass``
+     - 8
+     - pass bit per lane
+   * - ``result_code``
+     - 128
+     - projected code per lane
+   * - ``credit``
+     - 16
+     - one bit per bank of the half, bit ``4*slice_id[1:0] + d``
+   * - ``reg_valid``, ``reg_rdata``
+     - 1, 32
+     - register response, read data (0 for a write)
+   * - ``bist_busy``, ``bist_fail``
+     - 1, 1
+     - OR of every slice's BIST busy and fail flags
+   * - ``ret_in_ready`` (out), ``ret_out_ready`` (in)
+     - 4
+     - one ready per dimension, running against the results
+
+The return bus is 251 bits wide plus the four ready bits, so each bus edge of
+a slice has 539 pins. Credits, register responses and BIST status never
+stall. The top ties the ``ret_in_*`` inputs of slices 0 and 7 to 0 and leaves
+their ``req_out_*`` and ``ret_in_ready`` outputs open.
+
+
+Flow control
+------------
+
+Lookups are sent against credits. The router holds a counter for each of
+the 32 banks, set to ``QUEUE_DEPTH`` at reset and decremented for each lookup
+it sends. A bank returns a credit on the return bus when it issues a read. A
+bank issues a read only when its result has a reserved place in the result
+register or the return stage, and results always drain into their own
+reorder-buffer rows, so no bus can deadlock. Record writes need no credit,
+because a write takes the macro ahead of the queued read.
+
+Queue depth
+~~~~~~~~~~~
+
+A credit for slice 0 is spent in cycle 1, the read issues in cycle 7, and the
+credit passes through the return stages of slices 0 to 3 to reach the router
+again, about 12 cycles in all. When every ID of a dimension hits one bank,
+the router spends that bank's credits two at a time, one for each row of a
+beat, and must wait until two are free. The queue therefore needs the 12
+credits of the loop plus two, which makes the floor 14. Below it the hot
+far bank loses throughput (12 credits give 0.92 rows per cycle).
+
+``QUEUE_DEPTH`` counts the head register and may be set from 14 to 24. It is
+16 for now and will be set from the first synthesis count, to the value that
+brings the slice nearest to 22,000 cells.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+A pair is allocated in cycle 1 and freed in cycle 14, so it is held for
+about 14 cycles. At one beat per cycle 14 of the 20 pairs are in use, and
+the other six give six cycles of slack for bank queueing before the router
+stalls. Every beat takes one pair, whatever its row count.
+
+Return stages
+~~~~~~~~~~~~~
+
+Each return stage holds two entries per lane, four results per dimension.
+Its ready output (``ret_in_ready``) comes from a flop and is 1 only when the
+stage is sure to have room for two more results of that dimension in the
+next cycle. Its ready input (``ret_out_ready``) is used directly, without a
+register, and is the one bus input that is not registered in the slice.
+
+The sender sees a ready that is exactly one cycle old. Because the stage
+knows in the same cycle whether its own results leave, it can keep its ready
+high while it holds two results or fewer per dimension, and two entries per
+lane cover the one cycle of delay. A stage then passes one result per lane
+per cycle under a steady flow and never overflows. With one entry per lane a
+stage could only signal ready when empty and would pass one result every two
+cycles. Had the ready input also been registered, the delay would have been
+two cycles, and a two-entry stage would overflow when the merge stalls.
+
+Ordering
+~~~~~~~~
+
+Each lookup carries a tag, ``{wrap, pair[4:0], row}``, whose upper six bits
+are the sequence number. Result ``a`` is older than ``b`` when
+``a.wrap == b.wrap ? a.pair < b.pair : a.pair > b.pair``, which holds because
+at most 20 pairs are in flight. Every return stage and the merge send the two
+oldest results that they hold, because the reorder buffer retires in order and
+a young result that overtakes an old one only delays the head. A bank queues
+lane 0 before lane 1, and an older cycle first. The lane on which a result
+travels on the return bus has no meaning.
+
+
+Throughput
+----------
+
+With evenly spread IDs each bank receives a quarter of a lookup per cycle,
+so the engine takes two rows per cycle (``spread_rows_per_cycle``). When every
+ID of a dimension hits one bank, that bank's single read per cycle limits the
+engine to one row per cycle (``hot_rows_per_cycle``), at any slice. Both are
+measured at ``in_`` over a sustained run with ``out_tready`` held high.
+
+
+Control and registers
+---------------------
+
+The AXI4-Lite engine runs on ``ctl_clk`` and handles one transfer at a time.
+It hands each transfer to the register file on ``clk`` with a request
+toggle, and the core answers with its acknowledge toggle. The two clocks are
+synchronous and timed together, so the crossing has no synchronizer. Slice
+registers are reached over the register lane of the request bus and the
+response lane of the return bus. A broadcast write is answered only by slices
+0 and 7, and because each bus is in order, a response from both halves means
+that every slice has applied it.
+
+A write to an enable, predicate, projection or output-select register, or a
+BIST start, completes only when the engine has drained. The register file
+drops ``in_tready`` and ``ld_tready``, waits one cycle so that a beat taken
+into a skid buffer in the cycle of the drop is seen, and then waits until the
+skid buffers, the router's issue register, the request drivers, every bank
+queue (every credit counter full), the record-write lanes and the reorder
+buffer are empty. It then applies the write and responds. The register map
+and what the user sees are in the interface specification.
+
+
+Test
+----
+
+Memory BIST
+~~~~~~~~~~~
+
+Each slice has a BIST controller that tests its eight macros in parallel with
+March C-: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0), with data all zeros and all ones. That is 10 operations for each of
+256 words, or 2,560 cycles. A write of ``BIST_START`` is broadcast to every
+slice and drains the engine first. The bus trips, the drain of an idle engine
+and the status read add a few tens of cycles, so a whole run takes about
+2,600 cycles against the limit of 3,000 (``mbist_cycles``, counted from the
+handshake of the ``CONTROL`` write to the first read of ``STATUS`` that
+returns ``BIST_BUSY`` at 0). Both stream ports stay held until every slice's
+controller has finished, and the run leaves the tables overwritten.
+
+Each collar muxes the macro's inputs to the BIST controller while the BIST
+select is 1. One cycle after each read it compares ``rd_out`` with the
+expected data, sets its fail flag on a mismatch, and keeps the address of the
+first mismatch of the run. For scan, the collar also has a test bypass. A set
+of flops observes the macro inputs folded by XOR, and with ``test_mode`` at 1
+a scan-loaded register drives the read path in place of ``rd_out``. The logic
+on both sides of every macro is therefore testable by scan.
+
+Scan
+~~~~
+
+Every flop is a scan flop, and registers with a common enable are gated
+through the ``clock_gate`` wrapper, whose test enable is ``scan_en``. There
+are 24 chains at the boundary, none longer than 2,000 flops.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Top ports
+     - Chain
+     - Length (estimate)
+   * - ``scan_in[2s+c]``, ``scan_out[2s+c]``
+     - chain ``c`` (0, 1) of slice ``s``
+     - about 1,650 (3,300 flops for each slice)
+   * - ``scan_in[22:16]``, ``scan_out[22:16]``
+     - top chains, ``clk`` flops
+     - about 830 (6,000 flops in the top, less the control chain)
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - top chain holding every ``ctl_clk`` flop
+     - a few hundred
+
+The flop counts include the return stage entries and the collar bypass, and
+will be replaced by the counts of the first scan netlist. The chains of a
+slice enter and leave on its center-facing edge, and no chain ends on the
+first stage of a synchronizer.
+
+
+Clocks and modes
+----------------
+
+``clk`` (1.0 ns) enters in the middle of the west edge, and its tree runs
+north and south on M7 with buffers in the channels, to each slice's clock pin
+and to the top's flops. ``ctl_clk`` (2.0 ns) is synchronous to ``clk``, with a
+rising edge on every other ``clk`` rising edge. It enters on the south edge
+and reaches the control logic in the center band. Its insertion delay is
+matched to the core tree's at the crossing registers, within a few tens of
+picoseconds. Only flat timing of both levels shows that, so the trees are
+balanced against it and not against the slice abstract alone. Uncertainty is
+30 ps for setup and 8 ps for hold, with 5% OCV, and the macros, which have a
+typical view only, get a 10% derate.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 18 12 14 18 24
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - BIST select
+     - Purpose
+   * - ``func``
+     - ``clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - 0
+     - 0
+     - free
+     - normal operation
+   * - ``mbist``
+     - ``clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - 0
+     - 0
+     - held at 1
+     - at-speed memory test
+   * - ``shift``
+     - every clock 10 ns
+     - 1
+     - 1
+     - free
+     - scan load and unload
+   * - ``capture``
+     - every clock 10 ns
+     - 0
+     - 1
+     - free
+     - scan capture through the test bypasses
+
+The values are set by case analysis. The BIST select is left free in
+``func``, so that the select register's own paths and both legs of every
+collar mux are timed there. Every mode is timed for setup and hold at the
+slow and the fast corner. The ``capture`` mode exists because no other mode
+times the collar bypass and the reset bypass with ``scan_en`` at 0. Its short
+paths (the projected-code path, for example) need hold repair at the fast
+corner, so the flow repairs hold in it and flat timing covers it at both
+levels.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low and asynchronous at the ports. Each passes through its own
+``reset_sync`` (two flops, bypassed in test mode) in its own domain. Every
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and every clock gate's enable includes the reset so that a gated
+register takes its reset value even when its functional enable is low. The
+core reset reaches each slice through its registered ``rst_n`` port. The path
+from the synchronizer to the flops of every slice has at most three registers
+(the top's stages and the slice's own input register), and the same number
+for every slice.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the ingress and load skid buffers, the router and its credits,
+       both buses, every bank queue and BIST controller, the reorder buffer,
+       egress, the row position count and every register (top and slice) to
+       its reset value. Rows and records in flight are lost. The tables in
+       the macros keep their contents. ``in_tready``, ``ld_tready`` and every
+       AXI4-Lite ready are low until every slice has left reset. A register
+       transfer that the core had not finished answers ``SLVERR``.
+   * - ``ctl_rst_n``
+     - Clears the AXI4-Lite engine. A transfer in progress gets no response,
+       although a transfer already handed to the core still completes there.
+       Traffic and register contents are not affected. The AXI4-Lite port
+       accepts nothing until the reset has ended and the core is not busy.
+
+Toggle handshake after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control side holds ``req_toggle`` with the request fields, and the core
+holds ``ack_toggle``. The core executes a request only when the two differ
+and the control side reports that it is out of reset and synchronized. Two
+rules keep a reset of one side from replaying or losing a transfer:
+
+* After a core reset, the core sets ``ack_toggle`` to ``req_toggle`` without
+  executing anything. A transfer that was pending when the core reset took
+  effect answers ``SLVERR``.
+* After a control reset, the control side waits until the core is not busy,
+  sets ``req_toggle`` to ``ack_toggle``, and only then raises its readies.
+
+A stale acknowledge from before a control reset is therefore never taken for
+a new transfer, and an old request is never executed again after a core
+reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles, and ``ctl_rst_n`` for
+at least 4 ``ctl_clk`` cycles (also 8 ``clk`` cycles). The lengths are derived
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Need
+     - ``rst_n`` (``clk``)
+     - ``ctl_rst_n`` (``ctl_clk``)
+   * - cycle lost in the two-flop synchronizer to metastability
+     - 1
+     - 1
+   * - reset pipeline to the slices, during which the top is already in reset
+     - 3
+     -
+   * - top and every slice in reset together for one ``ctl_clk`` cycle, so
+       that the control side sees the core in reset on one of its edges and a
+       result or credit sent by a slice just before its own reset lands in a
+       top that is still in reset
+     - 2
+     -
+   * - one edge that clears every flop of the domain
+     -
+     - 1
+   * - control side held one more cycle, so that the core sees its
+       synchronized flag low before the control side leaves reset
+     -
+     - 1
+   * - margin
+     - 2
+     - 1
+   * - minimum length
+     - 8
+     - 4
+
+Both resets may be asserted together, in any order and overlap. The engine
+then behaves as after each reset alone, and its ports open once both have
+ended and the handshake has been adopted.
+
+
+Power and IR drop
+-----------------
+
+The IR-drop limit of 3% per rail is shared as 1.0% in the slice and 2.0% in
+the top, because the drops of the two levels add. It holds in ``func`` and
+``mbist``. Power uses 2.0 mW per active macro (estimate), which gives about
+25 mW per slice and 210 mW in all (estimates). In ``mbist`` all 64 macros are
+active.
+
+The slice grid uses M1 and M2 rails with M5 and M6 straps, joined to each
+macro's M4 rails, and its supply pins are on M6. The top adds M7 straps over
+everything and M8 and M9 straps above, with M1, M2, M5 and M6 in its own
+regions. The top is fed on M9 from bump pads about 16 um wide, 50 um apart
+for each rail. Each pad is modelled as the set of M9 strap points under it,
+because a single point for each bump gave close to 3% in the top alone at
+this power density.
+About 1.35% is expected in the top with the pad model (estimate). The bump
+model is an assumption, stated again in the integration notes.
+
+
+Floorplan
+---------
+
+The die is a 6:1 strip of 150 x 900 um, between the column-scan units on the
+west long edge and the aggregation units on the east long edge. Slices 0 to 3
+stack north of a center band and slices 4 to 7 south of it. Slices 4 to 7 are
+mirrored about the x axis (MX), so a slice's center-facing edge is always its
+logical south edge. Slices 0 and 7 are the far slices.
+
+.. list-table:: Vertical budget
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Height (um)
+     - Contents
+   * - north margin
+     - 1.2
+     -
+   * - slices
+     - 8 x 102.6
+     - 148 um wide, 1 um from the west and east edges
+   * - channels
+     - 6 x 5
+     - repeaters, clock buffers, slice ID ties
+   * - center band
+     - 40
+     - router, reorder buffer and control, about 3,000 um2 of cells at about
+       50% density (estimate)
+   * - south band
+     - 8
+     - buffers of the south-edge pins
+   * - total
+     - 900.0
+     -
+
+Adjacent slices are 5 um apart, and every gap between two slices is at most
+12 um wide. The center band is not a channel. It is the top's own placement
+region and lies between slices 3 and 4, which abut it.
+
+.. list-table:: Slice positions (lower-left corner of the placed outline)
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_slice0``
+     - 1.0
+     - 796.2
+     - R0
+   * - ``u_slice1``
+     - 1.0
+     - 688.6
+     - R0
+   * - ``u_slice2``
+     - 1.0
+     - 581.0
+     - R0
+   * - ``u_slice3``
+     - 1.0
+     - 473.4
+     - R0
+   * - center band
+     - 1.0
+     - 433.4
+     -
+   * - ``u_slice4``
+     - 1.0
+     - 330.8
+     - MX
+   * - ``u_slice5``
+     - 1.0
+     - 223.2
+     - MX
+   * - ``u_slice6``
+     - 1.0
+     - 115.6
+     - MX
+   * - ``u_slice7``
+     - 1.0
+     - 8.0
+     - MX
+
+Slice
+~~~~~
+
+A slice is 148 x 102.6 um. Two rows of banks, each 42 um tall, hold two
+banks side by side. A bank places its two macros at the ends of its 40.5 um
+logic region with their pin edges facing it (MY on the west, R0 on the east),
+so a row is 4 x 16.72 + 2 x 40.5 = 147.9 um wide. The middle band between the
+rows (148 x 18.6 um) holds the bus stages, the slice registers and the BIST
+controller.
+
+The eight macros take 5,618 um2, and the cells about 2,400 um2 (estimate),
+which puts the slice at 53% with the macros counted. These figures are the
+plan's. The outline is set after the first placement with scan flops, from
+the measured cell area plus the growth expected up to routing (10 to 20%), so
+that the routed slice is at 53%. The measured figures will replace these, and
+if a slice or the band must grow, the die grows in both directions to stay
+at 6:1.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Place
+   * - slice bus pins
+     - M5, on the north and south edges. Each ``req_out`` and ``ret_in`` pin
+       lies directly above its ``req_in`` or ``ret_out`` twin, so the top
+       joins neighbours with straight vertical wires.
+   * - slice service pins
+     - ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``, ``scan_in``
+       and ``scan_out`` on the center-facing edge
+   * - slice supply pins
+     - M6
+   * - top ``in_`` and ``ld_``
+     - central third of the west edge
+   * - top ``clk``
+     - middle of the west edge
+   * - top ``out_``
+     - central third of the east edge
+   * - top control and test
+     - ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``csr_*``, ``scan_*`` and
+       ``test_mode`` on the south edge
+
+Layers and cells
+~~~~~~~~~~~~~~~~
+
+The slice routes on M1 to M6. The top routes up to M7, over the slices on M7
+and with buffers in the channels. M8 and M9 carry power only. At most 25% of
+the cells at each level are SLVT.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Budget
+     - Figure
+   * - cells
+     - 22,000 for each slice and 17,000 in the top, as placed (estimates).
+       The limits set 44,000 and 34,000, twice the estimate, and sign-off
+       allows synthesis 1.5 times that.
+   * - flops
+     - about 3,300 for each slice and 6,000 in the top (estimates), so chains
+       of about 1,650 at most
+   * - latency
+     - 15 of 18 cycles, far slice
+   * - BIST
+     - about 2,600 of 3,000 cycles
+   * - slice bus ports
+     - registered at both ends, about 0.55 ns of the cycle outside the slice
+       for each input and output in ``func``
+   * - ``ret_out_ready``
+     - used directly, so it gets 0.55 ns inside the slice for the stage's
+       logic (input delay 0.45 ns)
+   * - ``ret_in_ready``
+     - straight from a flop, at its pin within 0.4 ns (output delay 0.6 ns),
+       so that the ready path between two slices fits in one cycle
+   * - top ports
+     - 400 ps input on ``in_`` and ``ld_``, 400 ps output on ``out_``, 1.1 ns on
+       ``csr_*``, 5 ns on scan ports
+   * - AXI4-Lite
+     - 0.9 ns inside the die, for about 470 um of buffered wire from the
+       south edge to the control logic
+   * - macro read path
+     - 218 ps plus 10% derate, then predicate and result register
+   * - macro input path
+     - head register through select and collar mux to the pin, 50 ps setup
+   * - IR drop
+     - 1.0% slice plus 2.0% top, against 3% per rail
+   * - SLVT
+     - at most 25% of cells
+
+The router's issue decision and the retire-and-compact step are the two
+hardest single-cycle paths in the top. The collar mux adds a gate to the
+macro address and enable paths, and the test bypass adds one to the read
+path.

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each finding below came with a concrete
+failing case. Every one was fixed in the plan, and the last column names the
+test or run that covers it. Rows R1 to R12 are from that review, and rows S1
+to S6 from a second review of the plan made once the RTL had started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A return stage with one entry per lane and a registered ready can only
+       be ready when empty, so a lane passes one result every other cycle. A
+       hot bank in slice 0 then limits the engine to 0.5 rows per cycle, and
+       spread IDs reach about 1.6.
+     - serious
+     - Every return stage and merge input holds two entries per lane.
+     - bench runs ``hot_bank`` (slices 0 and 7) and ``workload``
+   * - R2
+     - Round-robin return stages let young results from near slices pass old
+       ones from far slices. Beats sent in pairs to slices {0,7}, {1,6},
+       {2,5}, {3,4} without bank contention then hold each pair 17 cycles,
+       and a row leaves 19 cycles after it was accepted.
+     - serious
+     - Each lookup carries a sequence number, and every return stage and the
+       merge serve the oldest result first.
+     - bench run ``latency`` (that pattern and a lone far row)
+   * - R3
+     - The router spends a hot bank's credits two at a time, so a 12-cycle
+       credit loop needs at least 13 credits. A depth of 12 gives 0.92 rows
+       per cycle.
+     - minor
+     - ``QUEUE_DEPTH`` range 14 to 24, with the floor derived in the plan.
+     - bench run ``hot_bank`` at the chosen depth, slice 0
+   * - R4
+     - Enabling a dimension just after a query that had it disabled leaves
+       the waiting pair expecting a result that never comes, and the engine
+       hangs. Disabling it with a lookup in flight retires the pair early,
+       and the late result lands in the next query. A predicate write can
+       also pass an older lookup on its way to the slice.
+     - serious
+     - Each row stores its expected-dimension mask at issue. Enable,
+       predicate and projection writes drain the engine with the ports held.
+     - bench run ``registers``
+   * - R5
+     - A clock-gated counter whose enable is low gets no clock edge during
+       reset and keeps its value. A credit counter at 0 under hot traffic
+       stays at 0 and the router waits forever.
+     - serious
+     - Every clock gate's enable includes the reset.
+     - bench run ``resets`` (core reset with credits at 0), gate-level
+       simulation from all ones
+   * - R6
+     - A control reset during a slice register read clears the AXI4-Lite
+       side only. The next write takes the old read's acknowledge, answers
+       ``OKAY`` and is lost.
+     - serious
+     - Toggle request echoed by the acknowledge, no new transfer until the
+       core is not busy, and minimum reset lengths derived in the plan.
+     - bench run ``resets`` (minimum-length ``ctl_rst_n`` in each cycle of a
+       slice register read and write, then an access in the first cycle)
+   * - R7
+     - The collar only muxes the macro inputs, so scan can neither observe
+       the logic that drives a macro nor control the read path behind it. A
+       stuck-at fault on a functional address input escapes BIST and scan.
+     - serious
+     - Test bypass in every collar. Scan flops observe the macro inputs, and
+       a scan-loaded register drives the read path in test mode.
+     - scan shift simulation through every chain, capture simulation through
+       one collar's bypass
+   * - R8
+     - With the BIST select held by case analysis in both ``func`` and
+       ``mbist``, no mode times the select. A late select at the start of a
+       run could fail a good macro at address 0.
+     - minor
+     - The select is free in ``func`` and held at 1 only in ``mbist``.
+     - ``func`` timing report of the paths from the select register to the
+       macro pins
+   * - R9
+     - One M9 source point for each bump, 50 um apart, gives about 2.8% in the
+       top, so with the slice's 1.0% the total exceeds 3%.
+     - serious
+     - Each bump is the set of M9 strap points under a 16 um pad (about
+       1.35% expected, estimate), an assumption stated in the integration
+       notes. The split of 1.0% and 2.0% stands.
+     - signoff ``ir`` at both levels in ``func`` and ``mbist``, and a project check
+       that the two drops add to at most 3%
+   * - R10
+     - The slice outline was sized from cell area before scan. Scan adds
+       about 8% and routing 8 to 24%, so the routed slice would reach 56 to
+       58%, not 53%. The cell limits also read as synthesis ceilings.
+     - serious
+     - The outline is set after the first placement with scan flops, and the
+       die scales to stay at 6:1. The cell limit is twice the estimate.
+     - project check of utilization on the placed and routed slice, record of the
+       first placement run
+   * - R11
+     - The center band puts 40 um between slices 3 and 4, against channels
+       of at most 12 um.
+     - serious if the rule covers it
+     - The band is the top's own placement region, not a channel. Every gap
+       between two slices is at most 12 um.
+     - project floorplan check of every slice-to-slice gap
+   * - R12
+     - The vertical sum was 900.8 um on a 150 um width, which is not 6:1.
+     - minor
+     - A north margin of 1.2 um gives 900.0 um.
+     - project floorplan check of the aspect ratio
+   * - S1
+     - After a finished write both toggles are 1. ``rst_n`` alone returns the
+       acknowledge to 0, and the core executes the old write again when its
+       reset ends (a BIST start would overwrite the tables). With the other
+       parity, a write in flight is cut and yet answered as done. A lone
+       ``ctl_rst_n`` that clears the request toggle makes a false request.
+     - serious
+     - After a core reset the core adopts the request toggle without
+       executing, and a cut transfer answers ``SLVERR``. After a control
+       reset the control side adopts the acknowledge before it accepts.
+     - bench run ``resets`` (each reset alone after a finished write and
+       with a write in flight)
+   * - S2
+     - A ``BIST_START`` written during streaming acts at once. The collars
+       take the macros while banks still hold lookups, and ``in_tready``
+       stays high, so rows are dropped or leave with March data.
+     - serious
+     - ``BIST_START`` drains the engine, and both stream ports stay held until
+       every slice's BIST controller has finished.
+     - bench run ``mbist`` (start during traffic)
+   * - S3
+     - The hold for a predicate write rises in the cycle in which a beat is
+       taken into the ingress skid buffer. The next cycle the queues and the
+       reorder buffer are still empty, the write is applied, and a beat
+       accepted before the response is judged by the new predicate.
+     - serious
+     - The drain test starts one cycle after ``tready`` drops and counts the
+       skid buffers and the router's issue stage.
+     - bench run ``registers`` (write reaching the register file in the
+       cycle of an accepted beat)
+   * - S4
+     - No mode times the capture paths (``scan_en`` 0, ``test_mode`` 1)
+       through the collar and reset bypasses. A short path such as the
+       projected-code path can fail hold at the fast corner, and good parts
+       would then fail scan test.
+     - serious
+     - A ``capture`` mode (clocks at 10 ns) in the constraints, hold repair
+       and flat timing of both levels, at both corners.
+     - signoff timing in ``capture`` at the slow and fast corners, flat
+       timing of both levels
+   * - S5
+     - With ready registered at both ends, a sender sees a stall two cycles
+       late. When the merge stalls, slice 3's two-entry stage fills, slice 2
+       still sends, a result is lost and the engine hangs.
+     - serious
+     - The ready input is used directly, with its own budget of 0.55 ns
+       inside the slice. Two entries per lane then suffice.
+     - bench runs ``backpressure`` and ``hot_bank``
+   * - S6
+     - A disabled dimension whose unused ID is 0xFFFF was said both to fail,
+       being out of range, and to pass, being disabled. Under the first
+       reading every row is dropped.
+     - serious
+     - The range check applies only to enabled dimensions. A disabled
+       dimension always passes and counts no error.
+     - bench run ``random`` (disabled dimensions with out-of-range IDs,
+       ``RANGE_ERRORS`` checked)
+
+The reviews also worked these cases and found that they held: the lone far
+row in 15 cycles, the 12-cycle credit loop inside 16 entries, six cycles of
+reorder-buffer slack, freedom from deadlock under egress backpressure and
+full queues, requests that trail the reset pipeline into the slices, March C-
+in about 2,600 cycles, the chain lengths, the bus pin count on M5, the macro
+pin edges against their orientations, and the macro read and input paths at
+the slow corner.

@@ -470,7 +470,8 @@ Where requests meet
        ports stay held until every slice's BIST has finished. The run leaves
        the tables overwritten.
    * - ``BIST_START`` while a run is in progress
-     - Every slice restarts its run and clears its results.
+     - The running test goes on and its results stand. The write responds,
+       and the stream ports stay held until that run has finished.
    * - draining write with ``out_tready`` held low
      - The write does not respond until the rows in the reorder buffer have
        left through ``out_``.

@@ -14,9 +14,8 @@ the four tables in eight ``fakeram_256x64`` macros (16.72 x 42.0 um, 218 ps
 clock to output, pins on one long edge on M4), so the engine holds 64 macros.
 The design is about 193,000 cells as placed (estimate).
 
-Everything that you see at the ports and registers is specified in the
-interface specification. This document gives the structure, the timing, the
-floorplan and the budgets behind it.
+The ports and registers, as you see them from outside, are specified in the
+interface specification.
 
 
 Function
@@ -255,8 +254,8 @@ credits of the loop plus two, which makes the floor 14. Below it the hot
 far bank loses throughput (12 credits give 0.92 rows per cycle).
 
 ``QUEUE_DEPTH`` counts the head register and may be set from 14 to 24. It is
-16 for now and will be set from the first synthesis count, to the value that
-brings the slice nearest to 22,000 cells.
+16 for now. After the first synthesis you set it to the value in that range
+that brings the slice nearest to 22,000 cells.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -349,10 +348,10 @@ controller has finished, and the run leaves the tables overwritten.
 Each collar muxes the macro's inputs to the BIST controller while the BIST
 select is 1. One cycle after each read it compares ``rd_out`` with the
 expected data, sets its fail flag on a mismatch, and keeps the address of the
-first mismatch of the run. For scan, the collar also has a test bypass. A set
-of flops observes the macro inputs folded by XOR, and with ``test_mode`` at 1
-a scan-loaded register drives the read path in place of ``rd_out``. The logic
-on both sides of every macro is therefore testable by scan.
+first mismatch of the run. For scan, the collar also has a test bypass. A
+64-bit register captures the macro inputs folded by XOR, and with
+``test_mode`` at 1 it drives the read path in place of ``rd_out``. Scan can
+therefore load and observe the logic on both sides of every macro.
 
 Scan
 ~~~~

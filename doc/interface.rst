@@ -487,11 +487,10 @@ waits until no row or record is left in the engine. It then applies the
 write and responds.
 
 At the ports, ``in_tready`` and ``ld_tready`` are low from shortly after the
-write is accepted until ``csr_bvalid`` rises. Every beat accepted before the write
-response uses the old setting, and every beat accepted after it uses the new
-one, so the setting applies exactly to the beats accepted after the write
-response. Reads and other writes never drain. A write of 0 to ``CONTROL`` has
-no effect and does not drain.
+write is accepted until ``csr_bvalid`` rises. Every beat accepted before the
+write response uses the old setting, and the new setting applies exactly to
+the beats accepted after it. Reads and other writes never drain. A write of 0
+to ``CONTROL`` has no effect and does not drain.
 
 
 Resets

@@ -74,7 +74,7 @@ operation.
 Power
 -----
 
-The block is fed on M9. The IR-drop limit of 3% per rail is shared as 1.0%
+The block is fed on M9. The IR-drop limit of 3% per rail is split as 1.0%
 inside each slice and 2.0% in the top. The top's analysis assumes bump pads
 about 16 um wide, 50 um apart for each rail, each modelled as the set of M9
 strap points under the pad. This bump model is an assumption. If your bump

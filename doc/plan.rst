@@ -542,7 +542,7 @@ ended and the handshake has been adopted.
 Power and IR drop
 -----------------
 
-The IR-drop limit of 3% per rail is shared as 1.0% in the slice and 2.0% in
+The IR-drop limit of 3% per rail is split as 1.0% in the slice and 2.0% in
 the top, because the drops of the two levels add. It holds in ``func`` and
 ``mbist``. Power uses 2.0 mW per active macro (estimate), which gives about
 25 mW per slice and 210 mW in all (estimates). In ``mbist`` all 64 macros are

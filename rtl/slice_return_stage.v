@@ -105,8 +105,8 @@ module slice_return_stage (
                         .a_older (later_older)
                     );
 
-                    assign ahead[7*i+j] = !later_older;
-                    assign ahead[7*j+i] = later_older;
+                    assign ahead[7*i+j] = later_older;
+                    assign ahead[7*j+i] = !later_older;
                 end
             end
 

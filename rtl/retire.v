@@ -1,0 +1,53 @@
+// Retire and survivor compaction
+
+module retire (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         head_done,
+    input  wire [1:0]   head_present,
+    input  wire [1:0]   head_survive,
+    input  wire         head_last,
+    input  wire [63:0]  head_code,
+    input  wire         egress_ready,
+
+    output wire         retire,
+    output wire         egress_valid,
+    output wire [130:0] egress_data
+);
+
+    reg  [31:0] position;
+
+    wire [31:0] position_plus1 = position + 32'd1;
+    wire [31:0] position_plus2 = position + 32'd2;
+
+    // Free the head pair when it is complete and the egress has room
+    assign retire       = head_done & egress_ready;
+    assign egress_valid = retire & ((|head_survive) | head_last);
+
+    // Compact the survivors into lane 0 first
+    wire [31:0] row1_position = head_present[0] ? position_plus1 : position;
+    wire [63:0] row0_word     = {head_code[31:0], position};
+    wire [63:0] row1_word     = {head_code[63:32], row1_position};
+    wire        keep0         = |head_survive;
+    wire        keep1         = &head_survive;
+    wire [63:0] lane0         = head_survive[0] ? row0_word : row1_word;
+
+    assign egress_data = {head_last, keep1, keep0, {64{keep1}} & row1_word, {64{keep0}} & lane0};
+
+    // Count present rows, restarting after the last beat
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            position <= 32'd0;
+        end else if (retire) begin
+            if (head_last) begin
+                position <= 32'd0;
+            end else if (&head_present) begin
+                position <= position_plus2;
+            end else if (|head_present) begin
+                position <= position_plus1;
+            end
+        end
+    end
+
+endmodule

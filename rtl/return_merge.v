@@ -1,0 +1,172 @@
+// Return merge
+
+module return_merge (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [7:0]   north_valid,
+    input  wire [55:0]  north_tag,
+    input  wire [7:0]   north_pass,
+    input  wire [127:0] north_code,
+    output wire [3:0]   north_ready,
+
+    input  wire [7:0]   south_valid,
+    input  wire [55:0]  south_tag,
+    input  wire [7:0]   south_pass,
+    input  wire [127:0] south_code,
+    output wire [3:0]   south_ready,
+
+    output wire [111:0] candidate_tag,
+    output wire [15:0]  candidate_first,
+    output wire [15:0]  candidate_second,
+    output wire [3:0]   first_pass,
+    output wire [63:0]  first_code,
+    output wire [3:0]   second_pass,
+    output wire [63:0]  second_code
+);
+
+    // Candidate 4d+i of dimension d: i = 0, 1 north lanes, i = 2, 3 south lanes
+    wire [15:0]  candidate_valid;
+    wire [383:0] candidate_entry;
+    wire [15:0]  lane_full_next;
+
+    reg  [3:0]   north_ready_q;
+    reg  [3:0]   south_ready_q;
+
+    genvar lane;
+    genvar dim;
+
+    // Hold up to two results per input lane
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            localparam BUS_LANE = 2 * (lane / 4) + (lane % 2);
+            localparam SOUTH    = (lane % 4) >= 2;
+
+            wire        in_valid;
+            wire [23:0] in_entry;
+
+            if (SOUTH) begin : g_south
+                assign in_valid = south_valid[BUS_LANE] & south_ready_q[lane / 4];
+                assign in_entry = {south_tag[7 * BUS_LANE +: 7], south_pass[BUS_LANE], south_code[16 * BUS_LANE +: 16]};
+            end else begin : g_north
+                assign in_valid = north_valid[BUS_LANE] & north_ready_q[lane / 4];
+                assign in_entry = {north_tag[7 * BUS_LANE +: 7], north_pass[BUS_LANE], north_code[16 * BUS_LANE +: 16]};
+            end
+
+            reg  [1:0]  count;
+            reg  [23:0] head;
+            reg  [23:0] tail;
+
+            wire       held       = (count != 2'd0);
+            wire       take       = candidate_first[lane] | candidate_second[lane];
+            wire [1:0] count_next = count + {1'b0, in_valid} - {1'b0, take};
+            wire       head_load  = held ? (take & (in_valid | count[1])) : (in_valid & !take);
+            wire       tail_load  = (count == 2'd1) & in_valid & !take;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count <= 2'd0;
+                end else begin
+                    count <= count_next;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (head_load) begin
+                    head <= count[1] ? tail : in_entry;
+                end
+                if (tail_load) begin
+                    tail <= in_entry;
+                end
+            end
+
+            assign candidate_valid[lane]            = held | in_valid;
+            assign candidate_entry[24 * lane +: 24] = held ? head : in_entry;
+            assign lane_full_next[lane]             = count_next[1];
+        end
+    endgenerate
+
+    // Rank the four candidates of each dimension and take the two oldest
+    generate
+        for (dim = 0; dim < 4; dim = dim + 1) begin : g_dim
+            wire [3:0]  valid = candidate_valid[4 * dim +: 4];
+            wire [95:0] entry = candidate_entry[96 * dim +: 96];
+            wire [5:0]  seq0  = entry[23:18];
+            wire [5:0]  seq1  = entry[47:42];
+            wire [5:0]  seq2  = entry[71:66];
+            wire [5:0]  seq3  = entry[95:90];
+
+            // Compare every pair, o_ji means candidate j is strictly older than i
+            wire o_10;
+            wire o_20;
+            wire o_30;
+            wire o_21;
+            wire o_31;
+            wire o_32;
+
+            seq_older u_older_10 (.seq_a(seq1), .seq_b(seq0), .a_older(o_10));
+            seq_older u_older_20 (.seq_a(seq2), .seq_b(seq0), .a_older(o_20));
+            seq_older u_older_30 (.seq_a(seq3), .seq_b(seq0), .a_older(o_30));
+            seq_older u_older_21 (.seq_a(seq2), .seq_b(seq1), .a_older(o_21));
+            seq_older u_older_31 (.seq_a(seq3), .seq_b(seq1), .a_older(o_31));
+            seq_older u_older_32 (.seq_a(seq3), .seq_b(seq2), .a_older(o_32));
+
+            // Count the candidates ahead of each, equal ages go by index
+            wire [2:0] ahead0 = {valid[3] & o_30, valid[2] & o_20, valid[1] & o_10};
+            wire [2:0] ahead1 = {valid[3] & o_31, valid[2] & o_21, valid[0] & !o_10};
+            wire [2:0] ahead2 = {valid[3] & o_32, valid[1] & !o_21, valid[0] & !o_20};
+            wire [2:0] ahead3 = {valid[2] & !o_32, valid[1] & !o_31, valid[0] & !o_30};
+
+            wire [3:0] none_ahead = {ahead3 == 3'd0, ahead2 == 3'd0, ahead1 == 3'd0, ahead0 == 3'd0};
+            wire [3:0] one_ahead  = {(^ahead3) & !(&ahead3), (^ahead2) & !(&ahead2),
+                                     (^ahead1) & !(&ahead1), (^ahead0) & !(&ahead0)};
+            wire [3:0] first      = valid & none_ahead;
+            wire [3:0] second     = valid & one_ahead;
+
+            assign candidate_first[4 * dim +: 4]  = first;
+            assign candidate_second[4 * dim +: 4] = second;
+
+            // Pass the tags on for row decode
+            assign candidate_tag[28 * dim +: 7]      = entry[23:17];
+            assign candidate_tag[28 * dim + 7 +: 7]  = entry[47:41];
+            assign candidate_tag[28 * dim + 14 +: 7] = entry[71:65];
+            assign candidate_tag[28 * dim + 21 +: 7] = entry[95:89];
+
+            // Compact the two taken results onto two write ports
+            wire [16:0] first_result  = ({17{first[0]}} & entry[16:0]) | ({17{first[1]}} & entry[40:24])
+                                      | ({17{first[2]}} & entry[64:48]) | ({17{first[3]}} & entry[88:72]);
+            wire [16:0] second_result = ({17{second[0]}} & entry[16:0]) | ({17{second[1]}} & entry[40:24])
+                                      | ({17{second[2]}} & entry[64:48]) | ({17{second[3]}} & entry[88:72]);
+
+            assign first_pass[dim]            = first_result[16];
+            assign first_code[16 * dim +: 16] = first_result[15:0];
+            assign second_pass[dim]           = second_result[16];
+            assign second_code[16 * dim +: 16] = second_result[15:0];
+        end
+    endgenerate
+
+    // Promise room for two results per bus and dimension next cycle
+    wire [3:0] north_ready_next;
+    wire [3:0] south_ready_next;
+
+    generate
+        for (dim = 0; dim < 4; dim = dim + 1) begin : g_ready
+            assign north_ready_next[dim] = !(lane_full_next[4 * dim] | lane_full_next[4 * dim + 1]);
+            assign south_ready_next[dim] = !(lane_full_next[4 * dim + 2] | lane_full_next[4 * dim + 3]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            north_ready_q <= 4'd0;
+            south_ready_q <= 4'd0;
+        end else begin
+            north_ready_q <= north_ready_next;
+            south_ready_q <= south_ready_next;
+        end
+    end
+
+    assign north_ready = north_ready_q;
+    assign south_ready = south_ready_q;
+
+endmodule

@@ -32,6 +32,7 @@ module axil_engine (
     input  wire [31:0] response_rdata,
     input  wire        core_busy,
     input  wire        core_synced,
+    input  wire        core_reset_n,
     input  wire        core_irq
 );
 
@@ -79,7 +80,7 @@ module axil_engine (
     wire rvalid_next             = (complete & !pending_write) | (rvalid_q & !r_fire);
     wire write_busy_next         = (pending_next & pending_write_next) | bvalid_next;
     wire read_busy_next          = (pending_next & !pending_write_next) | rvalid_next;
-    wire accept                  = control_synced & core_synced;
+    wire accept                  = control_synced & core_synced & core_reset_n;
 
     // Take address and data on each channel
     always @(posedge clk) begin

@@ -471,6 +471,7 @@ module casper_jpu (
         .response_rdata     (response_rdata),
         .core_busy          (core_busy),
         .core_synced        (core_synced),
+        .core_reset_n       (core_reset_n),
         .core_irq           (core_irq)
     );
 

@@ -14,7 +14,7 @@ module register_file (
     output reg  [31:0] response_rdata,
     output wire        core_busy,
     output reg         core_synced,
-    output reg         irq,
+    output wire        irq,
 
     input  wire        ingress_empty,
     input  wire        load_empty,
@@ -63,7 +63,8 @@ module register_file (
     localparam WRITE_FLIGHT = 4'd12;
 
     reg  [2:0]  state;
-    reg  [3:0]  open_count;
+    reg         ports_open;
+    reg  [1:0]  handshake_reset_pipe;
     reg         command_write;
     reg  [11:0] command_address;
     reg  [31:0] command_wdata;
@@ -92,8 +93,6 @@ module register_file (
     reg         irq_status;
     reg         irq_enable;
 
-    wire ports_open = (open_count == 4'hF);
-
     // Decode the captured address
     wire [9:0] word           = command_address[11:2];
     wire       is_control     = (word == 10'd0);
@@ -106,7 +105,7 @@ module register_file (
     wire       is_field       = (command_address[11:8] == 4'h1) & (command_address[5:2] <= 4'd9);
     wire       is_bist_result = (command_address[11:9] == 3'b100) & !command_address[5];
     wire       start_bist     = is_control & command_wdata[0];
-    wire       draining       = command_write & (is_dim_enable | is_select | is_field | start_bist);
+    wire       draining       = command_write & (is_dim_enable | is_select | is_field | (start_bist & !bist_running));
     wire       slice_read     = !command_write & (is_field | is_bist_result);
     wire [6:0] field_addr     = {1'b0, command_address[7:6], command_address[5:2]};
     wire [6:0] result_addr    = {4'b1000, command_address[4:2]};
@@ -149,18 +148,22 @@ module register_file (
     wire respond       = respond_top | respond_apply | respond_slice;
     wire bist_finished = bist_running & (bist_settle == 5'd0) & !bist_busy_q;
 
-    // Release the ports only after every slice has left reset
+    // Open the ports a cycle after reset, once every slice has left it
     always @(posedge clk) begin
-        if (!rst_n) begin
-            open_count <= 4'd0;
-        end else if (!ports_open) begin
-            open_count <= open_count + 4'd1;
-        end
+        ports_open <= rst_n;
     end
+
+    // Hold the handshake two cycles into a reset, so that an answer the core
+    // gave just before the reset still reaches the control side
+    always @(posedge clk) begin
+        handshake_reset_pipe <= {handshake_reset_pipe[0], rst_n};
+    end
+
+    wire handshake_reset_n = handshake_reset_pipe[1];
 
     // Adopt the control toggle after reset without executing
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!handshake_reset_n) begin
             core_synced        <= 1'b0;
             acknowledge_toggle <= 1'b0;
         end else if (!core_synced) begin
@@ -175,7 +178,7 @@ module register_file (
 
     // A transfer cut by a core reset reads back SLVERR
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!handshake_reset_n) begin
             response_error <= 1'b1;
             response_rdata <= 32'd0;
         end else if (respond) begin
@@ -230,7 +233,7 @@ module register_file (
                     end
                 end
                 STATE_DRAIN: begin
-                    if (engine_empty & !bist_running) begin
+                    if (engine_empty) begin
                         state <= STATE_APPLY;
                     end
                 end
@@ -380,7 +383,6 @@ module register_file (
             range_error_count <= 32'd0;
             irq_status        <= 1'b0;
             irq_enable        <= 1'b0;
-            irq               <= 1'b0;
         end else begin
             if (respond_apply & is_dim_enable) begin
                 dim_enable <= command_wdata[3:0];
@@ -398,10 +400,10 @@ module register_file (
             if (write_top & is_irq_enable) begin
                 irq_enable <= command_wdata[0];
             end
-            irq <= irq_status & irq_enable;
         end
     end
 
     assign output_select = {select1, select0};
+    assign irq           = irq_status & irq_enable;
 
 endmodule

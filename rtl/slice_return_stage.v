@@ -52,6 +52,32 @@ module slice_return_stage (
         end
     endfunction
 
+    // One-hot count of six bits, up to three
+    function [3:0] rank_of;
+        input [5:0] bits;
+        reg   [3:0] low;
+        reg   [3:0] high;
+        begin
+            low  = group_count(bits[2:0]);
+            high = group_count(bits[5:3]);
+            rank_of[0] = low[0] & high[0];
+            rank_of[1] = (low[1] & high[0]) | (low[0] & high[1]);
+            rank_of[2] = (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
+            rank_of[3] = (low[3] & high[0]) | (low[2] & high[1]) | (low[1] & high[2]) | (low[0] & high[3]);
+        end
+    endfunction
+
+    // One-hot count of three bits
+    function [3:0] group_count;
+        input [2:0] bits;
+        begin
+            group_count[0] = !bits[0] & !bits[1] & !bits[2];
+            group_count[1] = (bits[0] & !bits[1] & !bits[2]) | (!bits[0] & bits[1] & !bits[2]) | (!bits[0] & !bits[1] & bits[2]);
+            group_count[2] = (bits[0] & bits[1] & !bits[2]) | (bits[0] & !bits[1] & bits[2]) | (!bits[0] & bits[1] & bits[2]);
+            group_count[3] = bits[0] & bits[1] & bits[2];
+        end
+    endfunction
+
     genvar d;
     genvar i;
     genvar j;
@@ -110,21 +136,31 @@ module slice_return_stage (
                 end
             end
 
-            // Rank each candidate and pick its slot
+            // Rank each candidate by how many valid candidates leave before it. The count
+            // is split into two groups of three so that the rank stays a few gates deep.
             for (i = 0; i < 7; i = i + 1) begin : place
-                wire [6:0] older_mask;
-                wire [2:0] rank;
+                wire [6:0] ahead_mask;
+                wire [5:0] others;
+                wire [3:0] rank;
 
                 assign ahead[7*i+i] = 1'b0;
 
                 for (j = 0; j < 7; j = j + 1) begin : gather
-                    assign older_mask[j] = candidate_valid[j] & ahead[7*j+i];
+                    assign ahead_mask[j] = candidate_valid[j] & ahead[7*j+i];
                 end
 
-                assign rank = count_ones(older_mask);
+                if (i == 0) begin : first
+                    assign others = ahead_mask[6:1];
+                end else if (i == 6) begin : last
+                    assign others = ahead_mask[5:0];
+                end else begin : middle
+                    assign others = {ahead_mask[6:i+1], ahead_mask[i-1:0]};
+                end
+
+                assign rank = rank_of(others);
 
                 for (p = 0; p < 4; p = p + 1) begin : slot
-                    assign slot_select[7*p+i] = candidate_valid[i] & (rank == p);
+                    assign slot_select[7*p+i] = candidate_valid[i] & rank[p];
                 end
             end
 

@@ -41,6 +41,7 @@ module slice_return_stage (
     input  wire         bist_fail
 );
 
+    // Count set bits
     function [2:0] count_ones;
         input [6:0] bits;
         integer k;

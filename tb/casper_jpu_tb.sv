@@ -1,0 +1,2052 @@
+// Casper-JPU testbench
+
+`timescale 1ns / 1ps
+
+module casper_jpu_tb;
+
+    localparam int  SCRIPT_WORDS = 4096;
+    localparam int  EXPECT_WORDS = 4096;
+    localparam int  CSR_TIMEOUT = 20000;
+    localparam int  DRAIN_TIMEOUT = 20000;
+    localparam int  ERROR_LIMIT = 20;
+
+    localparam logic [1:0] OKAY = 2'd0;
+    localparam logic [1:0] SLVERR = 2'd2;
+
+    localparam logic [11:0] CONTROL = 12'h000;
+    localparam logic [11:0] STATUS = 12'h004;
+    localparam logic [11:0] DIM_ENABLE = 12'h008;
+    localparam logic [11:0] OUTPUT_SELECT = 12'h00C;
+    localparam logic [11:0] RANGE_ERRORS = 12'h010;
+    localparam logic [11:0] IRQ_STATUS = 12'h014;
+    localparam logic [11:0] IRQ_ENABLE = 12'h018;
+
+    // Ports
+    logic         clk;
+    logic         ctl_clk;
+    logic         rst_n;
+    logic         ctl_rst_n;
+    logic         in_tvalid;
+    logic         in_tready;
+    logic [127:0] in_tdata;
+    logic [15:0]  in_tkeep;
+    logic         in_tlast;
+    logic         ld_tvalid;
+    logic         ld_tready;
+    logic [63:0]  ld_tdata;
+    logic [13:0]  ld_tuser;
+    logic         out_tvalid;
+    logic         out_tready;
+    logic [127:0] out_tdata;
+    logic [15:0]  out_tkeep;
+    logic         out_tlast;
+    logic         csr_awvalid;
+    logic         csr_awready;
+    logic [11:0]  csr_awaddr;
+    logic         csr_wvalid;
+    logic         csr_wready;
+    logic [31:0]  csr_wdata;
+    logic         csr_bvalid;
+    logic         csr_bready;
+    logic [1:0]   csr_bresp;
+    logic         csr_arvalid;
+    logic         csr_arready;
+    logic [11:0]  csr_araddr;
+    logic         csr_rvalid;
+    logic         csr_rready;
+    logic [31:0]  csr_rdata;
+    logic [1:0]   csr_rresp;
+    logic         csr_irq;
+    logic         scan_en;
+    logic         test_mode;
+    logic [23:0]  scan_in;
+    logic [23:0]  scan_out;
+
+    casper_jpu dut (
+        .clk         (clk),
+        .ctl_clk     (ctl_clk),
+        .rst_n       (rst_n),
+        .ctl_rst_n   (ctl_rst_n),
+        .in_tvalid   (in_tvalid),
+        .in_tready   (in_tready),
+        .in_tdata    (in_tdata),
+        .in_tkeep    (in_tkeep),
+        .in_tlast    (in_tlast),
+        .ld_tvalid   (ld_tvalid),
+        .ld_tready   (ld_tready),
+        .ld_tdata    (ld_tdata),
+        .ld_tuser    (ld_tuser),
+        .out_tvalid  (out_tvalid),
+        .out_tready  (out_tready),
+        .out_tdata   (out_tdata),
+        .out_tkeep   (out_tkeep),
+        .out_tlast   (out_tlast),
+        .csr_awvalid (csr_awvalid),
+        .csr_awready (csr_awready),
+        .csr_awaddr  (csr_awaddr),
+        .csr_wvalid  (csr_wvalid),
+        .csr_wready  (csr_wready),
+        .csr_wdata   (csr_wdata),
+        .csr_bvalid  (csr_bvalid),
+        .csr_bready  (csr_bready),
+        .csr_bresp   (csr_bresp),
+        .csr_arvalid (csr_arvalid),
+        .csr_arready (csr_arready),
+        .csr_araddr  (csr_araddr),
+        .csr_rvalid  (csr_rvalid),
+        .csr_rready  (csr_rready),
+        .csr_rdata   (csr_rdata),
+        .csr_rresp   (csr_rresp),
+        .csr_irq     (csr_irq),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Run control
+    string   test_name;
+    int      seed;
+    real     period_ns;
+    longint  edge_count;
+    longint  ctl_edge_count;
+    longint  watchdog_cycles;
+    int      error_count;
+    bit      finished;
+
+    // Report a mismatch with the specification
+    task automatic error(input string text);
+        if (finished) begin
+            return;
+        end
+        error_count++;
+        $display("ERROR [%s] cycle %0d: %s", test_name, edge_count, text);
+        if (error_count >= ERROR_LIMIT) begin
+            $display("%0d errors, stopping", error_count);
+            finish_bench();
+        end
+    endtask
+
+    task automatic finish_bench();
+        if (finished) begin
+            return;
+        end
+        finished = 1;
+        if (error_count == 0) begin
+            $display("%s: all checks passed at cycle %0d", test_name, edge_count);
+            $display("BENCH PASS");
+        end else begin
+            $display("%s: %0d errors", test_name, error_count);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Clocks, ctl_clk rising with every other clk rising edge
+    initial begin
+        period_ns = 1.0;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk = 0;
+        ctl_clk = 0;
+        edge_count = 0;
+        ctl_edge_count = 0;
+        forever begin
+            #(period_ns / 2.0);
+            edge_count = edge_count + 1;
+            if (!ctl_clk) begin
+                ctl_edge_count = ctl_edge_count + 1;
+            end
+            clk = 1;
+            ctl_clk = !ctl_clk;
+            #(period_ns / 2.0);
+            clk = 0;
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Reference state of the engine as seen at its ports
+    //------------------------------------------------------------------
+
+    typedef struct {
+        longint       index;
+        longint       accept_edge;
+        logic [127:0] data;
+        logic [15:0]  keep;
+        logic         last;
+    } out_beat_t;
+
+    typedef struct {
+        logic [127:0] data;
+        logic [15:0]  keep;
+        logic         last;
+    } in_beat_t;
+
+    typedef struct {
+        logic [13:0] user;
+        logic [63:0] data;
+    } load_t;
+
+    logic [63:0] table_record [4][4096];
+    bit          table_known [4][4096];
+    longint      table_last_reference [4][4096];
+
+    logic [3:0]  mirror_dim_enable;
+    logic [5:0]  mirror_output_select;
+    logic [15:0] mirror_field_low [4][4];
+    logic [15:0] mirror_field_high [4][4];
+    logic [3:0]  mirror_field_enable [4];
+    logic [1:0]  mirror_project_field [4];
+    logic [31:0] mirror_range_errors;
+    logic        mirror_irq_enable;
+    logic        mirror_irq_status;
+    logic        mirror_bist_done;
+    logic [31:0] row_position;
+
+    out_beat_t   expected[$];
+    longint      accept_edge[$];
+    int          accept_rows[$];
+    longint      beats_accepted;
+    longint      beats_pushed;
+    longint      completed_index;
+    longint      latency_worst;
+    longint      latency_last;
+    longint      out_beats_seen;
+    bit          unknown_lookup_reported;
+
+    // Model cases read from tests/cases
+    bit           file_mode;
+    logic [199:0] script_mem [SCRIPT_WORDS];
+    logic [183:0] expect_mem [EXPECT_WORDS];
+    int           expect_pointer;
+    int           expect_total;
+
+    function automatic void mirror_reset();
+        mirror_dim_enable = 4'hF;
+        mirror_output_select = 6'h10;
+        for (int d = 0; d < 4; d++) begin
+            for (int f = 0; f < 4; f++) begin
+                mirror_field_low[d][f] = 16'h0000;
+                mirror_field_high[d][f] = 16'hFFFF;
+            end
+            mirror_field_enable[d] = 4'h0;
+            mirror_project_field[d] = 2'd0;
+        end
+        mirror_range_errors = 0;
+        mirror_irq_enable = 0;
+        mirror_irq_status = 0;
+        mirror_bist_done = 0;
+        row_position = 0;
+    endfunction
+
+    function automatic bit is_draining(input logic [11:0] address, input logic [31:0] data);
+        logic [11:0] word = {address[11:2], 2'b00};
+        if (word == CONTROL) begin
+            return data[0];
+        end
+        if (word == DIM_ENABLE || word == OUTPUT_SELECT) begin
+            return 1;
+        end
+        if (word >= 12'h100 && word < 12'h200 && word[5:2] <= 4'd9) begin
+            return 1;
+        end
+        return 0;
+    endfunction
+
+    // Expected read value of a register while the engine is idle
+    function automatic logic [31:0] mirror_read(input logic [11:0] address);
+        logic [11:0] word = {address[11:2], 2'b00};
+        int d = (word - 12'h100) >> 6;
+        int slot = word[5:2];
+        case (word)
+            CONTROL: return 0;
+            DIM_ENABLE: return {28'd0, mirror_dim_enable};
+            OUTPUT_SELECT: return {26'd0, mirror_output_select};
+            RANGE_ERRORS: return mirror_range_errors;
+            IRQ_STATUS: return {31'd0, mirror_irq_status};
+            IRQ_ENABLE: return {31'd0, mirror_irq_enable};
+            default: ;
+        endcase
+        if (word >= 12'h100 && word < 12'h200) begin
+            if (slot < 8) begin
+                return slot[0] ? {16'd0, mirror_field_high[d][slot >> 1]} : {16'd0, mirror_field_low[d][slot >> 1]};
+            end
+            if (slot == 8) begin
+                return {28'd0, mirror_field_enable[d]};
+            end
+            if (slot == 9) begin
+                return {30'd0, mirror_project_field[d]};
+            end
+        end
+        return 0;
+    endfunction
+
+    function automatic void mirror_write(input logic [11:0] address, input logic [31:0] data);
+        logic [11:0] word = {address[11:2], 2'b00};
+        int d = (word - 12'h100) >> 6;
+        int slot = word[5:2];
+        case (word)
+            CONTROL: begin
+                if (data[0]) begin
+                    for (int dim = 0; dim < 4; dim++) begin
+                        for (int id = 0; id < 4096; id++) begin
+                            table_record[dim][id] = 64'd0;
+                            table_known[dim][id] = 1;
+                        end
+                    end
+                end
+            end
+            DIM_ENABLE: mirror_dim_enable = data[3:0];
+            OUTPUT_SELECT: mirror_output_select = {data[5:4], 2'b00, data[1:0]};
+            RANGE_ERRORS: mirror_range_errors = 0;
+            IRQ_STATUS: mirror_irq_status = mirror_irq_status & !data[0];
+            IRQ_ENABLE: mirror_irq_enable = data[0];
+            default: ;
+        endcase
+        if (word >= 12'h100 && word < 12'h200) begin
+            if (slot < 8) begin
+                if (slot[0]) begin
+                    mirror_field_high[d][slot >> 1] = data[15:0];
+                end else begin
+                    mirror_field_low[d][slot >> 1] = data[15:0];
+                end
+            end else if (slot == 8) begin
+                mirror_field_enable[d] = data[3:0];
+            end else if (slot == 9) begin
+                mirror_project_field[d] = data[1:0];
+            end
+        end
+    endfunction
+
+    // Predict the out_ beat of one accepted in_ beat
+    function automatic bit predict(input logic [127:0] data, input logic [15:0] keep, input logic last,
+                                   output logic [127:0] out_data, output logic [15:0] out_keep);
+        int lanes = 0;
+        out_data = '0;
+        out_keep = '0;
+        for (int row = 0; row < 2; row++) begin
+            if (keep[8 * row]) begin
+                logic [31:0] position = row_position;
+                bit          survive = 1;
+                logic [15:0] codes [4];
+                row_position = row_position + 1;
+                for (int d = 0; d < 4; d++) begin
+                    logic [15:0] id = data[64 * row + 16 * d +: 16];
+                    codes[d] = 16'd0;
+                    if (mirror_dim_enable[d]) begin
+                        if (id[15:12] != 4'd0) begin
+                            survive = 0;
+                            if (mirror_range_errors != 32'hFFFF_FFFF) begin
+                                mirror_range_errors = mirror_range_errors + 1;
+                            end
+                        end else begin
+                            logic [63:0] record = table_record[d][id[11:0]];
+                            if (!table_known[d][id[11:0]] && !unknown_lookup_reported) begin
+                                unknown_lookup_reported = 1;
+                                $display("ERROR [bench] lookup of dimension %0d row %03h whose record is not known", d, id[11:0]);
+                                error_count++;
+                            end
+                            for (int f = 0; f < 4; f++) begin
+                                logic [15:0] code = record[16 * f +: 16];
+                                if (mirror_field_enable[d][f] && (code < mirror_field_low[d][f] || code > mirror_field_high[d][f])) begin
+                                    survive = 0;
+                                end
+                            end
+                            codes[d] = record[16 * mirror_project_field[d] +: 16];
+                        end
+                    end
+                end
+                if (survive) begin
+                    out_data[64 * lanes +: 64] = {codes[mirror_output_select[5:4]], codes[mirror_output_select[1:0]], position};
+                    out_keep[8 * lanes +: 8] = 8'hFF;
+                    lanes++;
+                end
+            end
+        end
+        if (last) begin
+            row_position = 0;
+        end
+        return (lanes > 0) || last;
+    endfunction
+
+    // Compare kept lanes only, unused lanes carry no meaning
+    function automatic bit beat_matches(input logic [127:0] data, input logic [15:0] keep, input logic last,
+                                        input logic [127:0] want_data, input logic [15:0] want_keep, input logic want_last);
+        if (keep != want_keep || last != want_last) begin
+            return 0;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            if (want_keep[8 * lane] && data[64 * lane +: 64] != want_data[64 * lane +: 64]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Port drivers, changing inputs on the falling edge of clk
+    //------------------------------------------------------------------
+
+    in_beat_t in_queue[$];
+    load_t    load_queue[$];
+    int       in_gap_percent;
+    int       out_ready_percent;
+    bit       out_ready_hold_low;
+    bit       in_taken;
+    bit       ld_taken;
+
+    initial begin
+        in_tvalid = 0;
+        in_tdata = '0;
+        in_tkeep = '0;
+        in_tlast = 0;
+        ld_tvalid = 0;
+        ld_tdata = '0;
+        ld_tuser = '0;
+        out_tready = 0;
+        csr_awvalid = 0;
+        csr_awaddr = '0;
+        csr_wvalid = 0;
+        csr_wdata = '0;
+        csr_bready = 0;
+        csr_arvalid = 0;
+        csr_araddr = '0;
+        csr_rready = 0;
+        scan_en = 0;
+        test_mode = 0;
+        scan_in = '0;
+        rst_n = 0;
+        ctl_rst_n = 0;
+    end
+
+    task automatic drive_edge();
+        in_beat_t beat;
+        load_t    load;
+        if (!in_tvalid || in_taken) begin
+            if (in_queue.size() > 0 && $urandom_range(99) >= in_gap_percent) begin
+                beat = in_queue.pop_front();
+                in_tvalid = 1;
+                in_tdata = beat.data;
+                in_tkeep = beat.keep;
+                in_tlast = beat.last;
+            end else begin
+                in_tvalid = 0;
+            end
+        end
+        in_taken = 0;
+
+        if (!ld_tvalid || ld_taken) begin
+            if (load_queue.size() > 0) begin
+                load = load_queue.pop_front();
+                ld_tvalid = 1;
+                ld_tuser = load.user;
+                ld_tdata = load.data;
+            end else begin
+                ld_tvalid = 0;
+            end
+        end
+        ld_taken = 0;
+
+        if (out_ready_hold_low) begin
+            out_tready = 0;
+        end else begin
+            out_tready = ($urandom_range(99) < out_ready_percent);
+        end
+    endtask
+
+    always @(negedge clk) begin
+        drive_edge();
+    end
+
+    //------------------------------------------------------------------
+    // Monitor, sampling every port on the rising edge of clk
+    //------------------------------------------------------------------
+
+    // Register transfer bookkeeping
+    int          aw_count;
+    int          w_count;
+    int          b_count;
+    int          ar_count;
+    int          r_count;
+    logic [1:0]  last_bresp;
+    logic [1:0]  last_rresp;
+    logic [31:0] last_rdata;
+    longint      last_aw_edge;
+    longint      last_b_edge;
+    longint      last_ar_edge;
+    longint      last_r_edge;
+    longint      bvalid_rise_edge;
+    bit          write_open;
+    bit          write_address_done;
+    bit          write_data_done;
+    bit          write_applied;
+    bit          write_cut;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    bit          read_open;
+    bit          read_cut;
+    bit          csr_abort;
+    longint      csr_grace_until;
+
+    // Reset bookkeeping
+    bit          core_in_reset;
+    longint      core_fall_edge;
+    longint      core_rise_edge;
+    bit          ctl_in_reset;
+    longint      ctl_fall_edge;
+    longint      ctl_rise_edge;
+    longint      load_edge [4][4096];
+
+    // Hold window of a draining write
+    longint      hold_check_from;
+    longint      hold_check_until;
+
+    // Output stability under backpressure
+    bit           out_stalled;
+    logic [127:0] out_stalled_data;
+    logic [15:0]  out_stalled_keep;
+    logic         out_stalled_last;
+
+    longint       in_handshakes;
+    longint       ld_handshakes;
+    longint       stream_edges[$];
+    longint       latencies[$];
+
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    task automatic monitor_edge();
+        bit           ctl_edge;
+        bit           responses_allowed;
+        out_beat_t    beat;
+        out_beat_t    want;
+        logic [127:0] want_data;
+        logic [15:0]  want_keep;
+        bit           has_out;
+        int           rows;
+
+        ctl_edge = ctl_clk;
+        if (edge_count > watchdog_cycles && !finished) begin
+            error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+            finish_bench();
+        end
+
+        // Track the core reset as the port shows it
+        if (!rst_n && !core_in_reset) begin
+            core_in_reset = 1;
+            core_fall_edge = edge_count;
+            mirror_reset();
+            if (write_open && write_address_done) begin
+                write_cut = 1;
+            end
+            if (read_open) begin
+                read_cut = 1;
+            end
+            hold_check_until = 0;
+            for (int d = 0; d < 4; d++) begin
+                for (int id = 0; id < 4096; id++) begin
+                    if (load_edge[d][id] > edge_count - 64) begin
+                        table_known[d][id] = 0;
+                    end
+                end
+            end
+        end else if (rst_n && core_in_reset) begin
+            core_in_reset = 0;
+            core_rise_edge = edge_count;
+        end
+        if (core_in_reset && edge_count == core_fall_edge + 3) begin
+            expected.delete();
+            out_stalled = 0;
+        end
+
+        // Track the control reset on ctl_clk edges
+        if (ctl_edge) begin
+            if (!ctl_rst_n && !ctl_in_reset) begin
+                ctl_in_reset = 1;
+                ctl_fall_edge = ctl_edge_count;
+                csr_grace_until = ctl_edge_count + 3;
+                if (write_open) begin
+                    write_open = 0;
+                    write_cut = 1;
+                end
+                read_open = 0;
+                hold_check_until = 0;
+            end else if (ctl_rst_n && ctl_in_reset) begin
+                ctl_in_reset = 0;
+                ctl_rise_edge = ctl_edge_count;
+            end
+        end
+
+        // Check that no port takes a transfer while its logic is in reset
+        if (core_in_reset && edge_count >= core_fall_edge + 3) begin
+            if (in_tready) begin
+                error("in_tready high 3 cycles after rst_n fell");
+            end
+            if (ld_tready) begin
+                error("ld_tready high 3 cycles after rst_n fell");
+            end
+            if (out_tvalid) begin
+                error("out_tvalid high 3 cycles after rst_n fell");
+            end
+            if (ctl_edge && (csr_awready || csr_wready || csr_arready)) begin
+                error($sformatf("AXI4-Lite ready high %0d cycles after rst_n fell (awready %0d wready %0d arready %0d)",
+                                edge_count - core_fall_edge, csr_awready, csr_wready, csr_arready));
+            end
+        end
+        if (ctl_edge && ctl_in_reset && ctl_edge_count >= ctl_fall_edge + 3) begin
+            if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
+                error("AXI4-Lite ready or response high during ctl_rst_n");
+            end
+        end
+
+        // Register port
+        if (ctl_edge) begin
+            responses_allowed = (ctl_edge_count >= csr_grace_until);
+
+            // Apply a write to the reference when its response appears
+            if (csr_bvalid && write_open && !write_applied) begin
+                write_applied = 1;
+                bvalid_rise_edge = edge_count;
+                if (hold_check_until == NEVER) begin
+                    hold_check_until = edge_count;
+                end
+                if (!write_cut) begin
+                    if (csr_bresp != OKAY) begin
+                        error($sformatf("write of %08h to %03h answered %0d", write_data, write_address, csr_bresp));
+                    end
+                    mirror_write(write_address, write_data);
+                end
+            end
+            if (csr_bvalid && !write_open && responses_allowed) begin
+                error("write response with no write outstanding");
+            end
+            if (csr_rvalid && !read_open && responses_allowed) begin
+                error("read response with no read outstanding");
+            end
+            if (csr_awvalid && csr_awready) begin
+                aw_count++;
+                last_aw_edge = edge_count;
+                write_address = csr_awaddr;
+                write_address_done = 1;
+                if (core_in_reset) begin
+                    write_cut = 1;
+                end
+            end
+            if (csr_wvalid && csr_wready) begin
+                w_count++;
+                write_data = csr_wdata;
+                write_data_done = 1;
+            end
+            if (csr_awvalid && csr_awready || csr_wvalid && csr_wready) begin
+                if (write_address_done && write_data_done && !write_cut && is_draining(write_address, write_data)) begin
+                    hold_check_from = edge_count + 8;
+                    hold_check_until = NEVER;
+                end
+            end
+            if (csr_bvalid && csr_bready) begin
+                b_count++;
+                last_bresp = csr_bresp;
+                last_b_edge = edge_count;
+                write_open = 0;
+            end
+            if (csr_arvalid && csr_arready) begin
+                ar_count++;
+                last_ar_edge = edge_count;
+                read_open = 1;
+                read_cut = core_in_reset;
+            end
+            if (csr_rvalid && csr_rready) begin
+                r_count++;
+                last_rresp = csr_rresp;
+                last_rdata = csr_rdata;
+                last_r_edge = edge_count;
+                read_open = 0;
+            end
+        end
+
+        // Check that the stream ports stay held while a write drains
+        if (edge_count >= hold_check_from && edge_count < hold_check_until) begin
+            if (in_tvalid && in_tready) begin
+                error("in_ took a beat while a draining write was pending");
+            end
+            if (ld_tvalid && ld_tready) begin
+                error("ld_ took a record while a draining write was pending");
+            end
+        end
+
+        // Record loads
+        if (ld_tvalid && ld_tready) begin
+            ld_taken = 1;
+            ld_handshakes++;
+            stream_edges.push_back(edge_count);
+            if (!core_in_reset) begin
+                table_record[ld_tuser[13:12]][ld_tuser[11:0]] = ld_tdata;
+                table_known[ld_tuser[13:12]][ld_tuser[11:0]] = 1;
+                load_edge[ld_tuser[13:12]][ld_tuser[11:0]] = edge_count;
+            end else begin
+                table_known[ld_tuser[13:12]][ld_tuser[11:0]] = 0;
+            end
+        end
+
+        // Probe beats, predicted with the settings in force now
+        if (in_tvalid && in_tready) begin
+            in_taken = 1;
+            in_handshakes++;
+            stream_edges.push_back(edge_count);
+            if (!core_in_reset) begin
+                rows = in_tkeep[0] + in_tkeep[8];
+                has_out = predict(in_tdata, in_tkeep, in_tlast, want_data, want_keep);
+                accept_edge.push_back(edge_count);
+                accept_rows.push_back(rows);
+                if (has_out) begin
+                    beat.index = beats_accepted;
+                    beat.accept_edge = edge_count;
+                    beat.data = want_data;
+                    beat.keep = want_keep;
+                    beat.last = in_tlast;
+                    expected.push_back(beat);
+                end
+                if (file_mode) begin
+                    check_against_model(beats_accepted, has_out, want_data, want_keep, in_tlast);
+                end
+                beats_accepted++;
+            end
+        end
+
+        // Egress
+        if (out_stalled && !core_in_reset) begin
+            if (!out_tvalid) begin
+                error("out_tvalid fell before its beat was taken");
+            end else if (out_tdata != out_stalled_data || out_tkeep != out_stalled_keep || out_tlast != out_stalled_last) begin
+                error("out_ changed while out_tready was low");
+            end
+        end
+        out_stalled = out_tvalid && !out_tready;
+        out_stalled_data = out_tdata;
+        out_stalled_keep = out_tkeep;
+        out_stalled_last = out_tlast;
+        if (out_tvalid && out_tready) begin
+            out_beats_seen++;
+            if (expected.size() == 0) begin
+                error($sformatf("unexpected out_ beat tkeep=%04h tlast=%0d tdata=%032h", out_tkeep, out_tlast, out_tdata));
+            end else begin
+                want = expected.pop_front();
+                if (!beat_matches(out_tdata, out_tkeep, out_tlast, want.data, want.keep, want.last)) begin
+                    error($sformatf("out_ beat for in_ beat %0d: got tkeep=%04h tlast=%0d tdata=%032h, expected tkeep=%04h tlast=%0d tdata=%032h",
+                                    want.index, out_tkeep, out_tlast, out_tdata, want.keep, want.last, want.data));
+                end
+                latency_last = edge_count - want.accept_edge;
+                latencies.push_back(latency_last);
+                if (latency_last > latency_worst) begin
+                    latency_worst = latency_last;
+                end
+                completed_index = want.index;
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        monitor_edge();
+    end
+
+    // Cross-check the bench's prediction with the model's case file
+    task automatic check_against_model(input longint index, input bit has_out, input logic [127:0] data,
+                                       input logic [15:0] keep, input logic last);
+        logic [183:0] word = expect_mem[expect_pointer];
+        bit file_has = (word[183:180] == 4'h1) && (word[179:148] == index[31:0]);
+        if (file_has != has_out) begin
+            error($sformatf("model and bench disagree on whether in_ beat %0d leaves a beat", index));
+        end else if (has_out) begin
+            if (!beat_matches(data, keep, last, word[127:0], word[143:128], word[144])) begin
+                error($sformatf("model and bench disagree on the out_ beat of in_ beat %0d", index));
+            end
+        end
+        if (file_has) begin
+            expect_pointer++;
+        end
+    endtask
+
+    //------------------------------------------------------------------
+    // AXI4-Lite master, changing inputs just after a ctl_clk edge
+    //------------------------------------------------------------------
+
+    task automatic ctl_step();
+        do begin
+            @(negedge clk);
+        end while (ctl_clk !== 1'b1);
+    endtask
+
+    // Present a write just after a ctl_clk edge, or at once when asked
+    task automatic csr_write_full(input logic [11:0] address, input logic [31:0] data,
+                                  output logic [1:0] resp, output bit responded, input bit immediate = 0);
+        int     aw_before;
+        int     w_before;
+        int     b_before;
+        longint start;
+        if (!immediate) begin
+            ctl_step();
+        end
+        aw_before = aw_count;
+        w_before = w_count;
+        b_before = b_count;
+        start = edge_count;
+        write_open = 1;
+        write_address_done = 0;
+        write_data_done = 0;
+        write_applied = 0;
+        write_cut = 0;
+        write_address = address;
+        write_data = data;
+        csr_awaddr = address;
+        csr_awvalid = 1;
+        csr_wdata = data;
+        csr_wvalid = 1;
+        csr_bready = 1;
+        responded = 0;
+        resp = 2'bxx;
+        forever begin
+            @(negedge clk);
+            if (aw_count != aw_before) begin
+                csr_awvalid = 0;
+            end
+            if (w_count != w_before) begin
+                csr_wvalid = 0;
+            end
+            if (b_count != b_before) begin
+                responded = 1;
+                resp = last_bresp;
+                break;
+            end
+            if (csr_abort) begin
+                break;
+            end
+            if (edge_count - start > CSR_TIMEOUT) begin
+                error($sformatf("write to %03h got no response", address));
+                break;
+            end
+        end
+        csr_awvalid = 0;
+        csr_wvalid = 0;
+        csr_bready = 0;
+    endtask
+
+    task automatic csr_read_full(input logic [11:0] address, output logic [31:0] data,
+                                 output logic [1:0] resp, output bit responded, input bit immediate = 0);
+        int     ar_before;
+        int     r_before;
+        longint start;
+        if (!immediate) begin
+            ctl_step();
+        end
+        ar_before = ar_count;
+        r_before = r_count;
+        start = edge_count;
+        csr_araddr = address;
+        csr_arvalid = 1;
+        csr_rready = 1;
+        responded = 0;
+        data = 'x;
+        resp = 2'bxx;
+        forever begin
+            @(negedge clk);
+            if (ar_count != ar_before) begin
+                csr_arvalid = 0;
+            end
+            if (r_count != r_before) begin
+                responded = 1;
+                data = last_rdata;
+                resp = last_rresp;
+                break;
+            end
+            if (csr_abort) begin
+                break;
+            end
+            if (edge_count - start > CSR_TIMEOUT) begin
+                error($sformatf("read of %03h got no response", address));
+                break;
+            end
+        end
+        csr_arvalid = 0;
+        csr_rready = 0;
+    endtask
+
+    task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input bit immediate = 0);
+        logic [1:0] resp;
+        bit         responded;
+        csr_write_full(address, data, resp, responded, immediate);
+        if (responded && resp != OKAY) begin
+            error($sformatf("write of %08h to %03h answered %0d", data, address, resp));
+        end
+    endtask
+
+    task automatic csr_read(input logic [11:0] address, output logic [31:0] data, input bit immediate = 0);
+        logic [1:0] resp;
+        bit         responded;
+        csr_read_full(address, data, resp, responded, immediate);
+        if (responded && resp != OKAY) begin
+            error($sformatf("read of %03h answered %0d", address, resp));
+        end
+    endtask
+
+    task automatic csr_expect(input logic [11:0] address, input logic [31:0] want,
+                              input logic [31:0] mask = 32'hFFFF_FFFF, input bit immediate = 0);
+        logic [31:0] data;
+        csr_read(address, data, immediate);
+        if ((data & mask) !== (want & mask)) begin
+            error($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, want, mask));
+        end
+    endtask
+
+    //------------------------------------------------------------------
+    // Stream helpers
+    //------------------------------------------------------------------
+
+    task automatic push_beat(input logic [127:0] data, input logic [15:0] keep, input logic last);
+        in_beat_t beat;
+        beat.data = data;
+        beat.keep = keep;
+        beat.last = last;
+        for (int row = 0; row < 2; row++) begin
+            if (keep[8 * row]) begin
+                for (int d = 0; d < 4; d++) begin
+                    logic [15:0] id = data[64 * row + 16 * d +: 16];
+                    if (id[15:12] == 0) begin
+                        table_last_reference[d][id[11:0]] = beats_pushed;
+                    end
+                end
+            end
+        end
+        beats_pushed++;
+        in_queue.push_back(beat);
+    endtask
+
+    task automatic push_load(input int dim, input int id, input logic [63:0] record);
+        load_t load;
+        load.user = {dim[1:0], id[11:0]};
+        load.data = record;
+        load_queue.push_back(load);
+    endtask
+
+    task automatic wait_cycles(input int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    task automatic wait_in_sent();
+        longint start = edge_count;
+        while (in_queue.size() > 0 || in_tvalid) begin
+            @(negedge clk);
+            if (edge_count - start > DRAIN_TIMEOUT) begin
+                error($sformatf("in_ stopped taking beats, %0d still queued", in_queue.size()));
+                finish_bench();
+            end
+        end
+    endtask
+
+    task automatic wait_ld_sent();
+        longint start = edge_count;
+        while (load_queue.size() > 0 || ld_tvalid) begin
+            @(negedge clk);
+            if (edge_count - start > DRAIN_TIMEOUT) begin
+                error($sformatf("ld_ stopped taking records, %0d still queued", load_queue.size()));
+                finish_bench();
+            end
+        end
+    endtask
+
+    // Wait for every expected beat, then for STATUS.IDLE
+    task automatic drain(input bit check_idle = 1);
+        longint      start;
+        logic [31:0] status;
+        int          polls = 0;
+        wait_in_sent();
+        wait_ld_sent();
+        start = edge_count;
+        while (expected.size() > 0) begin
+            @(negedge clk);
+            if (edge_count - start > DRAIN_TIMEOUT) begin
+                error($sformatf("%0d expected out_ beats never came, oldest for in_ beat %0d",
+                                expected.size(), expected[0].index));
+                finish_bench();
+            end
+        end
+        if (check_idle) begin
+            do begin
+                csr_read(STATUS, status);
+                polls++;
+            end while (!status[0] && polls < 100);
+            if (!status[0]) begin
+                error("STATUS.IDLE stays 0 after every row has left");
+            end
+        end
+        completed_index = beats_accepted - 1;
+    endtask
+
+    //------------------------------------------------------------------
+    // Resets
+    //------------------------------------------------------------------
+
+    task automatic core_reset(input int cycles);
+        @(negedge clk);
+        rst_n = 0;
+        repeat (cycles) @(negedge clk);
+        rst_n = 1;
+    endtask
+
+    task automatic ctl_reset(input int ctl_cycles, input bit immediate = 0);
+        if (!immediate) begin
+            ctl_step();
+        end
+        ctl_rst_n = 0;
+        csr_abort = 1;
+        repeat (2 * ctl_cycles) @(negedge clk);
+        ctl_rst_n = 1;
+        csr_abort = 0;
+    endtask
+
+    // Power-up reset of both domains
+    task automatic power_up();
+        rst_n = 0;
+        ctl_rst_n = 0;
+        csr_abort = 1;
+        wait_cycles(12);
+        rst_n = 1;
+        ctl_rst_n = 1;
+        csr_abort = 0;
+        wait_cycles(2);
+        out_ready_percent = 100;
+    endtask
+
+    //------------------------------------------------------------------
+    // Cases written by the reference model
+    //------------------------------------------------------------------
+
+    longint mark_index [16];
+
+    task automatic play_case(input string name);
+        string        script_path = {"tests/cases/", name, ".script.hex"};
+        string        expect_path = {"tests/cases/", name, ".expect.hex"};
+        int           ops = 0;
+        logic [199:0] word;
+        for (int i = 0; i < SCRIPT_WORDS; i++) begin
+            script_mem[i] = '0;
+        end
+        for (int i = 0; i < EXPECT_WORDS; i++) begin
+            expect_mem[i] = '0;
+        end
+        $readmemh(script_path, script_mem);
+        $readmemh(expect_path, expect_mem);
+        expect_total = 0;
+        while (expect_total < EXPECT_WORDS && expect_mem[expect_total][183:180] == 4'h1) begin
+            expect_total++;
+        end
+        if (expect_total >= EXPECT_WORDS || expect_mem[expect_total][183:180] != 4'hF) begin
+            error($sformatf("%s has no end mark", expect_path));
+            finish_bench();
+        end
+        expect_pointer = 0;
+        file_mode = 1;
+        $display("%s: playing case %s, %0d expected out_ beats", test_name, name, expect_total);
+
+        forever begin
+            word = script_mem[ops];
+            ops++;
+            case (word[199:196])
+                4'h1: begin
+                    push_beat(word[127:0], word[143:128], word[144]);
+                end
+                4'h2: begin
+                    wait_in_sent();
+                    push_load(word[77:76], word[75:64], word[63:0]);
+                    wait_ld_sent();
+                end
+                4'h3: begin
+                    logic [1:0] resp;
+                    bit         responded;
+                    wait_in_sent();
+                    wait_ld_sent();
+                    csr_write_full(word[75:64], word[31:0], resp, responded);
+                    if (!responded || resp != word[81:80]) begin
+                        error($sformatf("write of %08h to %03h answered %0d", word[31:0], word[75:64], resp));
+                    end
+                end
+                4'h4: begin
+                    logic [31:0] data;
+                    logic [1:0]  resp;
+                    bit          responded;
+                    wait_in_sent();
+                    csr_read_full(word[75:64], data, resp, responded);
+                    if (!responded || resp != word[81:80] || (data & word[63:32]) !== word[31:0]) begin
+                        error($sformatf("read of %03h gave %08h (resp %0d), model expects %08h under mask %08h",
+                                        word[75:64], data, resp, word[31:0], word[63:32]));
+                    end
+                end
+                4'h5: begin
+                    wait_in_sent();
+                    wait_cycles(word[31:0]);
+                end
+                4'h6: begin
+                    drain();
+                end
+                4'h7: begin
+                    mark_index[word[3:0]] = beats_pushed;
+                end
+                4'h8: begin
+                    wait_in_sent();
+                    wait_ld_sent();
+                end
+                4'h9: begin
+                    push_load(word[77:76], word[75:64], word[63:0]);
+                end
+                4'hF: begin
+                    break;
+                end
+                default: begin
+                    error($sformatf("%s: bad operation %0h at line %0d", script_path, word[199:196], ops));
+                    finish_bench();
+                    break;
+                end
+            endcase
+            if (ops % 500 == 0) begin
+                $display("%s: %0d operations, %0d beats accepted, %0d out_ beats", test_name, ops, beats_accepted, out_beats_seen);
+            end
+        end
+        drain();
+        if (expect_pointer != expect_total) begin
+            error($sformatf("case %s: %0d of %0d model beats were predicted", name, expect_pointer, expect_total));
+        end
+        file_mode = 0;
+        $display("%s: case %s done, %0d beats in, %0d out", test_name, name, beats_accepted, out_beats_seen);
+    endtask
+
+    // Rows per cycle between two marked beats
+    function automatic real window_rate(input longint first, input longint last);
+        int rows = 0;
+        for (longint i = first + 1; i <= last; i++) begin
+            rows += accept_rows[i];
+        end
+        return real'(rows) / real'(accept_edge[last] - accept_edge[first]);
+    endfunction
+
+    //------------------------------------------------------------------
+    // Traffic of the bench's own
+    //------------------------------------------------------------------
+
+    int ws_ids [4][$];
+
+    function automatic logic [63:0] random_record();
+        return {$urandom(), $urandom()};
+    endfunction
+
+    // Load a working set in every bank and both macros, away from scratch rows
+    task automatic load_working_set(input int rows_per_bank);
+        int shard_row;
+        int id;
+        for (int d = 0; d < 4; d++) begin
+            ws_ids[d].delete();
+            for (int s = 0; s < 8; s++) begin
+                for (int r = 0; r < rows_per_bank; r++) begin
+                    shard_row = (r % 2) * 256 + $urandom_range(127);
+                    id = (shard_row << 3) | s;
+                    ws_ids[d].push_back(id);
+                    push_load(d, id, random_record());
+                end
+            end
+        end
+        wait_ld_sent();
+    endtask
+
+    function automatic int scratch_id();
+        int shard_row = ($urandom_range(1) * 256) + 128 + $urandom_range(127);
+        return (shard_row << 3) | $urandom_range(7);
+    endfunction
+
+    function automatic int pick_known(input int d, input int slice = -1);
+        int candidates[$];
+        foreach (ws_ids[d][i]) begin
+            if (table_known[d][ws_ids[d][i]] && (slice < 0 || ws_ids[d][i] % 8 == slice)) begin
+                candidates.push_back(ws_ids[d][i]);
+            end
+        end
+        if (candidates.size() == 0) begin
+            return -1;
+        end
+        return candidates[$urandom_range(candidates.size() - 1)];
+    endfunction
+
+    // Reload working-set rows whose loads a reset may have cut
+    task automatic repair_working_set();
+        int count = 0;
+        for (int d = 0; d < 4; d++) begin
+            foreach (ws_ids[d][i]) begin
+                if (!table_known[d][ws_ids[d][i]]) begin
+                    push_load(d, ws_ids[d][i], random_record());
+                    count++;
+                end
+            end
+        end
+        wait_ld_sent();
+        if (count > 0) begin
+            $display("%s: reloaded %0d rows that a reset may have cut", test_name, count);
+        end
+    endtask
+
+    // IDs of one row; a disabled dimension may carry any out-of-range ID
+    function automatic logic [63:0] random_row_ids(input int out_of_range_percent, input int slice = -1);
+        logic [63:0] ids;
+        int          id;
+        for (int d = 0; d < 4; d++) begin
+            if (!mirror_dim_enable[d] && $urandom_range(99) < 30) begin
+                id = ($urandom_range(1) == 0) ? 16'hFFFF : $urandom_range(16'hFFFF, 16'h1000);
+            end else if ($urandom_range(99) < out_of_range_percent) begin
+                id = $urandom_range(16'hFFFF, 16'h1000);
+            end else begin
+                id = pick_known(d, slice);
+                if (id < 0) begin
+                    $display("ERROR [bench] no known row in dimension %0d", d);
+                    error_count++;
+                    id = 16'hF000;
+                end
+            end
+            ids[16 * d +: 16] = id[15:0];
+        end
+        return ids;
+    endfunction
+
+    task automatic push_random_beats(input int count, input int out_of_range_percent, input bit end_query,
+                                     input int keep_mode = 0, input int slice = -1);
+        logic [15:0] keep;
+        logic        last;
+        for (int i = 0; i < count; i++) begin
+            keep = 16'h0101;
+            if (keep_mode != 0) begin
+                keep = $urandom_range(16'hFFFF);
+                if ($urandom_range(99) < 60) begin
+                    keep = keep | 16'h0101;
+                end
+            end
+            last = end_query ? (i == count - 1) : ($urandom_range(99) < 3);
+            push_beat({random_row_ids(out_of_range_percent, slice), random_row_ids(out_of_range_percent, slice)}, keep, last);
+        end
+    endtask
+
+    // Predicates that pass about seven records in eight for each dimension
+    task automatic standard_settings();
+        for (int d = 0; d < 4; d++) begin
+            csr_write(12'h100 + 12'h40 * d + 12'h8 * d, 32'h1000);
+            csr_write(12'h104 + 12'h40 * d + 12'h8 * d, 32'hEFFF);
+            csr_write(12'h120 + 12'h40 * d, 32'h1 << d);
+            csr_write(12'h124 + 12'h40 * d, (d + 1) % 4);
+        end
+        csr_write(OUTPUT_SELECT, 32'h31);
+    endtask
+
+    task automatic random_settings();
+        int d = $urandom_range(3);
+        int f = $urandom_range(3);
+        case ($urandom_range(5))
+            0: csr_write(DIM_ENABLE, $urandom_range(15));
+            1: csr_write(OUTPUT_SELECT, $urandom());
+            2: csr_write(12'h100 + 12'h40 * d + 12'h8 * f, $urandom_range(16'h4000));
+            3: csr_write(12'h104 + 12'h40 * d + 12'h8 * f, $urandom_range(16'hFFFF, 16'hB000));
+            4: csr_write(12'h120 + 12'h40 * d, $urandom_range(15));
+            default: csr_write(12'h124 + 12'h40 * d, $urandom_range(3));
+        endcase
+    endtask
+
+    //------------------------------------------------------------------
+    // Runs
+    //------------------------------------------------------------------
+
+    task automatic run_workload();
+        real rate;
+        power_up();
+        play_case("workload");
+        rate = window_rate(mark_index[1], mark_index[2]);
+        $display("workload: beats %0d to %0d accepted in %0d cycles", mark_index[1], mark_index[2],
+                 accept_edge[mark_index[2]] - accept_edge[mark_index[1]]);
+        $display("FIGURE spread_rows_per_cycle %0.3f", rate);
+        if (rate < 2.0) begin
+            error($sformatf("spread IDs take %0.3f rows per cycle, the requirement is 2", rate));
+        end
+    endtask
+
+    task automatic run_hot_bank();
+        real rate_near;
+        real rate_far;
+        power_up();
+        play_case("hot_bank");
+        rate_near = window_rate(mark_index[1], mark_index[2]);
+        rate_far = window_rate(mark_index[3], mark_index[4]);
+        $display("hot_bank: slice 0 takes %0.3f rows per cycle, slice 7 takes %0.3f", rate_near, rate_far);
+        $display("FIGURE hot_rows_per_cycle %0.3f", (rate_near < rate_far) ? rate_near : rate_far);
+        if (rate_near < 1.0 || rate_far < 1.0) begin
+            error("a hot bank takes less than one row per cycle, the requirement is 1");
+        end
+    endtask
+
+    task automatic run_latency();
+        longint loaded_worst = 0;
+        power_up();
+        play_case("latency");
+        for (int i = 3; i < latencies.size(); i++) begin
+            if (latencies[i] > loaded_worst) begin
+                loaded_worst = latencies[i];
+            end
+        end
+        $display("latency: lone row in slice 0 %0d cycles, in slice 7 %0d, in both %0d, loaded pattern worst %0d",
+                 latencies[0], latencies[1], latencies[2], loaded_worst);
+        $display("FIGURE far_latency_cycles %0d", latency_worst);
+        if (latency_worst > 18) begin
+            error($sformatf("a far row took %0d cycles, the limit is 18", latency_worst));
+        end
+    endtask
+
+    task automatic run_loads();
+        power_up();
+        play_case("loads");
+    endtask
+
+    task automatic run_backpressure();
+        power_up();
+        out_ready_percent = 40;
+        in_gap_percent = 10;
+        fork
+            play_case("backpressure");
+            begin
+                // Vary egress backpressure while the case runs
+                wait_cycles(20);
+                while (file_mode) begin
+                    wait_cycles($urandom_range(200, 20));
+                    case ($urandom_range(3))
+                        0: out_ready_percent = 0;
+                        1: out_ready_percent = 10;
+                        2: out_ready_percent = 50;
+                        default: out_ready_percent = 90;
+                    endcase
+                end
+            end
+        join
+        out_ready_percent = 100;
+    endtask
+
+    task automatic run_random();
+        int          beats;
+        int          d;
+        int          id;
+        logic [63:0] ids;
+        power_up();
+        standard_settings();
+        load_working_set(12);
+        $display("random: seed %0d, working set loaded", seed);
+        for (int query = 0; query < 30; query++) begin
+            beats = $urandom_range(60, 5);
+            out_ready_percent = ($urandom_range(3) == 0) ? $urandom_range(100, 10) : 100;
+            in_gap_percent = ($urandom_range(3) == 0) ? $urandom_range(50) : 0;
+
+            // Change settings between queries or with beats still queued
+            if ($urandom_range(1)) begin
+                random_settings();
+            end
+            push_random_beats(beats / 2, 5, 0, $urandom_range(1));
+            if ($urandom_range(2) == 0) begin
+                random_settings();
+            end
+
+            // Reload rows whose lookups have left, then look them up at once
+            for (int i = 0; i < 3; i++) begin
+                d = $urandom_range(3);
+                id = ws_ids[d][$urandom_range(ws_ids[d].size() - 1)];
+                if (table_last_reference[d][id] <= completed_index) begin
+                    wait_in_sent();
+                    push_load(d, id, random_record());
+                    wait_ld_sent();
+                    ids = random_row_ids(5);
+                    ids[16 * d +: 16] = id[15:0];
+                    push_beat({random_row_ids(5), ids}, 16'h0101, 0);
+                end
+            end
+            push_random_beats(beats - beats / 2, 5, 1, $urandom_range(1));
+            if ($urandom_range(3) == 0) begin
+                drain();
+                csr_expect(RANGE_ERRORS, mirror_range_errors);
+                if ($urandom_range(1)) begin
+                    csr_write(RANGE_ERRORS, $urandom());
+                end
+            end
+            $display("random: query %0d, %0d beats in, %0d out", query, beats_accepted, out_beats_seen);
+        end
+        out_ready_percent = 100;
+        in_gap_percent = 0;
+        drain();
+        csr_expect(RANGE_ERRORS, mirror_range_errors);
+    endtask
+
+    //------------------------------------------------------------------
+    // Register run
+    //------------------------------------------------------------------
+
+    // Offer one beat at a set cycle around a draining write
+    task automatic skid_case(input int offset, input logic [11:0] address, input logic [31:0] value, input int id);
+        logic [63:0] ids;
+        longint accepted_before;
+        ids = {16'(pick_known(3)), 16'(pick_known(2)), 16'(pick_known(1)), 16'(id)};
+        accepted_before = beats_accepted;
+        fork
+            csr_write(address, value);
+            begin
+                wait_cycles(offset);
+                push_beat({64'd0, ids}, 16'h0001, 1);
+            end
+        join
+        drain(0);
+        $display("registers: write to %03h, beat offered %0d cycles in, accepted %0d cycles after the address handshake, response at %0d",
+                 address, offset, accept_edge[accepted_before] - last_aw_edge, bvalid_rise_edge - last_aw_edge);
+    endtask
+
+    task automatic run_registers();
+        int          id;
+        int          responses_before;
+        logic [31:0] data;
+        logic [15:0] code;
+        power_up();
+        play_case("registers");
+
+        // Sweep a beat over the cycles around draining writes
+        $display("registers: beats offered around draining writes");
+        load_working_set(2);
+        for (int d = 0; d < 4; d++) begin
+            csr_write(12'h120 + 12'h40 * d, 32'h0);
+        end
+        csr_write(DIM_ENABLE, 32'hF);
+        id = pick_known(0);
+        code = table_record[0][id][15:0];
+        csr_write(12'h104, 32'hFFFF);
+        csr_write(12'h120, 32'h1);
+        for (int offset = 0; offset < 14; offset++) begin
+            skid_case(offset, 12'h100, (offset % 2) ? 32'(code) : 32'(code) + 1, id);
+        end
+        csr_write(12'h100, 32'(code) + 1);
+        for (int offset = 0; offset < 10; offset++) begin
+            skid_case(offset, DIM_ENABLE, (offset % 2) ? 32'hF : 32'hE, id);
+        end
+        csr_write(DIM_ENABLE, 32'hF);
+        csr_write(12'h120, 32'h0);
+        for (int offset = 0; offset < 10; offset++) begin
+            skid_case(offset, OUTPUT_SELECT, (offset % 2) ? 32'h10 : 32'h32, id);
+        end
+        for (int offset = 0; offset < 10; offset++) begin
+            skid_case(offset, 12'h124 + 12'h40 * (offset % 4), offset % 4, id);
+        end
+        csr_write(12'h100, 32'h0);
+
+        // Hold a draining write while out_ is stalled
+        $display("registers: draining write with out_tready low");
+        out_ready_hold_low = 1;
+        push_random_beats(60, 0, 1);
+        wait_cycles(100);
+        csr_expect(STATUS, 32'h0, 32'h1);
+        responses_before = b_count;
+        fork
+            csr_write(OUTPUT_SELECT, 32'h23);
+            begin
+                wait_cycles(150);
+                if (b_count != responses_before) begin
+                    error("draining write answered while rows still waited on out_");
+                end
+                out_ready_hold_low = 0;
+            end
+        join
+        push_random_beats(20, 0, 1);
+        drain();
+
+        // One beat waiting on out_ leaves the engine idle
+        out_ready_hold_low = 1;
+        push_beat({random_row_ids(0), random_row_ids(0)}, 16'h0000, 1);
+        wait_cycles(60);
+        csr_expect(STATUS, 32'h1, 32'h1);
+        out_ready_hold_low = 0;
+        drain();
+
+        // Read and write offered in the same cycle
+        $display("registers: read and write in one cycle");
+        for (int i = 0; i < 4; i++) begin
+            logic [31:0] old_value;
+            logic [31:0] value;
+            old_value = mirror_read(IRQ_ENABLE);
+            value = i % 2;
+            fork
+                csr_write(IRQ_ENABLE, value);
+                csr_read(IRQ_ENABLE, data);
+            join
+            if (data !== old_value && data !== value) begin
+                error($sformatf("IRQ_ENABLE read beside a write gave %08h", data));
+            end
+            csr_expect(IRQ_ENABLE, value);
+        end
+        csr_write(IRQ_ENABLE, 0);
+    endtask
+
+    //------------------------------------------------------------------
+    // BIST runs
+    //------------------------------------------------------------------
+
+    longint bist_start_edge;
+    longint bist_busy_low_edge;
+    longint bist_last_busy_ar_edge;
+    longint bist_b_edge;
+
+    // Start BIST and poll STATUS until it reports done
+    task automatic bist_run(output logic [31:0] status);
+        int     polls = 0;
+        longint ar_edge;
+        csr_write(CONTROL, 32'h1);
+        bist_start_edge = last_aw_edge;
+        bist_b_edge = last_b_edge;
+        bist_last_busy_ar_edge = bist_b_edge;
+        forever begin
+            csr_read(STATUS, status);
+            ar_edge = last_ar_edge;
+            polls++;
+            if (polls == 1 && !status[1]) begin
+                error("STATUS.BIST_BUSY is 0 right after the BIST_START response");
+            end
+            if (!status[1]) begin
+                break;
+            end
+            bist_last_busy_ar_edge = ar_edge;
+            if (polls > 3000) begin
+                error("BIST never finished");
+                finish_bench();
+            end
+        end
+        bist_busy_low_edge = last_r_edge;
+        mirror_bist_done = 1;
+        mirror_irq_status = 1;
+
+        // Check that both stream ports stayed held during the run
+        foreach (stream_edges[i]) begin
+            if (stream_edges[i] > bist_b_edge && stream_edges[i] <= bist_last_busy_ar_edge) begin
+                error($sformatf("a stream port took a transfer at cycle %0d while BIST ran", stream_edges[i]));
+                break;
+            end
+        end
+        $display("%s: BIST done after %0d STATUS polls, STATUS %08h", test_name, polls, status);
+    endtask
+
+    task automatic check_bist_results(input int fault_slice, input int fault_macro, input int fault_address);
+        logic [31:0] data;
+        int          failing = 0;
+        for (int s = 0; s < 8; s++) begin
+            for (int m = 0; m < 8; m++) begin
+                csr_read(12'h800 + 12'h40 * s + 12'h4 * m, data);
+                if (s == fault_slice && m == fault_macro) begin
+                    if (data[31] !== 1'b1 || data[7:0] !== fault_address[7:0] || data[30:8] !== 0) begin
+                        error($sformatf("BIST_RESULT(%0d,%0d) is %08h, expected a fail at address %0d", s, m, data, fault_address));
+                    end
+                end else if (data[31:8] !== 0) begin
+                    error($sformatf("BIST_RESULT(%0d,%0d) is %08h, expected a pass", s, m, data));
+                end
+                failing += data[31];
+            end
+        end
+        $display("%s: %0d of 64 macros report a failure", test_name, failing);
+    endtask
+
+    task automatic run_mbist();
+        logic [31:0] status;
+        longint      cycles;
+        power_up();
+        csr_write(IRQ_ENABLE, 32'h1);
+
+        // Time a run from an idle engine
+        $display("mbist: run from an idle engine");
+        bist_run(status);
+        cycles = bist_busy_low_edge - bist_start_edge;
+        $display("mbist: start write at cycle %0d, STATUS.BIST_BUSY read 0 at cycle %0d", bist_start_edge, bist_busy_low_edge);
+        $display("FIGURE mbist_cycles %0d", cycles);
+        if (cycles > 3000) begin
+            error($sformatf("BIST took %0d cycles, the limit is 3000", cycles));
+        end
+        if (status[3:1] !== 3'b100) begin
+            error($sformatf("STATUS after a passing run is %08h", status));
+        end
+        wait_cycles(4);
+        if (csr_irq !== 1'b1) begin
+            error("csr_irq low after a run finished with IRQ_ENABLE set");
+        end
+        check_bist_results(-1, -1, 0);
+        csr_expect(IRQ_STATUS, 32'h1);
+        csr_write(IRQ_STATUS, 32'h1);
+        wait_cycles(4);
+        if (csr_irq !== 1'b0) begin
+            error("csr_irq stays high after IRQ_STATUS was cleared");
+        end
+
+        // Start a run behind traffic, with beats and loads offered during it
+        $display("mbist: run started behind traffic");
+        standard_settings();
+        load_working_set(8);
+        push_random_beats(80, 2, 1);
+        wait_cycles(20);
+        fork
+            bist_run(status);
+            begin
+                wait_cycles(60);
+                push_random_beats(4, 0, 1);
+                push_load(0, 1, 64'h0123_4567_89AB_CDEF);
+            end
+        join
+        if (status[3:1] !== 3'b100) begin
+            error($sformatf("STATUS after a passing run is %08h", status));
+        end
+
+        // Tables read zero after a run, then load again
+        csr_write(12'h120, 32'h0);
+        push_random_beats(10, 0, 1);
+        drain();
+        load_working_set(8);
+        push_random_beats(40, 0, 1);
+        drain();
+
+        // Core reset during a run stops it and never replays the start
+        $display("mbist: core reset in the middle of a run");
+        csr_write(CONTROL, 32'h1);
+        wait_cycles(700);
+        core_reset(8);
+        wait_cycles(30);
+        for (int d = 0; d < 4; d++) begin
+            for (int id = 0; id < 4096; id++) begin
+                table_known[d][id] = 0;
+            end
+        end
+        for (int i = 0; i < 10; i++) begin
+            csr_expect(STATUS, 32'h1, 32'hF);
+        end
+        csr_expect(12'h800, 32'h0);
+        csr_expect(12'h9FC, 32'h0);
+        load_working_set(4);
+        push_random_beats(40, 0, 1);
+        drain();
+        csr_expect(STATUS, 32'h1, 32'hF);
+    endtask
+
+    task automatic run_mbist_fault();
+        logic [31:0] status;
+        int fault_slice = 5;
+        int fault_macro = 5;
+        int fault_address = 77;
+        void'($value$plusargs("fault_slice=%d", fault_slice));
+        void'($value$plusargs("fault_macro=%d", fault_macro));
+        void'($value$plusargs("ram_fault_address=%d", fault_address));
+        power_up();
+        $display("mbist_fault: expecting slice %0d macro %0d to fail at address %0d", fault_slice, fault_macro, fault_address);
+
+        // Restart a run part way, then let the second one finish
+        csr_write(CONTROL, 32'h1);
+        wait_cycles(300);
+        bist_run(status);
+        if (status[3:1] !== 3'b110) begin
+            error($sformatf("STATUS after a failing run is %08h", status));
+        end
+        check_bist_results(fault_slice, fault_macro, fault_address);
+    endtask
+
+    //------------------------------------------------------------------
+    // Reset run
+    //------------------------------------------------------------------
+
+    bit traffic_on;
+
+    // Keep in_ and ld_ busy in the background, loads going to scratch rows
+    task automatic background_traffic();
+        while (traffic_on) begin
+            if (in_queue.size() < 8) begin
+                push_random_beats(4, 3, $urandom_range(3) == 0);
+            end
+            if (load_queue.size() < 2 && $urandom_range(3) == 0) begin
+                push_load($urandom_range(3), scratch_id(), random_record());
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    // Check that in_ opens within 8 cycles of the end of rst_n
+    task automatic check_ingress_opens();
+        longint release_edge = edge_count;
+        while (!in_tready) begin
+            if (edge_count - release_edge >= 8) begin
+                error("in_tready not back 8 cycles after rst_n rose");
+                break;
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    task automatic settle_after_reset();
+        traffic_on = 0;
+        wait_in_sent();
+        wait_ld_sent();
+        drain();
+        repair_working_set();
+    endtask
+
+    task automatic run_resets();
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [1:0]  resp;
+        bit          responded;
+        power_up();
+        standard_settings();
+        load_working_set(8);
+
+        // Core reset alone in mid-traffic, a read open and a write waiting
+        $display("resets: rst_n alone in mid-traffic");
+        traffic_on = 1;
+        fork
+            background_traffic();
+            begin
+                wait_cycles(150);
+                fork
+                    begin
+                        csr_read_full(12'h104, data, resp, responded);
+                        if (!responded || !(resp == SLVERR && data === 0 || resp == OKAY && (data === 32'hEFFF || data === 32'hFFFF))) begin
+                            error($sformatf("read cut by rst_n: responded %0d resp %0d data %08h", responded, resp, data));
+                        end
+                        csr_write(IRQ_ENABLE, 32'h1);
+                    end
+                    begin
+                        wait_cycles(3);
+                        core_reset(8);
+                        check_ingress_opens();
+                    end
+                join
+                csr_expect(IRQ_ENABLE, 32'h1);
+                csr_expect(DIM_ENABLE, 32'hF);
+                csr_expect(12'h100, 32'h0);
+                wait_cycles(100);
+                settle_after_reset();
+            end
+        join
+
+        // Control reset alone in mid-traffic, a slice read open
+        $display("resets: ctl_rst_n alone in mid-traffic");
+        standard_settings();
+        traffic_on = 1;
+        fork
+            background_traffic();
+            begin
+                wait_cycles(100);
+                fork
+                    csr_read_full(12'h1A4, data, resp, responded);
+                    begin
+                        ctl_step();
+                        ctl_step();
+                        ctl_reset(4, 1);
+                    end
+                join
+                if (responded) begin
+                    error("a read cut by ctl_rst_n still answered");
+                end
+                csr_expect(12'h1A4, mirror_read(12'h1A4), 32'hFFFF_FFFF, 1);
+
+                // Idempotent draining write cut by ctl_rst_n under traffic
+                fork
+                    csr_write_full(12'h100, mirror_read(12'h100), resp, responded);
+                    begin
+                        wait_cycles(6);
+                        ctl_reset(4);
+                    end
+                join
+                csr_expect(12'h100, mirror_read(12'h100), 32'hFFFF_FFFF, 1);
+                wait_cycles(100);
+                settle_after_reset();
+            end
+        join
+
+        // Both resets at their minimum lengths, in each order
+        $display("resets: both resets together and overlapping");
+        for (int order = 0; order < 3; order++) begin
+            traffic_on = 1;
+            fork
+                background_traffic();
+                begin
+                    wait_cycles(80);
+                    fork
+                        begin
+                            if (order == 1) begin
+                                wait_cycles(5);
+                            end
+                            core_reset(8);
+                        end
+                        begin
+                            if (order == 2) begin
+                                wait_cycles(5);
+                            end
+                            ctl_reset(4);
+                            csr_write(IRQ_ENABLE, 32'h1, 1);
+                        end
+                    join
+                    csr_expect(IRQ_ENABLE, 32'h1);
+                    csr_expect(DIM_ENABLE, 32'hF);
+                    wait_cycles(60);
+                    settle_after_reset();
+                end
+            join
+        end
+        standard_settings();
+
+        // Completed writes are not replayed after rst_n, both toggle parities
+        $display("resets: completed writes are not replayed after rst_n");
+        for (int parity = 0; parity < 2; parity++) begin
+            if (parity) begin
+                csr_read(STATUS, data);
+            end
+            csr_write(DIM_ENABLE, 32'h5);
+            csr_write(12'h108, 32'h77);
+            core_reset(8);
+            csr_expect(DIM_ENABLE, 32'hF, 32'hFFFF_FFFF, 1);
+            csr_expect(12'h108, 32'h0);
+            wait_cycles(40);
+            csr_expect(DIM_ENABLE, 32'hF);
+        end
+
+        // A draining write cut by rst_n answers SLVERR, both parities
+        $display("resets: draining write cut by rst_n");
+        for (int parity = 0; parity < 2; parity++) begin
+            if (parity) begin
+                csr_read(STATUS, data);
+            end
+            out_ready_hold_low = 1;
+            push_random_beats(60, 0, 1);
+            wait_cycles(80);
+            fork
+                begin
+                    int responses_before = b_count;
+                    csr_write_full(DIM_ENABLE, 32'h3, resp, responded);
+                    if (!responded || resp != SLVERR) begin
+                        error($sformatf("draining write cut by rst_n answered %0d (responded %0d), expected SLVERR", resp, responded));
+                    end
+                end
+                begin
+                    int responses_before = b_count;
+                    wait_cycles(60);
+                    if (b_count != responses_before) begin
+                        error("draining write answered before the engine drained");
+                    end
+                    core_reset(8);
+                end
+            join
+            out_ready_hold_low = 0;
+            in_queue.delete();
+            wait_in_sent();
+            csr_expect(DIM_ENABLE, 32'hF);
+            drain();
+        end
+        repair_working_set();
+
+        // A lone ctl_rst_n after a completed write creates no request
+        $display("resets: ctl_rst_n after a completed write creates no request");
+        for (int parity = 0; parity < 2; parity++) begin
+            csr_write(RANGE_ERRORS, 32'h0);
+            if (parity) begin
+                csr_read(STATUS, data);
+            end
+            push_random_beats(20, 30, 1);
+            drain();
+            csr_write(RANGE_ERRORS, 32'h0);
+            push_random_beats(20, 30, 1);
+            drain();
+            value = mirror_range_errors;
+            if (value == 0) begin
+                error("bench: no range errors were made");
+            end
+            ctl_reset(4);
+            csr_expect(RANGE_ERRORS, value, 32'hFFFF_FFFF, 1);
+            wait_cycles(20);
+            csr_expect(RANGE_ERRORS, value);
+        end
+
+        // Control reset in each cycle of a slice register read and write
+        $display("resets: ctl_rst_n in each cycle of slice register transfers");
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int offset = 0; offset < 24; offset++) begin
+                logic [11:0] target;
+                logic [11:0] source;
+                logic [31:0] old_value;
+                logic [31:0] new_value;
+                logic [31:0] probe;
+                target = 12'h100 + 12'h40 * 3 + 12'h8 * 2;
+                source = 12'h104 + 12'h40 * 2;
+                old_value = mirror_read(target);
+                new_value = 32'h1000 + 32'(offset) + 32'h100 * kind;
+                probe = 32'h2000 + 32'(offset);
+                fork
+                    begin
+                        if (kind == 0) begin
+                            csr_read_full(source, data, resp, responded);
+                        end else begin
+                            csr_write_full(target, new_value, resp, responded);
+                        end
+                    end
+                    begin
+                        ctl_step();
+                        repeat (offset) ctl_step();
+                        ctl_reset(4, 1);
+                    end
+                join
+                if (responded && (resp != OKAY || (kind == 0 && data !== mirror_read(source)))) begin
+                    error($sformatf("transfer finished before ctl_rst_n answered %0d with %08h", resp, data));
+                end
+
+                // Access at once, then read back both registers
+                csr_write(12'h104 + 12'h40 * 1 + 12'h8 * 3, probe, 1);
+                csr_expect(12'h104 + 12'h40 * 1 + 12'h8 * 3, probe);
+                csr_read(target, data);
+                if (kind == 1 && data !== old_value && data !== new_value) begin
+                    error($sformatf("slice write cut by ctl_rst_n left %08h, neither old %08h nor new %08h", data, old_value, new_value));
+                end else if (kind == 0 && data !== old_value) begin
+                    error($sformatf("slice register changed beside a cut read: %08h", data));
+                end
+                mirror_write(target, data);
+                if (offset % 2) begin
+                    csr_read(STATUS, data);
+                end
+            end
+        end
+
+        // Core reset in each cycle of a slice register write
+        $display("resets: rst_n in each cycle of a slice register write");
+        for (int offset = 0; offset < 30; offset++) begin
+            logic [11:0] target;
+            bit          cut;
+            target = 12'h100 + 12'h40 * 1 + 12'h8 * 1;
+            fork
+                begin
+                    csr_write_full(target, 32'h4321, resp, responded);
+                    cut = write_cut;
+                    if (!responded || (resp != OKAY && !(cut && resp == SLVERR))) begin
+                        error($sformatf("write beside rst_n answered %0d (responded %0d, cut %0d)", resp, responded, cut));
+                    end
+                end
+                begin
+                    wait_cycles(offset);
+                    core_reset(8);
+                end
+            join
+            wait_cycles(12);
+            csr_expect(target, mirror_read(target));
+            csr_write(12'h104, 32'h1234 + offset);
+            csr_expect(12'h104, 32'h1234 + offset);
+            csr_expect(target, mirror_read(target));
+            if (offset % 2) begin
+                csr_read(STATUS, data);
+            end
+        end
+
+        // Core reset with hot-bank credits spent, then hot traffic
+        $display("resets: rst_n with hot-bank credits at zero");
+        repair_working_set();
+        for (int stalled = 0; stalled < 2; stalled++) begin
+            out_ready_hold_low = stalled;
+            push_random_beats(120, 0, 0, 0, 0);
+            wait_cycles(stalled ? 200 : 60);
+            if (stalled && in_tready) begin
+                error("bench: in_ still open with out_ stalled");
+            end
+            core_reset(8);
+            in_queue.delete();
+            out_ready_hold_low = 0;
+            wait_in_sent();
+            wait_cycles(4);
+            repair_working_set();
+            for (int s = 0; s < 8; s += 7) begin
+                longint first;
+                longint last;
+                real    rate;
+                push_random_beats(200, 0, 1, 0, s);
+                drain();
+                first = beats_accepted - 180;
+                last = beats_accepted - 20;
+                rate = window_rate(first, last);
+                $display("resets: hot bank in slice %0d after the reset takes %0.3f rows per cycle", s, rate);
+                if (rate < 1.0) begin
+                    error("hot bank below one row per cycle after a reset with its credits spent");
+                end
+            end
+        end
+    endtask
+
+    //------------------------------------------------------------------
+    // Main
+    //------------------------------------------------------------------
+
+    initial begin
+        test_name = "workload";
+        seed = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        watchdog_cycles = 60000;
+        error_count = 0;
+        finished = 0;
+        file_mode = 0;
+        in_gap_percent = 0;
+        out_ready_percent = 0;
+        out_ready_hold_low = 0;
+        in_taken = 0;
+        ld_taken = 0;
+        csr_abort = 0;
+        beats_accepted = 0;
+        beats_pushed = 0;
+        completed_index = -1;
+        latency_worst = 0;
+        out_beats_seen = 0;
+        unknown_lookup_reported = 0;
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        ar_count = 0;
+        r_count = 0;
+        write_open = 0;
+        read_open = 0;
+        write_cut = 0;
+        hold_check_from = NEVER;
+        hold_check_until = 0;
+        csr_grace_until = 0;
+        core_in_reset = 0;
+        ctl_in_reset = 0;
+        out_stalled = 0;
+        in_handshakes = 0;
+        ld_handshakes = 0;
+        bvalid_rise_edge = -1;
+        last_b_edge = -1;
+        traffic_on = 0;
+        mirror_reset();
+        for (int d = 0; d < 4; d++) begin
+            for (int id = 0; id < 4096; id++) begin
+                table_known[d][id] = 0;
+                table_last_reference[d][id] = -1;
+                load_edge[d][id] = -1000;
+            end
+        end
+        $display("%s: start, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+        case (test_name)
+            "workload": run_workload();
+            "hot_bank": run_hot_bank();
+            "latency": run_latency();
+            "mbist": run_mbist();
+            "mbist_fault": run_mbist_fault();
+            "resets": run_resets();
+            "registers": run_registers();
+            "loads": run_loads();
+            "backpressure": run_backpressure();
+            "random": run_random();
+            default: error($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (expected.size() != 0) begin
+            error($sformatf("%0d expected out_ beats left at the end", expected.size()));
+        end
+        finish_bench();
+    end
+
+endmodule

@@ -1,0 +1,42 @@
+# Testbench runs
+
+SIM_DIR     := $(BUILD)/bench
+SIM_THREADS ?= 4
+SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/casper_jpu.json'))['files']))")
+SIM_MODELS  := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
+SIM_BENCH   := tb/casper_jpu_tb.sv
+SIM_BINARY  := $(SIM_DIR)/obj/Vcasper_jpu_tb
+SIM_WAIVE   := -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-PINMISSING -Wno-LATCH -Wno-ZERODLY
+
+.PHONY: sim sim-build bench bench-top bench-slice
+
+$(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) $(SIM_WAIVE) --top-module casper_jpu_tb \
+		-Mdir $(SIM_DIR)/obj $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+		|| (tail -30 $(SIM_DIR)/build.log; exit 1)
+
+sim-build: $(SIM_BINARY)
+
+# Run every bench run of the top's design file and print its verdict
+sim: $(SIM_BINARY)
+	@python3 -c "import json; [print(p) for p in json.load(open('designs/casper_jpu.json'))['bench']['plusargs']]" | \
+	{ failed=0; while read -r plusargs; do \
+		name=$$(echo $$plusargs | sed 's/+test=//; s/ .*//'); \
+		start=$$(date +%s.%N); \
+		$(SIM_BINARY) $$plusargs +period_ns=1.0 > $(SIM_DIR)/$$name.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/$$name.log | tail -1); \
+		[ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
+		printf "%-14s %-22s %6.2f s  %s\n" "$$name" "$$verdict" "$$seconds" "$$(grep FIGURE $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+		case "$$verdict" in "BENCH PASS") ;; *) failed=1; grep -m 5 ERROR $(SIM_DIR)/$$name.log ;; esac; \
+	done; exit $$failed; }
+
+# Run the sign-off bench check at both levels
+bench: bench-slice bench-top
+
+bench-top:
+	signoff run signoff/casper_jpu.toml --only lock,design,bench --out $(BUILD)/signoff_bench_top
+
+bench-slice:
+	signoff run signoff/bank_slice.toml --only lock,design,bench --out $(BUILD)/signoff_bench_slice

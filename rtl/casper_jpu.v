@@ -320,17 +320,15 @@ module casper_jpu (
     // Return merge
     wire [3:0]   north_ready;
     wire [3:0]   south_ready;
-    wire [111:0] candidate_tag;
-    wire [15:0]  candidate_first;
-    wire [15:0]  candidate_second;
-    wire [3:0]   first_pass;
-    wire [63:0]  first_code;
-    wire [3:0]   second_pass;
-    wire [63:0]  second_code;
+    wire [7:0]   write_valid;
+    wire [55:0]  write_tag;
+    wire [7:0]   write_pass;
+    wire [127:0] write_code;
 
     return_merge u_return_merge (
         .clk              (clk),
         .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
         .north_valid      (ret_result_valid[3]),
         .north_tag        (ret_result_tag[3]),
         .north_pass       (ret_result_pass[3]),
@@ -341,13 +339,10 @@ module casper_jpu (
         .south_pass       (ret_result_pass[4]),
         .south_code       (ret_result_code[4]),
         .south_ready      (south_ready),
-        .candidate_tag    (candidate_tag),
-        .candidate_first  (candidate_first),
-        .candidate_second (candidate_second),
-        .first_pass       (first_pass),
-        .first_code       (first_code),
-        .second_pass      (second_pass),
-        .second_code      (second_code)
+        .write_valid      (write_valid),
+        .write_tag        (write_tag),
+        .write_pass       (write_pass),
+        .write_code       (write_code)
     );
 
     // Reorder buffer
@@ -372,13 +367,10 @@ module casper_jpu (
         .pair_free        (pair_free),
         .alloc_seq        (alloc_seq),
         .empty            (rob_empty),
-        .candidate_tag    (candidate_tag),
-        .candidate_first  (candidate_first),
-        .candidate_second (candidate_second),
-        .first_pass       (first_pass),
-        .first_code       (first_code),
-        .second_pass      (second_pass),
-        .second_code      (second_code),
+        .write_valid      (write_valid),
+        .write_tag        (write_tag),
+        .write_pass       (write_pass),
+        .write_code       (write_code),
         .output_select    (output_select),
         .retire           (retire_head),
         .head_done        (head_done),
@@ -397,6 +389,7 @@ module casper_jpu (
     retire u_retire (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .head_done    (head_done),
         .head_present (head_present),
         .head_survive (head_survive),

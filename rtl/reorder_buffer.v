@@ -16,13 +16,10 @@ module reorder_buffer #(
     output wire [5:0]   alloc_seq,
     output reg          empty,
 
-    input  wire [111:0] candidate_tag,
-    input  wire [15:0]  candidate_first,
-    input  wire [15:0]  candidate_second,
-    input  wire [3:0]   first_pass,
-    input  wire [63:0]  first_code,
-    input  wire [3:0]   second_pass,
-    input  wire [63:0]  second_code,
+    input  wire [7:0]   write_valid,
+    input  wire [55:0]  write_tag,
+    input  wire [7:0]   write_pass,
+    input  wire [127:0] write_code,
     input  wire [3:0]   output_select,
 
     input  wire         retire,
@@ -39,70 +36,124 @@ module reorder_buffer #(
     reg  [4:0]       alloc_index;
     reg              alloc_wrap;
     reg  [PAIRS-1:0] head_onehot;
+    reg  [4:0]       head_index;
     reg  [4:0]       occupancy;
 
     wire [PAIRS-1:0] pair_valid;
-    wire [PAIRS-1:0] pair_done;
     wire [PAIRS-1:0] pair_last;
     wire [ROWS-1:0]  row_present;
     wire [ROWS-1:0]  row_survive;
-    wire [4*ROWS-1:0] row_done_next;
+    wire [4*ROWS-1:0] row_done;
     wire [32*ROWS-1:0] row_code;
 
     genvar row;
     genvar pair;
-    genvar dim;
+    genvar port;
 
     // Select the two projected dimensions, fixed while rows are in flight
-    wire [1:0]  select0 = output_select[1:0];
-    wire [1:0]  select1 = output_select[3:2];
-    wire [15:0] field0_first_code  = first_code[16 * select0 +: 16];
-    wire [15:0] field0_second_code = second_code[16 * select0 +: 16];
-    wire [15:0] field1_first_code  = first_code[16 * select1 +: 16];
-    wire [15:0] field1_second_code = second_code[16 * select1 +: 16];
+    wire [1:0] select0 = output_select[1:0];
+    wire [1:0] select1 = output_select[3:2];
 
-    // Update each row from allocation and from the merge ports
+    // Fill the allocated pair one cycle after issue, which keeps the
+    // router's issue decision off the row enables
+    reg [PAIRS-1:0] fill_pair;
+    reg [1:0]       fill_present;
+    reg [7:0]       fill_done;
+    reg [1:0]       fill_survive;
+    reg             fill_last;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_pair <= {PAIRS{1'b0}};
+        end else begin
+            fill_pair <= {PAIRS{alloc}} & alloc_onehot;
+        end
+    end
+
+    always @(posedge clk) begin
+        fill_present <= alloc_present;
+        fill_done    <= alloc_done;
+        fill_survive <= alloc_survive;
+        fill_last    <= alloc_last;
+    end
+
+    // Register the merge ports, port 2d+p of dimension d, and apply them a
+    // cycle later; the head pair sees them at once through a bypass
+    reg  [7:0]  result_valid;
+    reg  [47:0] result_row;
+    reg  [7:0]  result_pass;
+    reg  [63:0] result_code;
+    wire        result_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 8'd0;
+        end else begin
+            result_valid <= write_valid;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    ((|write_valid) | !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_port
+            always @(posedge result_clk) begin
+                result_row[6 * port +: 6] <= write_tag[7 * port +: 6];
+                result_pass[port]         <= write_pass[port];
+            end
+        end
+    endgenerate
+
+    // Keep only the codes of the two projected dimensions, field j port p at 2j+p
+    always @(posedge result_clk) begin
+        result_code[15:0]  <= write_code[16 * (2 * select0) +: 16];
+        result_code[31:16] <= write_code[16 * (2 * select0 + 1) +: 16];
+        result_code[47:32] <= write_code[16 * (2 * select1) +: 16];
+        result_code[63:48] <= write_code[16 * (2 * select1 + 1) +: 16];
+    end
+
+    // Update each row from its fill and from the registered results
     generate
         for (row = 0; row < ROWS; row = row + 1) begin : g_row
-            wire alloc_row = alloc & alloc_onehot[row / 2];
+            wire       fill_row = fill_pair[row / 2];
+            wire [7:0] hit;
+            wire [3:0] hit_dim;
 
-            // Decode the candidates that land in this row
-            wire [3:0] hit_first;
-            wire [3:0] hit_second;
-
-            for (dim = 0; dim < 4; dim = dim + 1) begin : g_dim
-                wire [5:0] tag0 = candidate_tag[7 * (4 * dim) +: 6];
-                wire [5:0] tag1 = candidate_tag[7 * (4 * dim + 1) +: 6];
-                wire [5:0] tag2 = candidate_tag[7 * (4 * dim + 2) +: 6];
-                wire [5:0] tag3 = candidate_tag[7 * (4 * dim + 3) +: 6];
-                wire [3:0] match = {tag3 == row, tag2 == row, tag1 == row, tag0 == row};
-
-                assign hit_first[dim]  = |(match & candidate_first[4 * dim +: 4]);
-                assign hit_second[dim] = |(match & candidate_second[4 * dim +: 4]);
+            for (port = 0; port < 8; port = port + 1) begin : g_hit
+                assign hit[port] = result_valid[port] & (result_row[6 * port +: 6] == row);
             end
+
+            assign hit_dim = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
 
             reg  [3:0] done;
             reg        present;
             reg        survive;
 
-            wire [3:0] done_next = alloc_row ? alloc_done[4 * (row % 2) +: 4] : (done | hit_first | hit_second);
-            wire       failed    = |((hit_first & ~first_pass) | (hit_second & ~second_pass));
+            wire failed = |(hit & ~result_pass);
 
             always @(posedge clk) begin
-                done <= done_next;
-                if (alloc_row) begin
-                    present <= alloc_present[row % 2];
-                    survive <= alloc_survive[row % 2];
-                end else if (failed) begin
-                    survive <= 1'b0;
+                if (fill_row) begin
+                    done    <= fill_done[4 * (row % 2) +: 4];
+                    present <= fill_present[row % 2];
+                    survive <= fill_survive[row % 2];
+                end else begin
+                    done <= done | hit_dim;
+                    if (failed) begin
+                        survive <= 1'b0;
+                    end
                 end
             end
 
             // Write the projected codes through a gate per field
-            wire       field0_first  = hit_first[select0];
-            wire       field0_second = hit_second[select0];
-            wire       field1_first  = hit_first[select1];
-            wire       field1_second = hit_second[select1];
+            wire       field0_first  = hit[2 * select0];
+            wire       field0_second = hit[2 * select0 + 1];
+            wire       field1_first  = hit[2 * select1];
+            wire       field1_second = hit[2 * select1 + 1];
             wire       field0_clk;
             wire       field1_clk;
             reg [15:0] field0;
@@ -110,68 +161,60 @@ module reorder_buffer #(
 
             clock_gate u_field0_gate (
                 .clk       (clk),
-                .enable    (alloc_row | field0_first | field0_second | !rst_n),
+                .enable    (fill_row | field0_first | field0_second | !rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (field0_clk)
             );
 
             clock_gate u_field1_gate (
                 .clk       (clk),
-                .enable    (alloc_row | field1_first | field1_second | !rst_n),
+                .enable    (fill_row | field1_first | field1_second | !rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (field1_clk)
             );
 
-            // Clear the codes at allocation, since a disabled dimension projects 0
+            // Clear the codes at fill, since a disabled dimension projects 0
             always @(posedge field0_clk) begin
-                field0 <= ({16{field0_first}} & field0_first_code) | ({16{field0_second}} & field0_second_code);
+                field0 <= ({16{field0_first}} & result_code[15:0]) | ({16{field0_second}} & result_code[31:16]);
             end
 
             always @(posedge field1_clk) begin
-                field1 <= ({16{field1_first}} & field1_first_code) | ({16{field1_second}} & field1_second_code);
+                field1 <= ({16{field1_first}} & result_code[47:32]) | ({16{field1_second}} & result_code[63:48]);
             end
 
-            assign row_done_next[4 * row +: 4] = done_next;
-            assign row_present[row]            = present;
-            assign row_survive[row]            = survive;
-            assign row_code[32 * row +: 32]    = {field1, field0};
+            assign row_done[4 * row +: 4]   = done;
+            assign row_present[row]         = present;
+            assign row_survive[row]         = survive;
+            assign row_code[32 * row +: 32] = {field1, field0};
         end
     endgenerate
 
-    // Keep valid, last and the precomputed all-done flag per pair
+    // Keep valid and last per pair
     generate
         for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_pair
-            wire alloc_pair  = alloc & alloc_onehot[pair];
-            wire retire_pair = retire & head_onehot[pair];
-            wire valid_next  = alloc_pair | (pair_valid[pair] & !retire_pair);
-
-            reg  valid;
-            reg  done;
-            reg  last;
+            reg valid;
+            reg last;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
-                    done  <= 1'b0;
                 end else begin
-                    valid <= valid_next;
-                    done  <= valid_next & (&row_done_next[8 * pair +: 8]);
+                    valid <= fill_pair[pair] | (valid & !(retire & head_onehot[pair]));
                 end
             end
 
             always @(posedge clk) begin
-                if (alloc_pair) begin
-                    last <= alloc_last;
+                if (fill_pair[pair]) begin
+                    last <= fill_last;
                 end
             end
 
             assign pair_valid[pair] = valid;
-            assign pair_done[pair]  = done;
             assign pair_last[pair]  = last;
         end
     endgenerate
 
-    // Advance the allocation and head pointers
+    // Advance the allocation and head pointers, counting a pair from its issue
     wire [4:0] occupancy_next = occupancy + {4'd0, alloc} - {4'd0, retire};
 
     always @(posedge clk) begin
@@ -180,6 +223,7 @@ module reorder_buffer #(
             alloc_index  <= 5'd0;
             alloc_wrap   <= 1'b0;
             head_onehot  <= {{(PAIRS-1){1'b0}}, 1'b1};
+            head_index   <= 5'd0;
             occupancy    <= 5'd0;
             pair_free    <= 1'b0;
             empty        <= 1'b1;
@@ -191,6 +235,7 @@ module reorder_buffer #(
             end
             if (retire) begin
                 head_onehot <= {head_onehot[PAIRS-2:0], head_onehot[PAIRS-1]};
+                head_index  <= (head_index == PAIRS - 1) ? 5'd0 : head_index + 5'd1;
             end
             occupancy <= occupancy_next;
             pair_free <= (occupancy_next != PAIRS);
@@ -200,33 +245,63 @@ module reorder_buffer #(
 
     assign alloc_seq = {alloc_wrap, alloc_index};
 
-    // Select the head pair
-    reg        select_done;
-    reg [1:0]  select_present;
-    reg [1:0]  select_survive;
-    reg        select_last;
-    reg [63:0] select_code;
+    // Select the head pair from the stored rows
+    reg        stored_valid;
+    reg [7:0]  stored_done;
+    reg [1:0]  stored_present;
+    reg [1:0]  stored_survive;
+    reg        stored_last;
+    reg [63:0] stored_code;
     integer    index;
 
     always @(*) begin
-        select_done    = 1'b0;
-        select_present = 2'd0;
-        select_survive = 2'd0;
-        select_last    = 1'b0;
-        select_code    = 64'd0;
+        stored_valid   = 1'b0;
+        stored_done    = 8'd0;
+        stored_present = 2'd0;
+        stored_survive = 2'd0;
+        stored_last    = 1'b0;
+        stored_code    = 64'd0;
         for (index = 0; index < PAIRS; index = index + 1) begin
-            select_done    = select_done    | (head_onehot[index] & pair_done[index]);
-            select_present = select_present | ({2{head_onehot[index]}} & row_present[2 * index +: 2]);
-            select_survive = select_survive | ({2{head_onehot[index]}} & row_survive[2 * index +: 2]);
-            select_last    = select_last    | (head_onehot[index] & pair_last[index]);
-            select_code    = select_code    | ({64{head_onehot[index]}} & row_code[64 * index +: 64]);
+            stored_valid   = stored_valid   | (head_onehot[index] & pair_valid[index]);
+            stored_done    = stored_done    | ({8{head_onehot[index]}} & row_done[8 * index +: 8]);
+            stored_present = stored_present | ({2{head_onehot[index]}} & row_present[2 * index +: 2]);
+            stored_survive = stored_survive | ({2{head_onehot[index]}} & row_survive[2 * index +: 2]);
+            stored_last    = stored_last    | (head_onehot[index] & pair_last[index]);
+            stored_code    = stored_code    | ({64{head_onehot[index]}} & row_code[64 * index +: 64]);
         end
     end
 
-    assign head_done    = select_done;
-    assign head_present = select_present;
-    assign head_survive = select_survive;
-    assign head_last    = select_last;
-    assign head_code    = select_code;
+    // Bypass the registered results that land in the head pair
+    wire [7:0] head_hit0;
+    wire [7:0] head_hit1;
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_head_hit
+            wire [5:0] target = result_row[6 * port +: 6];
+
+            assign head_hit0[port] = result_valid[port] & (target == {head_index, 1'b0});
+            assign head_hit1[port] = result_valid[port] & (target == {head_index, 1'b1});
+        end
+    endgenerate
+
+    wire [3:0] head_dim0 = {head_hit0[7] | head_hit0[6], head_hit0[5] | head_hit0[4],
+                            head_hit0[3] | head_hit0[2], head_hit0[1] | head_hit0[0]};
+    wire [3:0] head_dim1 = {head_hit1[7] | head_hit1[6], head_hit1[5] | head_hit1[4],
+                            head_hit1[3] | head_hit1[2], head_hit1[1] | head_hit1[0]};
+
+    assign head_done       = stored_valid & (&(stored_done | {head_dim1, head_dim0}));
+    assign head_present    = stored_present;
+    assign head_survive[0] = stored_survive[0] & !(|(head_hit0 & ~result_pass));
+    assign head_survive[1] = stored_survive[1] & !(|(head_hit1 & ~result_pass));
+    assign head_last       = stored_last;
+
+    assign head_code[15:0]  = head_hit0[2 * select0] ? result_code[15:0]
+                            : (head_hit0[2 * select0 + 1] ? result_code[31:16] : stored_code[15:0]);
+    assign head_code[31:16] = head_hit0[2 * select1] ? result_code[47:32]
+                            : (head_hit0[2 * select1 + 1] ? result_code[63:48] : stored_code[31:16]);
+    assign head_code[47:32] = head_hit1[2 * select0] ? result_code[15:0]
+                            : (head_hit1[2 * select0 + 1] ? result_code[31:16] : stored_code[47:32]);
+    assign head_code[63:48] = head_hit1[2 * select1] ? result_code[47:32]
+                            : (head_hit1[2 * select1 + 1] ? result_code[63:48] : stored_code[63:48]);
 
 endmodule

@@ -3,6 +3,7 @@
 module retire (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         head_done,
     input  wire [1:0]   head_present,
@@ -36,17 +37,22 @@ module retire (
     assign egress_data = {head_last, keep1, keep0, {64{keep1}} & row1_word, {64{keep0}} & lane0};
 
     // Count present rows, restarting after the last beat
-    always @(posedge clk) begin
-        if (!rst_n) begin
+    wire position_clk;
+
+    clock_gate u_position_gate (
+        .clk       (clk),
+        .enable    (retire | !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+    );
+
+    always @(posedge position_clk) begin
+        if (!rst_n | head_last) begin
             position <= 32'd0;
-        end else if (retire) begin
-            if (head_last) begin
-                position <= 32'd0;
-            end else if (&head_present) begin
-                position <= position_plus2;
-            end else if (|head_present) begin
-                position <= position_plus1;
-            end
+        end else if (&head_present) begin
+            position <= position_plus2;
+        end else if (|head_present) begin
+            position <= position_plus1;
         end
     end
 

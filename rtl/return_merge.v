@@ -3,6 +3,7 @@
 module return_merge (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [7:0]   north_valid,
     input  wire [55:0]  north_tag,
@@ -16,19 +17,18 @@ module return_merge (
     input  wire [127:0] south_code,
     output wire [3:0]   south_ready,
 
-    output wire [111:0] candidate_tag,
-    output wire [15:0]  candidate_first,
-    output wire [15:0]  candidate_second,
-    output wire [3:0]   first_pass,
-    output wire [63:0]  first_code,
-    output wire [3:0]   second_pass,
-    output wire [63:0]  second_code
+    output wire [7:0]   write_valid,
+    output wire [55:0]  write_tag,
+    output wire [7:0]   write_pass,
+    output wire [127:0] write_code
 );
 
     // Candidate 4d+i of dimension d: i = 0, 1 north lanes, i = 2, 3 south lanes
     wire [15:0]  candidate_valid;
     wire [383:0] candidate_entry;
     wire [15:0]  lane_full_next;
+    wire [15:0]  candidate_first;
+    wire [15:0]  candidate_second;
 
     reg  [3:0]   north_ready_q;
     reg  [3:0]   south_ready_q;
@@ -71,13 +71,29 @@ module return_merge (
                 end
             end
 
-            always @(posedge clk) begin
-                if (head_load) begin
-                    head <= count[1] ? tail : in_entry;
-                end
-                if (tail_load) begin
-                    tail <= in_entry;
-                end
+            wire head_clk;
+            wire tail_clk;
+
+            clock_gate u_head_gate (
+                .clk       (clk),
+                .enable    (head_load | !rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (head_clk)
+            );
+
+            clock_gate u_tail_gate (
+                .clk       (clk),
+                .enable    (tail_load | !rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (tail_clk)
+            );
+
+            always @(posedge head_clk) begin
+                head <= count[1] ? tail : in_entry;
+            end
+
+            always @(posedge tail_clk) begin
+                tail <= in_entry;
             end
 
             assign candidate_valid[lane]            = held | in_valid;
@@ -126,22 +142,20 @@ module return_merge (
             assign candidate_first[4 * dim +: 4]  = first;
             assign candidate_second[4 * dim +: 4] = second;
 
-            // Pass the tags on for row decode
-            assign candidate_tag[28 * dim +: 7]      = entry[23:17];
-            assign candidate_tag[28 * dim + 7 +: 7]  = entry[47:41];
-            assign candidate_tag[28 * dim + 14 +: 7] = entry[71:65];
-            assign candidate_tag[28 * dim + 21 +: 7] = entry[95:89];
+            // Compact the two taken results onto two write ports, the older on port 0
+            wire [23:0] first_result  = ({24{first[0]}} & entry[23:0]) | ({24{first[1]}} & entry[47:24])
+                                      | ({24{first[2]}} & entry[71:48]) | ({24{first[3]}} & entry[95:72]);
+            wire [23:0] second_result = ({24{second[0]}} & entry[23:0]) | ({24{second[1]}} & entry[47:24])
+                                      | ({24{second[2]}} & entry[71:48]) | ({24{second[3]}} & entry[95:72]);
 
-            // Compact the two taken results onto two write ports
-            wire [16:0] first_result  = ({17{first[0]}} & entry[16:0]) | ({17{first[1]}} & entry[40:24])
-                                      | ({17{first[2]}} & entry[64:48]) | ({17{first[3]}} & entry[88:72]);
-            wire [16:0] second_result = ({17{second[0]}} & entry[16:0]) | ({17{second[1]}} & entry[40:24])
-                                      | ({17{second[2]}} & entry[64:48]) | ({17{second[3]}} & entry[88:72]);
-
-            assign first_pass[dim]            = first_result[16];
-            assign first_code[16 * dim +: 16] = first_result[15:0];
-            assign second_pass[dim]           = second_result[16];
-            assign second_code[16 * dim +: 16] = second_result[15:0];
+            assign write_valid[2 * dim]              = |first;
+            assign write_tag[7 * (2 * dim) +: 7]     = first_result[23:17];
+            assign write_pass[2 * dim]               = first_result[16];
+            assign write_code[16 * (2 * dim) +: 16]  = first_result[15:0];
+            assign write_valid[2 * dim + 1]          = |second;
+            assign write_tag[7 * (2 * dim + 1) +: 7] = second_result[23:17];
+            assign write_pass[2 * dim + 1]           = second_result[16];
+            assign write_code[16 * (2 * dim + 1) +: 16] = second_result[15:0];
         end
     endgenerate
 

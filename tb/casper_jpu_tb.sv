@@ -1465,6 +1465,30 @@ module casper_jpu_tb;
         out_ready_hold_low = 0;
         drain();
 
+        // Check that reads and other writes leave in_ open
+        $display("registers: reads and non-draining writes during traffic");
+        for (int i = 0; i < 5; i++) begin
+            longint handshakes_before;
+            longint start;
+            logic [11:0] address;
+            push_random_beats(120, 5, 1);
+            wait_cycles(20);
+            handshakes_before = in_handshakes;
+            start = edge_count;
+            case (i)
+                0: csr_write(CONTROL, 32'h0);
+                1: csr_write(IRQ_ENABLE, 32'h0);
+                2: csr_write(IRQ_STATUS, 32'h1);
+                3: csr_read(12'h104 + 12'h40 * 3, data);
+                default: csr_write(12'h200, 32'hFFFF);
+            endcase
+            if (in_handshakes - handshakes_before < edge_count - start - 4) begin
+                error($sformatf("in_ took %0d beats in the %0d cycles of a non-draining access %0d",
+                                in_handshakes - handshakes_before, edge_count - start, i));
+            end
+            drain(0);
+        end
+
         // Read and write offered in the same cycle
         $display("registers: read and write in one cycle");
         for (int i = 0; i < 4; i++) begin
@@ -1507,6 +1531,12 @@ module casper_jpu_tb;
             polls++;
             if (polls == 1 && !status[1]) begin
                 error("STATUS.BIST_BUSY is 0 right after the BIST_START response");
+            end
+
+            // Check that an unmapped slice address stays 0 while the run is busy
+            if (polls == 2) begin
+                csr_expect(12'h820, 32'h0);
+                csr_expect(12'h860, 32'h0);
             end
             if (!status[1]) begin
                 break;
@@ -1639,10 +1669,16 @@ module casper_jpu_tb;
         power_up();
         $display("mbist_fault: expecting slice %0d macro %0d to fail at address %0d", fault_slice, fault_macro, fault_address);
 
-        // Restart a run part way, then let the second one finish
+        // Write BIST_START again part way, which answers at once and starts nothing
         csr_write(CONTROL, 32'h1);
         wait_cycles(300);
         bist_run(status);
+        if (last_b_edge < bist_start_edge || bist_b_edge - bist_start_edge > 100) begin
+            error($sformatf("BIST_START during a run took %0d cycles to answer", bist_b_edge - bist_start_edge));
+        end
+        if (bist_busy_low_edge - bist_start_edge > 2700) begin
+            error("BIST_START during a run started a second run");
+        end
         if (status[3:1] !== 3'b110) begin
             error($sformatf("STATUS after a failing run is %08h", status));
         end
@@ -1668,12 +1704,17 @@ module casper_jpu_tb;
         end
     endtask
 
-    // Check that in_ opens within 8 cycles of the end of rst_n
+    // Check that in_ and ld_ open within 8 cycles of the end of rst_n
     task automatic check_ingress_opens();
         longint release_edge = edge_count;
-        while (!in_tready) begin
-            if (edge_count - release_edge >= 8) begin
-                error("in_tready not back 8 cycles after rst_n rose");
+        bit     in_open = 0;
+        bit     ld_open = 0;
+        while (!(in_open && ld_open)) begin
+            in_open |= in_tready;
+            ld_open |= ld_tready;
+            if (edge_count - release_edge >= 8 && !(in_open && ld_open)) begin
+                error($sformatf("8 cycles after rst_n rose in_tready has %0sbeen high and ld_tready has %0sbeen high",
+                                in_open ? "" : "not ", ld_open ? "" : "not "));
                 break;
             end
             @(negedge clk);
@@ -1771,6 +1812,12 @@ module casper_jpu_tb;
                     wait_cycles(80);
                     fork
                         begin
+                            csr_read_full(12'h104, data, resp, responded);
+                            if (responded) begin
+                                error("a read in flight at both resets still answered");
+                            end
+                        end
+                        begin
                             if (order == 1) begin
                                 wait_cycles(5);
                             end
@@ -1780,6 +1827,7 @@ module casper_jpu_tb;
                             if (order == 2) begin
                                 wait_cycles(5);
                             end
+                            wait_cycles(1);
                             ctl_reset(4);
                             csr_write(IRQ_ENABLE, 32'h1, 1);
                         end
@@ -1867,6 +1915,7 @@ module casper_jpu_tb;
         // Control reset in each cycle of a slice register read and write
         $display("resets: ctl_rst_n in each cycle of slice register transfers");
         for (int kind = 0; kind < 2; kind++) begin
+            int answered = 0;
             for (int offset = 0; offset < 24; offset++) begin
                 logic [11:0] target;
                 logic [11:0] source;
@@ -1906,15 +1955,21 @@ module casper_jpu_tb;
                     error($sformatf("slice register changed beside a cut read: %08h", data));
                 end
                 mirror_write(target, data);
+                answered += responded;
                 if (offset % 2) begin
                     csr_read(STATUS, data);
                 end
+            end
+            $display("resets: slice %0s answered before ctl_rst_n in %0d of 24 offsets", kind ? "write" : "read", answered);
+            if (answered == 0 || answered == 24) begin
+                error("bench: the ctl_rst_n sweep does not cover the transfer");
             end
         end
 
         // Core reset in each cycle of a slice register write
         $display("resets: rst_n in each cycle of a slice register write");
         for (int offset = 0; offset < 30; offset++) begin
+            string outcome;
             logic [11:0] target;
             bit          cut;
             target = 12'h100 + 12'h40 * 1 + 12'h8 * 1;
@@ -1925,12 +1980,18 @@ module casper_jpu_tb;
                     if (!responded || (resp != OKAY && !(cut && resp == SLVERR))) begin
                         error($sformatf("write beside rst_n answered %0d (responded %0d, cut %0d)", resp, responded, cut));
                     end
+                    if (cut) begin
+                        outcome = (resp == OKAY) ? "answered OKAY as the reset began" : "cut, SLVERR";
+                    end else begin
+                        outcome = (last_aw_edge > core_fall_edge) ? "taken after the reset" : "finished before the reset";
+                    end
                 end
                 begin
                     wait_cycles(offset);
                     core_reset(8);
                 end
             join
+            $display("resets: rst_n %0d cycles into a slice write: %s", offset, outcome);
             wait_cycles(12);
             csr_expect(target, mirror_read(target));
             csr_write(12'h104, 32'h1234 + offset);

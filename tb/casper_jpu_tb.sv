@@ -114,7 +114,7 @@ module casper_jpu_tb;
     int      error_count;
     bit      finished;
 
-    // Report a mismatch with the specification
+    // Report a mismatch
     task automatic error(input string text);
         if (finished) begin
             return;
@@ -163,9 +163,7 @@ module casper_jpu_tb;
         end
     end
 
-    //------------------------------------------------------------------
     // Reference state of the engine as seen at its ports
-    //------------------------------------------------------------------
 
     typedef struct {
         longint       index;
@@ -382,9 +380,7 @@ module casper_jpu_tb;
         return 1;
     endfunction
 
-    //------------------------------------------------------------------
     // Port drivers, changing inputs on the falling edge of clk
-    //------------------------------------------------------------------
 
     in_beat_t in_queue[$];
     load_t    load_queue[$];
@@ -457,9 +453,7 @@ module casper_jpu_tb;
         drive_edge();
     end
 
-    //------------------------------------------------------------------
     // Monitor, sampling every port on the rising edge of clk
-    //------------------------------------------------------------------
 
     // Register transfer bookkeeping
     int          aw_count;
@@ -764,9 +758,7 @@ module casper_jpu_tb;
         end
     endtask
 
-    //------------------------------------------------------------------
     // AXI4-Lite master, changing inputs just after a ctl_clk edge
-    //------------------------------------------------------------------
 
     task automatic ctl_step();
         do begin
@@ -895,9 +887,7 @@ module casper_jpu_tb;
         end
     endtask
 
-    //------------------------------------------------------------------
-    // Stream helpers
-    //------------------------------------------------------------------
+    // Stream sequencing
 
     task automatic push_beat(input logic [127:0] data, input logic [15:0] keep, input logic last);
         in_beat_t beat;
@@ -979,9 +969,7 @@ module casper_jpu_tb;
         completed_index = beats_accepted - 1;
     endtask
 
-    //------------------------------------------------------------------
     // Resets
-    //------------------------------------------------------------------
 
     task automatic core_reset(input int cycles);
         @(negedge clk);
@@ -1014,9 +1002,7 @@ module casper_jpu_tb;
         out_ready_percent = 100;
     endtask
 
-    //------------------------------------------------------------------
     // Cases written by the reference model
-    //------------------------------------------------------------------
 
     longint mark_index [16];
 
@@ -1125,9 +1111,7 @@ module casper_jpu_tb;
         return real'(rows) / real'(accept_edge[last] - accept_edge[first]);
     endfunction
 
-    //------------------------------------------------------------------
     // Traffic of the bench's own
-    //------------------------------------------------------------------
 
     int ws_ids [4][$];
 
@@ -1188,7 +1172,7 @@ module casper_jpu_tb;
         end
     endtask
 
-    // IDs of one row; a disabled dimension may carry any out-of-range ID
+    // Pick the IDs of one row, any out-of-range ID in a disabled dimension
     function automatic logic [63:0] random_row_ids(input int out_of_range_percent, input int slice = -1);
         logic [63:0] ids;
         int          id;
@@ -1251,9 +1235,7 @@ module casper_jpu_tb;
         endcase
     endtask
 
-    //------------------------------------------------------------------
     // Runs
-    //------------------------------------------------------------------
 
     task automatic run_workload();
         real rate;
@@ -1379,9 +1361,7 @@ module casper_jpu_tb;
         csr_expect(RANGE_ERRORS, mirror_range_errors);
     endtask
 
-    //------------------------------------------------------------------
     // Register run
-    //------------------------------------------------------------------
 
     // Offer one beat at a set cycle around a draining write
     task automatic skid_case(input int offset, input logic [11:0] address, input logic [31:0] value, input int id);
@@ -1508,9 +1488,7 @@ module casper_jpu_tb;
         csr_write(IRQ_ENABLE, 0);
     endtask
 
-    //------------------------------------------------------------------
     // BIST runs
-    //------------------------------------------------------------------
 
     longint bist_start_edge;
     longint bist_busy_low_edge;
@@ -1685,9 +1663,7 @@ module casper_jpu_tb;
         check_bist_results(fault_slice, fault_macro, fault_address);
     endtask
 
-    //------------------------------------------------------------------
     // Reset run
-    //------------------------------------------------------------------
 
     bit traffic_on;
 
@@ -2035,9 +2011,7 @@ module casper_jpu_tb;
         end
     endtask
 
-    //------------------------------------------------------------------
     // Main
-    //------------------------------------------------------------------
 
     initial begin
         test_name = "workload";

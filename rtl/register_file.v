@@ -92,6 +92,7 @@ module register_file (
     reg  [31:0] range_error_count;
     reg         irq_status;
     reg         irq_enable;
+    reg         range_clear;
 
     // Decode the captured address
     wire [9:0] word           = command_address[11:2];
@@ -373,7 +374,27 @@ module register_file (
 
     // Write the top registers
     wire write_top = respond_top & command_write;
-    wire [32:0] range_sum = {1'b0, (write_top & is_range) ? 32'd0 : range_error_count} + {29'd0, range_errors};
+
+    // Add the router's count into the low bits and carry into the rest
+    // through prefix ANDs, so that the 32-bit count stays shallow
+    wire [31:0] range_base = range_clear ? 32'd0 : range_error_count;
+    wire [4:0]  range_low  = {1'b0, range_base[3:0]} + {1'b0, range_errors};
+    wire [27:0] range_ones;
+
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 28; bit_index = bit_index + 1) begin : g_range
+            if (bit_index == 0) begin : g_first
+                assign range_ones[bit_index] = 1'b1;
+            end else begin : g_rest
+                assign range_ones[bit_index] = &range_base[4 +: bit_index];
+            end
+        end
+    endgenerate
+
+    wire [27:0] range_high = range_base[31:4] ^ ({28{range_low[4]}} & range_ones);
+    wire        range_full = range_low[4] & (&range_base[31:4]);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -381,6 +402,7 @@ module register_file (
             select0           <= 2'd0;
             select1           <= 2'd1;
             range_error_count <= 32'd0;
+            range_clear       <= 1'b0;
             irq_status        <= 1'b0;
             irq_enable        <= 1'b0;
         end else begin
@@ -391,7 +413,8 @@ module register_file (
                 select0 <= command_wdata[1:0];
                 select1 <= command_wdata[5:4];
             end
-            range_error_count <= range_sum[32] ? 32'hFFFF_FFFF : range_sum[31:0];
+            range_clear       <= write_top & is_range;
+            range_error_count <= range_full ? 32'hFFFF_FFFF : {range_high, range_low[3:0]};
             if (bist_finished) begin
                 irq_status <= 1'b1;
             end else if (write_top & is_irq_status & command_wdata[0]) begin

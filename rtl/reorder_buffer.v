@@ -215,7 +215,16 @@ module reorder_buffer #(
     endgenerate
 
     // Advance the allocation and head pointers, counting a pair from its issue
-    wire [4:0] occupancy_next = occupancy + {4'd0, alloc} - {4'd0, retire};
+    wire [4:0] occupancy_up   = occupancy + 5'd1;
+    wire [4:0] occupancy_down = occupancy - 5'd1;
+
+    // Decode the count first, so that issue and retire only select
+    wire occupancy_none = (occupancy == 5'd0);
+    wire occupancy_one  = (occupancy == 5'd1);
+    wire occupancy_most = (occupancy == PAIRS - 1);
+    wire occupancy_full = (occupancy == PAIRS);
+    wire full_next      = (occupancy_full & !retire) | (occupancy_most & alloc & !retire);
+    wire empty_next     = (occupancy_none & !alloc) | (occupancy_one & retire & !alloc);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -237,9 +246,13 @@ module reorder_buffer #(
                 head_onehot <= {head_onehot[PAIRS-2:0], head_onehot[PAIRS-1]};
                 head_index  <= (head_index == PAIRS - 1) ? 5'd0 : head_index + 5'd1;
             end
-            occupancy <= occupancy_next;
-            pair_free <= (occupancy_next != PAIRS);
-            empty     <= (occupancy_next == 5'd0);
+            if (alloc & !retire) begin
+                occupancy <= occupancy_up;
+            end else if (retire & !alloc) begin
+                occupancy <= occupancy_down;
+            end
+            pair_free <= !full_next;
+            empty     <= empty_next;
         end
     end
 

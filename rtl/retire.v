@@ -17,10 +17,14 @@ module retire (
     output wire [130:0] egress_data
 );
 
+    // Keep the position and the next two in registers, so that a retire
+    // only selects and the increment runs from a register
     reg  [31:0] position;
+    reg  [31:0] position_plus1;
+    reg  [31:0] position_plus2;
 
-    wire [31:0] position_plus1 = position + 32'd1;
-    wire [31:0] position_plus2 = position + 32'd2;
+    wire [31:0] position_plus3 = position_plus2 + 32'd1;
+    wire [31:0] position_plus4 = position_plus2 + 32'd2;
 
     // Free the head pair when it is complete and the egress has room
     assign retire       = head_done & egress_ready;
@@ -48,11 +52,17 @@ module retire (
 
     always @(posedge position_clk) begin
         if (!rst_n | head_last) begin
-            position <= 32'd0;
+            position       <= 32'd0;
+            position_plus1 <= 32'd1;
+            position_plus2 <= 32'd2;
         end else if (&head_present) begin
-            position <= position_plus2;
+            position       <= position_plus2;
+            position_plus1 <= position_plus3;
+            position_plus2 <= position_plus4;
         end else if (|head_present) begin
-            position <= position_plus1;
+            position       <= position_plus1;
+            position_plus1 <= position_plus2;
+            position_plus2 <= position_plus3;
         end
     end
 

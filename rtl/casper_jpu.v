@@ -417,9 +417,10 @@ module casper_jpu (
         .empty     ()
     );
 
+    // Qualify the sideband with valid, since the egress data has no reset
     assign out_tdata = out_data[127:0];
-    assign out_tkeep = {{8{out_data[129]}}, {8{out_data[128]}}};
-    assign out_tlast = out_data[130];
+    assign out_tkeep = {{8{out_data[129] & out_tvalid}}, {8{out_data[128] & out_tvalid}}};
+    assign out_tlast = out_data[130] & out_tvalid;
 
     // Control handshake between the two clocks
     wire        request_toggle;

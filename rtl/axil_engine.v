@@ -70,7 +70,7 @@ module axil_engine (
     wire start_read  = can_start & have_read_address & !start_write;
     wire complete    = pending & (acknowledge_toggle == request_toggle);
 
-    // Next state of the channel registers
+    // Compute the next channel state
     wire have_write_address_next = !start_write & (have_write_address | aw_fire);
     wire have_write_data_next    = !start_write & (have_write_data | w_fire);
     wire have_read_address_next  = !start_read & (have_read_address | ar_fire);

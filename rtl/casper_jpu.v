@@ -50,7 +50,7 @@ module casper_jpu (
     output wire [23:0]  scan_out
 );
 
-    // Credits per bank, equal to the bank queue depth of the slice
+    // Give each bank as many credits as its queue has entries
     localparam QUEUE_DEPTH = 16;
 
     // Slice bus links, indexed by the slice that drives them

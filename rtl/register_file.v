@@ -177,7 +177,7 @@ module register_file (
         end
     end
 
-    // A transfer cut by a core reset reads back SLVERR
+    // Answer SLVERR for a transfer cut by a core reset
     always @(posedge clk) begin
         if (!handshake_reset_n) begin
             response_error <= 1'b1;

@@ -77,8 +77,8 @@ module reorder_buffer #(
         fill_last    <= alloc_last;
     end
 
-    // Register the merge ports, port 2d+p of dimension d, and apply them a
-    // cycle later; the head pair sees them at once through a bypass
+    // Register the merge ports (port 2d+p of dimension d) and apply them a
+    // cycle later. The head pair sees them at once through a bypass.
     reg  [7:0]  result_valid;
     reg  [47:0] result_row;
     reg  [7:0]  result_pass;
@@ -109,7 +109,7 @@ module reorder_buffer #(
         end
     endgenerate
 
-    // Keep only the codes of the two projected dimensions, field j port p at 2j+p
+    // Keep only the codes of the two projected dimensions (field j, port p at 2j+p)
     always @(posedge result_clk) begin
         result_code[15:0]  <= write_code[16 * (2 * select0) +: 16];
         result_code[31:16] <= write_code[16 * (2 * select0 + 1) +: 16];

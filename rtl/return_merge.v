@@ -23,7 +23,7 @@ module return_merge (
     output wire [127:0] write_code
 );
 
-    // Candidate 4d+i of dimension d: i = 0, 1 north lanes, i = 2, 3 south lanes
+    // Number candidates 4d+i, with i = 0 and 1 from the north lanes and 2 and 3 from the south
     wire [15:0]  candidate_valid;
     wire [383:0] candidate_entry;
     wire [15:0]  lane_full_next;
@@ -112,7 +112,7 @@ module return_merge (
             wire [5:0]  seq2  = entry[71:66];
             wire [5:0]  seq3  = entry[95:90];
 
-            // Compare every pair, o_ji means candidate j is strictly older than i
+            // Compare every pair (o_ji when candidate j is strictly older than i)
             wire o_10;
             wire o_20;
             wire o_30;
@@ -127,7 +127,7 @@ module return_merge (
             seq_older u_older_31 (.seq_a(seq3), .seq_b(seq1), .a_older(o_31));
             seq_older u_older_32 (.seq_a(seq3), .seq_b(seq2), .a_older(o_32));
 
-            // Count the candidates ahead of each, equal ages go by index
+            // Count the candidates ahead of each, breaking equal ages by index
             wire [2:0] ahead0 = {valid[3] & o_30, valid[2] & o_20, valid[1] & o_10};
             wire [2:0] ahead1 = {valid[3] & o_31, valid[2] & o_21, valid[0] & !o_10};
             wire [2:0] ahead2 = {valid[3] & o_32, valid[1] & !o_21, valid[0] & !o_20};

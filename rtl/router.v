@@ -47,7 +47,7 @@ module router #(
     genvar dim;
     genvar s;
 
-    // Decode the eight IDs, lane 2d+k carries row k of dimension d
+    // Decode the eight IDs (lane 2d+k carries row k of dimension d)
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
             wire [15:0] id       = beat_ids[64 * (lane % 2) + 16 * (lane / 2) +: 16];
@@ -65,7 +65,7 @@ module router #(
         end
     endgenerate
 
-    // Check credits per dimension, two lookups to one bank need two
+    // Check credits per dimension, where two lookups to one bank need two
     generate
         for (dim = 0; dim < 4; dim = dim + 1) begin : g_dim
             wire [7:0] ge1_by_slice;

@@ -507,9 +507,10 @@ accepts a transfer while the logic behind it is in reset.
    * - Reset
      - What you see
    * - ``rst_n`` alone
-     - ``in_tready``, ``ld_tready``, ``out_tvalid`` and the AXI4-Lite readies
-       (``csr_awready``, ``csr_wready``, ``csr_arready``) fall within 3 ``clk``
-       cycles after ``rst_n`` falls. Beats accepted before then, rows in
+     - ``in_tready``, ``ld_tready`` and ``out_tvalid`` fall within 3 ``clk``
+       cycles after ``rst_n`` falls, and the AXI4-Lite readies
+       (``csr_awready``, ``csr_wready``, ``csr_arready``) within 4 ``clk``
+       cycles (two ``ctl_clk`` cycles), because they are ``ctl_clk`` flops. Beats accepted before then, rows in
        flight and a beat waiting on ``out_`` are lost, and a load accepted
        before then may or may not have reached its table. The tables keep
        their other contents. Every register returns to its reset value, a

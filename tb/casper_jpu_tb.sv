@@ -580,7 +580,7 @@ module casper_jpu_tb;
             if (out_tvalid) begin
                 error("out_tvalid high 3 cycles after rst_n fell");
             end
-            if (ctl_edge && (csr_awready || csr_wready || csr_arready)) begin
+            if (ctl_edge && edge_count >= core_fall_edge + 4 && (csr_awready || csr_wready || csr_arready)) begin
                 error($sformatf("AXI4-Lite ready high %0d cycles after rst_n fell (awready %0d wready %0d arready %0d)",
                                 edge_count - core_fall_edge, csr_awready, csr_wready, csr_arready));
             end

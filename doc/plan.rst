@@ -251,11 +251,21 @@ again, about 12 cycles in all. When every ID of a dimension hits one bank,
 the router spends that bank's credits two at a time, one for each row of a
 beat, and must wait until two are free. The queue therefore needs the 12
 credits of the loop plus two, which makes the floor 14. Below it the hot
-far bank loses throughput (12 credits give 0.92 rows per cycle).
+far bank loses throughput.
 
 ``QUEUE_DEPTH`` counts the head register and may be set from 14 to 24. It is
-16 for now. After the first synthesis you set it to the value in that range
-that brings the slice nearest to 22,000 cells.
+set to 14. The first flow synthesis at 16 gave 23,467 cells, and placement
+with scan flops 24,995, so every depth in the range lands above the planned
+22,000 and the smallest is the nearest. The 22,000-cell figure of the plan
+is therefore corrected to about 24,500 placed cells per slice (estimate
+from the depth-16 placement less the two queue entries per bank). The
+excess comes from the per-bank write register, a spare result entry per bank
+and the collar bypass registers, not from padding.
+
+The loop in the RTL is a little shorter than the estimate above. The
+``hot_bank`` bench run, repeated in a scratch copy with ``QUEUE_DEPTH`` at 12
+and 13, still gave 1.000 rows per cycle, so 14 keeps two credits of margin
+over the measured loop.
 
 Reorder buffer
 ~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Dimension bank
 
 module bank #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 14
 ) (
     input  wire        clk,
     input  wire        reset,

@@ -1,7 +1,7 @@
 // Bank lookup queue
 
 module bank_queue #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 14
 ) (
     input  wire        clk,
     input  wire        reset,

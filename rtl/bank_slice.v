@@ -1,7 +1,7 @@
 // Bank slice partition
 
 module bank_slice #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 14
 ) (
     input  wire         clk,
     input  wire         rst_n,

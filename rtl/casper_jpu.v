@@ -48,7 +48,7 @@ module casper_jpu (
 );
 
     // Give each bank as many credits as its queue has entries
-    localparam QUEUE_DEPTH = 16;
+    localparam QUEUE_DEPTH = 14;
 
     // Slice bus links, indexed by the slice that drives them
     wire [7:0]     req_lookup_valid [0:7];

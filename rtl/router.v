@@ -1,7 +1,7 @@
 // Probe router
 
 module router #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 14
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,0 +1,26 @@
+# Slice power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid
+# The supply pins are the M6 straps, which the top joins from M7.
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# Join each macro's M4 rails
+# The M5 straps run on over the macros, whose obstructions stop at M4.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid sram -layers {M4 M5}

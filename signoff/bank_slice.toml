@@ -2,7 +2,7 @@ include = "signoff/bank_slice.limits.toml"
 design = "designs/bank_slice.json"
 
 [files]
-synth = "build/bank_slice/results/asap7/bank_slice/base/1_synth.v"
+synth = "build/bank_slice/results/asap7/bank_slice/base/1_2_yosys.v"
 odb = "build/bank_slice/results/asap7/bank_slice/base/6_final.odb"
 def = "build/bank_slice/results/asap7/bank_slice/base/6_final.def"
 gds = "build/bank_slice/results/asap7/bank_slice/base/6_final.gds"
@@ -10,3 +10,81 @@ gds = "build/bank_slice/results/asap7/bank_slice/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/bank_slice/constraints.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/bank_slice/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bank_slice/constraints.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/bank_slice/constraints.sdc"]
+
+# The capture cycle runs on the shift clock of the tester.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in ahead of the floorplan and stitched into two chains after global placement"
+
+# Port budgets, which the top meets at every copy of the slice. Inputs keep
+# 55% of the period inside the slice and outputs 35%; the other 10% of a bus
+# hop is the 5 um channel between slices. slice_id comes from a tie in the
+# channel, and scan_en and test_mode hold still through a test session.
+[[timing.port]]
+name = "req_*"
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ret_*"
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "slice_id*"
+input_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"

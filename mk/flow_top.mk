@@ -1,0 +1,62 @@
+# Top flow: casper_jpu with eight hardened bank_slice copies
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD := $(BUILD)/casper_jpu
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_VARIANT)
+TOP_THREADS ?= 6
+TOP_SLICE_VIEWS ?= $(TOP_BUILD)/abstract
+TOP_SLICE_BUILD ?= $(BUILD)/bank_slice
+TOP_SLICE_STAGE ?= 3_place
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/casper_jpu/config.mk PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(TOP_BUILD) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_OPENROAD = PROJECT_ROOT=$(CURDIR) TOP_RESULTS=$(CURDIR)/$(TOP_RESULTS) \
+	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) openroad -exit -no_init -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place top-check top-timing top-bumps top-image top-clean top-abstract
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-check:
+	$(TOP_OPENROAD) flow/casper_jpu/check_floorplan.tcl
+
+top-timing:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run
+
+top-bumps:
+	$(TOP_OPENROAD) flow/casper_jpu/bump_sources.tcl
+
+# Write the slice abstract from the slice's own build, one corner a session.
+# With several corners loaded, the fast view would get the slow clock-to-output.
+top-abstract:
+	for corner in slow fast typ; do \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bank_slice/config.mk \
+			WORK_HOME=$(CURDIR)/$(TOP_SLICE_BUILD) LOG_DIR=$(CURDIR)/$(TOP_BUILD)/abstract_logs \
+			OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/abstract_logs REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/abstract_logs \
+			NUM_CORES=$(TOP_THREADS) CORNERS=$$corner SLICE_STAGE=$(TOP_SLICE_STAGE) \
+			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/slice_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+top-image:
+	$(TOP_OPENROAD) flow/casper_jpu/layout_image.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_RESULTS=$(CURDIR)/$(TOP_RESULTS) \
+		SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) TOP_IMAGE=$(CURDIR)/runs/casper_jpu/placed.png \
+		klayout -b -r flow/casper_jpu/layout_image.py

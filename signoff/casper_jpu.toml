@@ -14,5 +14,68 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "bank_slice"
 lef = "build/casper_jpu/abstract/bank_slice.lef"
-lib = { slow = "build/casper_jpu/abstract/bank_slice_slow.lib", fast = "build/casper_jpu/abstract/bank_slice_fast.lib" }
+lib = { slow = "build/casper_jpu/abstract/bank_slice_slow.lib", fast = "build/casper_jpu/abstract/bank_slice_fast.lib", typical = "build/casper_jpu/abstract/bank_slice_typ.lib" }
 gds = "build/bank_slice/results/asap7/bank_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/casper_jpu/constraints.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/casper_jpu/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/casper_jpu/constraints.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/casper_jpu/constraints.sdc"]
+
+# The capture cycle runs on the tester's shift clock, both clocks at 10 ns.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in ahead of the floorplan and stitched into chains after global placement"
+
+# Ports outside the locked budgets. They carry no data in the mode named, or
+# are clocks and resets, and get the same driver and load as the rest.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ctl_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -40,10 +40,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in ahead of the floorplan and stitched into two chains after global placement"
 
-# Port budgets, which the top meets at every copy of the slice. Inputs keep
-# 55% of the period inside the slice and outputs 35%; the other 10% of a bus
-# hop is the 5 um channel between slices. slice_id comes from a tie in the
-# channel, and scan_en and test_mode hold still through a test session.
+# Port budgets, which the top meets at every copy of the slice. On the
+# request bus inputs keep 55% of the period inside the slice and outputs 35%.
+# The return bus keeps 65% inside on its inputs and 25% on its outputs,
+# because the return stage compares, ranks and selects between each ret_in
+# port and its register and uses ret_out_ready without one, while every bus
+# output comes straight from a flop. The other 10% of a bus hop is the 5 um
+# channel between slices. slice_id comes from a tie in the channel, and
+# scan_en and test_mode hold still through a test session.
 [[timing.port]]
 name = "req_*"
 input_pct = [0.0, 45.0]
@@ -53,8 +57,8 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "ret_*"
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 65.0]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

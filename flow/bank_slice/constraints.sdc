@@ -35,34 +35,47 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port groups
-set bus_inputs [get_ports -filter "direction == input" {req_* ret_*}]
-set bus_outputs [get_ports -filter "direction == output" {req_* ret_*}]
+set request_inputs [get_ports -filter "direction == input" req_*]
+set request_outputs [get_ports -filter "direction == output" req_*]
+set return_inputs [get_ports -filter "direction == input" ret_*]
+set return_outputs [get_ports -filter "direction == output" ret_*]
 set test_inputs [get_ports {scan_en test_mode}]
 
 # Port budgets
 # A budget is the time that the slice may use inside, counted from the mean
 # clock arrival at its registers. A bus hop joins the output register of one
 # slice to the input register of the next through a channel of about 5 um, so
-# the two budgets and the channel share one period: inputs keep 55% inside
-# for the logic ahead of their registers, outputs keep 35% for the clock to
-# output and the wire to the pin, and 10% is left to the channel. This holds
-# for ret_out_ready too, which is used without a register, and for the
-# ret_in_ready flop that drives it in the neighbour.
-set inside_input [expr {0.55 * $period}]
-set inside_output [expr {0.35 * $period}]
+# the two budgets and the channel share one period, with 10% left to the
+# channel. Every bus output comes straight from a flop and needs only its
+# clock to output and a buffer. On the request bus, inputs keep 55% inside
+# and outputs 35%. On the return bus, inputs keep 65% and outputs 25%,
+# because the age compare, ranking and entry select of the return stage lie
+# between each ret_in port and its register, and ret_out_ready is used
+# without a register. The twin of each return input is a return output
+# (ret_out_* for ret_in_*, ret_in_ready for ret_out_ready).
+set inside_request_input [expr {0.55 * $period}]
+set inside_request_output [expr {0.35 * $period}]
+set inside_return_input [expr {0.65 * $period}]
+set inside_return_output [expr {0.25 * $period}]
 set inside_scan [expr {0.50 * $period}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Request and return buses
-set_input_delay {*}$outside -max [expr {$period - $inside_input}] $bus_inputs
-set_input_delay {*}$outside -min 0 $bus_inputs
-set_output_delay {*}$outside -max [expr {$period - $inside_output}] $bus_outputs
-set_output_delay {*}$outside -min 0 $bus_outputs
+# Request bus
+set_input_delay {*}$outside -max [expr {$period - $inside_request_input}] $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+set_output_delay {*}$outside -max [expr {$period - $inside_request_output}] $request_outputs
+set_output_delay {*}$outside -min 0 $request_outputs
+
+# Return bus
+set_input_delay {*}$outside -max [expr {$period - $inside_return_input}] $return_inputs
+set_input_delay {*}$outside -min 0 $return_inputs
+set_output_delay {*}$outside -max [expr {$period - $inside_return_output}] $return_outputs
+set_output_delay {*}$outside -min 0 $return_outputs
 
 # Reset
-set_input_delay {*}$outside -max [expr {$period - $inside_input}] [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$period - $inside_request_input}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Slice number

@@ -92,3 +92,9 @@ load_ff = 4.0
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "slice_registers"
+text = ["end else if (reg_addr[2:0] == 3'd1) begin", "end else if (reg_addr == BIST_CONTROL) begin"]
+reason = "The slice is driven only by the top's register file, which sends the word addresses 16d to 16d+9, 0x40 to 0x47 and 0x48. The unused words 16d+10 to 16d+15 and 0x49 to 0x7F never reach a slice, so these else arms are never taken."

@@ -79,3 +79,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "register_file"
+text = ["default: begin"]
+reason = "The state register holds only the six named codes, because reset loads STATE_IDLE and every arm assigns a named code. Codes 6 and 7 never occur."
+
+[[coverage.exclude]]
+module = "slice_registers"
+text = ["end else if (reg_addr[2:0] == 3'd1) begin", "end else if (reg_addr == BIST_CONTROL) begin"]
+reason = "The register file sends a slice only the word addresses 16d to 16d+9, 0x40 to 0x47 and 0x48. The unused words 16d+10 to 16d+15 and 0x49 to 0x7F never reach a slice, so these else arms are never taken."

@@ -171,6 +171,7 @@ module casper_jpu_tb;
         logic [127:0] data;
         logic [15:0]  keep;
         logic         last;
+        bit           codes_free;
     } out_beat_t;
 
     typedef struct {
@@ -209,6 +210,7 @@ module casper_jpu_tb;
     longint      latency_worst;
     longint      latency_last;
     longint      out_beats_seen;
+    logic [31:0] bypass_codes[$];
     bit          unknown_lookup_reported;
 
     // Model cases read from tests/cases
@@ -696,6 +698,7 @@ module casper_jpu_tb;
                     beat.data = want_data;
                     beat.keep = want_keep;
                     beat.last = in_tlast;
+                    beat.codes_free = test_mode;
                     expected.push_back(beat);
                 end
                 if (file_mode) begin
@@ -723,6 +726,14 @@ module casper_jpu_tb;
                 error($sformatf("unexpected out_ beat tkeep=%04h tlast=%0d tdata=%032h", out_tkeep, out_tlast, out_tdata));
             end else begin
                 want = expected.pop_front();
+
+                // Take the codes of a test-mode beat as seen, since the bypass replaces the record
+                if (want.codes_free) begin
+                    for (int lane = 0; lane < 2; lane++) begin
+                        want.data[64 * lane + 32 +: 32] = out_tdata[64 * lane + 32 +: 32];
+                    end
+                    bypass_codes.push_back(out_tdata[63:32]);
+                end
                 if (!beat_matches(out_tdata, out_tkeep, out_tlast, want.data, want.keep, want.last)) begin
                     error($sformatf("out_ beat for in_ beat %0d: got tkeep=%04h tlast=%0d tdata=%032h, expected tkeep=%04h tlast=%0d tdata=%032h",
                                     want.index, out_tkeep, out_tlast, out_tdata, want.keep, want.last, want.data));
@@ -1281,9 +1292,74 @@ module casper_jpu_tb;
         end
     endtask
 
+    // Look up one row of dimension 1 alone
+    task automatic bypass_lookup(input int id);
+        logic [63:0] ids = '0;
+        ids[16 +: 16] = id[15:0];
+        push_beat({64'd0, ids}, 16'h0001, 1);
+        drain();
+    endtask
+
+    task automatic set_test_mode(input bit value);
+        @(negedge clk);
+        test_mode = value;
+        wait_cycles(4);
+    endtask
+
+    // Check test mode, in which the collar bypass replaces every macro on the read
+    // path and the reset ports act without their synchronizers
+    task automatic check_test_mode();
+        int row_id = (17 << 3) | 3;
+        int other_id = (90 << 3) | 3;
+
+        // Let only dimension 1 decide, and project its field 0 into both codes
+        $display("loads: lookups and resets in test mode");
+        csr_write(DIM_ENABLE, 32'h2);
+        csr_write(12'h160, 32'h0);
+        csr_write(12'h164, 32'h0);
+        csr_write(OUTPUT_SELECT, 32'h11);
+        push_load(1, row_id, 64'h0123_4567_89AB_CDEF);
+        push_load(1, other_id, 64'hFEDC_BA98_7654_3210);
+        wait_ld_sent();
+        wait_cycles(20);
+
+        // Look the row up twice, which must give the same codes
+        bypass_codes.delete();
+        set_test_mode(1);
+        bypass_lookup(row_id);
+        bypass_lookup(row_id);
+
+        // Change the stored record, with the same last write into the bank
+        set_test_mode(0);
+        push_load(1, row_id, 64'h0F0F_3C3C_A5A5_5A5A);
+        push_load(1, other_id, 64'hFEDC_BA98_7654_3210);
+        wait_ld_sent();
+        wait_cycles(20);
+        bypass_lookup(row_id);
+        set_test_mode(1);
+        bypass_lookup(row_id);
+        if (bypass_codes.size() != 3) begin
+            error($sformatf("bench: %0d of 3 test-mode lookups left out_", bypass_codes.size()));
+        end else if (bypass_codes[1] !== bypass_codes[0] || bypass_codes[2] !== bypass_codes[0]) begin
+            error($sformatf("test-mode lookups gave codes %08h, %08h and %08h, which must not depend on the stored record",
+                            bypass_codes[0], bypass_codes[1], bypass_codes[2]));
+        end
+
+        // Reset both domains with the synchronizers bypassed, then leave test mode
+        core_reset(8);
+        check_ingress_opens();
+        ctl_reset(4);
+        csr_expect(DIM_ENABLE, 32'hF);
+        set_test_mode(0);
+        csr_write(DIM_ENABLE, 32'h2);
+        bypass_lookup(row_id);
+        $display("loads: test-mode codes %08h, normal lookups resumed", bypass_codes.size() > 0 ? bypass_codes[0] : 32'h0);
+    endtask
+
     task automatic run_loads();
         power_up();
         play_case("loads");
+        check_test_mode();
     endtask
 
     task automatic run_backpressure();

@@ -220,6 +220,26 @@ def case_hot_bank():
             pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
             script.beat(pair[0], pair[1], 0x0101, int(index == 299))
         script.drain()
+
+    # Make every slice hot in turn, both rows first and then mixed presence,
+    # so that every bank spends its credits one and two at a time
+    more = working_set(script, 16, slices=range(1, 7))
+    load_working_set(script, more)
+    rows.update(more)
+    for slice_index in range(cm.SLICES):
+        for index in range(140):
+            if index == 20:
+                script.mark(5 + 2 * slice_index)
+            if index == 120:
+                script.mark(6 + 2 * slice_index)
+            pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
+            script.beat(pair[0], pair[1], 0x0101, int(index == 139))
+        for index in range(100):
+            tkeep = script.rng.choice((0x0101, 0x0101, 0x0001, 0x0100, 0x0000))
+            tkeep |= script.rng.getrandbits(16) & 0xFEFE
+            pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
+            script.beat(pair[0], pair[1], tkeep, int(index == 99 or script.rng.random() < 0.05))
+        script.drain()
     return script
 
 
@@ -440,6 +460,27 @@ def case_registers():
     script.drain()
     script.read(cm.RANGE_ERRORS)
     script.read(cm.STATUS)
+
+    # Read every slice register after setting it, then look up in every slice.
+    # The reads pass through slices 3 to 1 on their way to slice 0, and must
+    # leave the settings of every slice as they were.
+    for dim in range(cm.DIMENSIONS):
+        for field in range(cm.FIELDS):
+            script.write(cm.field_low_address(dim, field), 0x0800 + 0x100 * field)
+            script.write(cm.field_high_address(dim, field), 0xF7FF - 0x100 * dim)
+        script.write(cm.field_enable_address(dim), 0xF)
+        script.write(cm.project_field_address(dim), 1 + dim % 3)
+    for dim in range(cm.DIMENSIONS):
+        for field in range(cm.FIELDS):
+            script.read(cm.field_low_address(dim, field))
+            script.read(cm.field_high_address(dim, field))
+        script.read(cm.field_enable_address(dim))
+        script.read(cm.project_field_address(dim))
+    script.write(cm.OUTPUT_SELECT, 0x10)
+    query(script, rows, 60)
+    script.write(cm.OUTPUT_SELECT, 0x32)
+    query(script, rows, 60)
+    script.drain()
     return script
 
 

@@ -1015,7 +1015,7 @@ module casper_jpu_tb;
 
     // Cases written by the reference model
 
-    longint mark_index [16];
+    longint mark_index [32];
 
     task automatic play_case(input string name);
         string        script_path = {"tests/cases/", name, ".script.hex"};
@@ -1083,7 +1083,7 @@ module casper_jpu_tb;
                     drain();
                 end
                 4'h7: begin
-                    mark_index[word[3:0]] = beats_pushed;
+                    mark_index[word[4:0]] = beats_pushed;
                 end
                 4'h8: begin
                     wait_in_sent();
@@ -1264,13 +1264,25 @@ module casper_jpu_tb;
     task automatic run_hot_bank();
         real rate_near;
         real rate_far;
+        real rate;
+        real rate_worst;
         power_up();
         play_case("hot_bank");
         rate_near = window_rate(mark_index[1], mark_index[2]);
         rate_far = window_rate(mark_index[3], mark_index[4]);
         $display("hot_bank: slice 0 takes %0.3f rows per cycle, slice 7 takes %0.3f", rate_near, rate_far);
-        $display("FIGURE hot_rows_per_cycle %0.3f", (rate_near < rate_far) ? rate_near : rate_far);
-        if (rate_near < 1.0 || rate_far < 1.0) begin
+        rate_worst = (rate_near < rate_far) ? rate_near : rate_far;
+
+        // Measure each slice in turn
+        for (int s = 0; s < 8; s++) begin
+            rate = window_rate(mark_index[5 + 2 * s], mark_index[6 + 2 * s]);
+            $display("hot_bank: every dimension hot in slice %0d takes %0.3f rows per cycle", s, rate);
+            if (rate < rate_worst) begin
+                rate_worst = rate;
+            end
+        end
+        $display("FIGURE hot_rows_per_cycle %0.3f", rate_worst);
+        if (rate_worst < 1.0) begin
             error("a hot bank takes less than one row per cycle, the requirement is 1");
         end
     endtask
@@ -1615,13 +1627,14 @@ module casper_jpu_tb;
         $display("%s: BIST done after %0d STATUS polls, STATUS %08h", test_name, polls, status);
     endtask
 
+    // Fault slice 8 means that every macro holds the fault, -1 that none does
     task automatic check_bist_results(input int fault_slice, input int fault_macro, input int fault_address);
         logic [31:0] data;
         int          failing = 0;
         for (int s = 0; s < 8; s++) begin
             for (int m = 0; m < 8; m++) begin
                 csr_read(12'h800 + 12'h40 * s + 12'h4 * m, data);
-                if (s == fault_slice && m == fault_macro) begin
+                if (fault_slice == 8 || s == fault_slice && m == fault_macro) begin
                     if (data[31] !== 1'b1 || data[7:0] !== fault_address[7:0] || data[30:8] !== 0) begin
                         error($sformatf("BIST_RESULT(%0d,%0d) is %08h, expected a fail at address %0d", s, m, data, fault_address));
                     end
@@ -1629,6 +1642,9 @@ module casper_jpu_tb;
                     error($sformatf("BIST_RESULT(%0d,%0d) is %08h, expected a pass", s, m, data));
                 end
                 failing += data[31];
+
+                // Check that the unmapped upper half of the slice's block reads 0
+                csr_expect(12'h820 + 12'h40 * s + 12'h4 * m, 32'h0);
             end
         end
         $display("%s: %0d of 64 macros report a failure", test_name, failing);
@@ -1720,8 +1736,12 @@ module casper_jpu_tb;
         void'($value$plusargs("fault_slice=%d", fault_slice));
         void'($value$plusargs("fault_macro=%d", fault_macro));
         void'($value$plusargs("ram_fault_address=%d", fault_address));
+        if (test_name == "mbist_fault_all") begin
+            fault_slice = 8;
+            fault_macro = 8;
+        end
         power_up();
-        $display("mbist_fault: expecting slice %0d macro %0d to fail at address %0d", fault_slice, fault_macro, fault_address);
+        $display("%s: expecting slice %0d macro %0d to fail at address %0d", test_name, fault_slice, fault_macro, fault_address);
 
         // Write BIST_START again part way, which answers at once and starts nothing
         csr_write(CONTROL, 32'h1);
@@ -2146,6 +2166,7 @@ module casper_jpu_tb;
             "latency": run_latency();
             "mbist": run_mbist();
             "mbist_fault": run_mbist_fault();
+            "mbist_fault_all": run_mbist_fault();
             "resets": run_resets();
             "registers": run_registers();
             "loads": run_loads();

@@ -48,6 +48,7 @@ module casper_jpu (
 );
 
     // Give each bank as many credits as its queue has entries
+    // The slice is hardened with its own QUEUE_DEPTH default, so change both together.
     localparam QUEUE_DEPTH = 14;
 
     // Slice bus links, indexed by the slice that drives them
@@ -96,11 +97,20 @@ module casper_jpu (
     );
 
     // Pipeline the core reset to each slice
+    // Each slice has its own kept register so that it can be placed beside that slice.
+    // Without keep, synthesis merges all eight into one flop in the center band.
     reg [7:0] slice_reset_n;
 
-    always @(posedge clk) begin
-        slice_reset_n <= {8{core_reset_n}};
-    end
+    genvar reset_index;
+
+    generate
+        for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_slice_reset
+            (* keep *)
+            always @(posedge clk) begin
+                slice_reset_n[reset_index] <= core_reset_n;
+            end
+        end
+    endgenerate
 
     // Top chains are stitched in layout
     assign scan_out[23:16] = 8'd0;
@@ -469,6 +479,7 @@ module casper_jpu (
     register_file u_register_file (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .request_toggle     (request_toggle),
         .request_write      (request_write),
         .request_address    (request_address),

@@ -3,6 +3,7 @@
 module register_file (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        request_toggle,
     input  wire        request_write,
@@ -195,12 +196,21 @@ module register_file (
     end
 
     // Capture the transfer
-    always @(posedge clk) begin
-        if ((state == STATE_IDLE) & new_request) begin
-            command_write   <= request_write;
-            command_address <= request_address;
-            command_wdata   <= request_wdata;
-        end
+    // Load the command registers in every idle cycle through a clock gate, so that the
+    // request decode drives one gate instead of 45 enables. Only the load that leaves idle is used.
+    wire command_clk;
+
+    clock_gate u_command_gate (
+        .clk       (clk),
+        .enable    ((state == STATE_IDLE) | !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (command_clk)
+    );
+
+    always @(posedge command_clk) begin
+        command_write   <= request_write;
+        command_address <= request_address;
+        command_wdata   <= request_wdata;
     end
 
     // Step through decode, hold, drain, apply and slice access

@@ -22,6 +22,7 @@ SLICE_SYNTH_SOURCES := flow/bank_slice/config.mk
 SLICE_FLOORPLAN_SOURCES := flow/bank_slice/netlist.tcl \
 	flow/bank_slice/floorplan.tcl flow/bank_slice/pdn.tcl flow/bank_slice/pins.tcl
 SLICE_PLACE_SOURCES := flow/bank_slice/scan_stitch.tcl flow/bank_slice/place_repair.tcl
+SLICE_CTS_SOURCES := flow/bank_slice/pre_cts.tcl flow/bank_slice/post_cts.tcl
 
 # Start again from the first stage whose own scripts are newer than its result
 define slice_restart
@@ -31,7 +32,8 @@ define slice_restart
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-early slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-report slice-check \
+	slice-early slice-image slice-clean
 
 # Synthesize, with scan ports but no scan flops yet
 slice-synth:
@@ -47,6 +49,19 @@ slice-floorplan: slice-synth
 slice-place: slice-floorplan
 	$(call slice_restart,3_1_place_gp_skip_io.odb,$(SLICE_PLACE_SOURCES),place)
 	$(SLICE_ORFS) place
+
+# Build the clock tree, hang the macros on it and repair setup and hold
+slice-cts: slice-place
+	$(call slice_restart,4_1_cts.odb,$(SLICE_CTS_SOURCES),cts)
+	$(SLICE_ORFS) cts
+
+# Route globally, repair on the routed estimate, then route in detail
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+# Write the final database, DEF and GDS
+slice-final: slice-route
+	$(SLICE_ORFS) finish
 
 # Print cells, utilization, slack and the worst paths of the placed slice
 slice-report: slice-place

@@ -75,7 +75,9 @@ export POST_RESIZE_TCL       = $(SLICE_FLOW_DIR)/place_repair.tcl
 # Clock tree and repair
 # Hold inside a block reads 4 to 6 ps worse in flat timing, so the block
 # keeps 10 ps.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl

@@ -256,11 +256,12 @@ far bank loses throughput.
 ``QUEUE_DEPTH`` counts the head register and may be set from 14 to 24. It is
 set to 14. The first flow synthesis at 16 gave 23,467 cells, and placement
 with scan flops 24,995, so every depth in the range lands above the planned
-22,000 and the smallest is the nearest. The 22,000-cell figure of the plan
-is therefore corrected to about 24,500 placed cells per slice (estimate
-from the depth-16 placement less the two queue entries per bank). The
-excess comes from the per-bank write register, a spare result entry per bank
-and the collar bypass registers, not from padding.
+22,000 and the smallest is the nearest. Placed at 14, the slice has 24,840
+cells, of which 2,058 are tap cells, so 22,782 cells of logic, flops,
+buffers and clock gates (runs/bank_slice/place_1.rst). The planned size of
+the slice is corrected to that figure. The part above the plan comes from
+the per-bank write register, a spare result entry per bank and the collar
+bypass registers, not from padding.
 
 The loop in the RTL is a little shorter than the estimate above. The
 ``hot_bank`` bench run, repeated in a scratch copy with ``QUEUE_DEPTH`` at 12

@@ -4,8 +4,15 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-cases ci-slice ci-top
 
+# Run the function checks beside the flow, each with a serial make of its own
 ci: ci-cases
-	$(MAKE) --no-print-directory -j 2 ci-function ci-top
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-top; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat $(CI_DIR)/function.log; \
+	echo "ci: function checks exit $$function_status, flow checks exit $$flow_status"; \
+	test $$function_status -eq 0 -a $$flow_status -eq 0
 
 ci-cases: cases-check
 

@@ -201,6 +201,17 @@ def case_workload():
             if index == 1100:
                 script.mark(2)
             script.beat(ids[2 * position], ids[2 * position + 1], 0x0101, int(index % 150 == 149))
+
+    # Alternate bursts between far and near slices of each bus, so that older
+    # results from far away meet younger ones from nearby at every return stage
+    # and at the merge, across many sequence wraps
+    patterns = ((0, 1), (4, 5), (7, 6), (3, 2), (0, 7), (3, 4), (1, 6), (2, 5))
+    for burst in range(64):
+        near_far = patterns[burst % len(patterns)]
+        for index in range(script.rng.randrange(3, 9)):
+            pair = [[script.rng.choice(rows[(dim, near_far[row])]) for dim in range(cm.DIMENSIONS)] for row in range(2)]
+            script.beat(pair[0], pair[1], 0x0101, int(script.rng.random() < 0.02))
+    script.beat(random_ids(script, rows), random_ids(script, rows), 0x0101, 1)
     script.drain()
     script.read(cm.RANGE_ERRORS)
     return script
@@ -234,11 +245,21 @@ def case_hot_bank():
                 script.mark(6 + 2 * slice_index)
             pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
             script.beat(pair[0], pair[1], 0x0101, int(index == 139))
+        # Load other rows of the hot banks meanwhile, so that credits return unevenly
+        script.fence()
+        spare = [row for row in range(512) if all(make_id(slice_index, row) not in rows[(dim, slice_index)]
+                                                  for dim in range(cm.DIMENSIONS))]
         for index in range(100):
             tkeep = script.rng.choice((0x0101, 0x0101, 0x0001, 0x0100, 0x0000))
             tkeep |= script.rng.getrandbits(16) & 0xFEFE
             pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
             script.beat(pair[0], pair[1], tkeep, int(index == 99 or script.rng.random() < 0.05))
+            if index % 10 == 0:
+                dim = script.rng.randrange(cm.DIMENSIONS)
+                for _ in range(4):
+                    shard_row = spare.pop(script.rng.randrange(len(spare)))
+                    script.load_queued(dim, make_id(slice_index, shard_row), random_record(script.rng))
+        script.fence()
         script.drain()
     return script
 

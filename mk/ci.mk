@@ -25,6 +25,7 @@ ci-function:
 ci-slice:
 	$(MAKE) --no-print-directory slice-place
 	$(MAKE) --no-print-directory slice-check
+	$(MAKE) --no-print-directory dft-xstate dft-scan-slice
 	signoff run signoff/bank_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(CI_DIR)/early_slice
 
 # Place the top on the slice abstract, hold it to its floorplan and judge its constraints

@@ -74,8 +74,9 @@ to S6 from a second review of the plan made once the RTL had started.
      - serious
      - Test bypass in every collar. Scan flops observe the macro inputs, and
        a scan-loaded register drives the read path in test mode.
-     - scan shift simulation through every chain, capture simulation through
-       one collar's bypass
+     - ``make dft-scan-slice`` and ``make dft-scan-top`` (shift through every
+       chain), ``make dft-capture`` (capture through two collar read paths
+       and four observe registers)
    * - R8
      - With the BIST select held by case analysis in both ``func`` and
        ``mbist``, no mode times the select. A late select at the start of a
@@ -100,20 +101,21 @@ to S6 from a second review of the plan made once the RTL had started.
      - serious
      - The outline is set after the first placement with scan flops, and the
        die scales to stay at 6:1. The cell limit is twice the estimate.
-     - project check of utilization on the placed and routed slice, record of the
-       first placement run
+     - ``make slice-check`` (utilization of the placed slice), the record of
+       the first placement in ``runs/bank_slice``
    * - R11
      - The center band puts 40 um between slices 3 and 4, against channels
        of at most 12 um.
      - serious if the rule covers it
      - The band is the top's own placement region, not a channel. Every gap
        between two slices is at most 12 um.
-     - project floorplan check of every slice-to-slice gap
+     - ``make top-check`` (every slice-to-slice gap, the band reported
+       separately)
    * - R12
      - The vertical sum was 900.8 um on a 150 um width, which is not 6:1.
      - minor
      - A north margin of 1.2 um gives 900.0 um.
-     - project floorplan check of the aspect ratio
+     - ``make top-check`` (aspect ratio)
    * - S1
      - After a finished write both toggles are 1. ``rst_n`` alone returns the
        acknowledge to 0, and the core executes the old write again when its
@@ -159,7 +161,7 @@ to S6 from a second review of the plan made once the RTL had started.
        late. When the merge stalls, slice 3's two-entry stage fills, slice 2
        still sends, a result is lost and the engine hangs.
      - serious
-     - The ready input is used directly, with its own budget of 0.55 ns
+     - The ready input is used directly, with its own budget of 650 ps
        inside the slice. Two entries per lane then suffice.
      - bench runs ``backpressure`` and ``hot_bank``
    * - S6

@@ -729,15 +729,14 @@ Budgets
      - 15 of 18 cycles, far slice
    * - BIST
      - about 2,600 of 3,000 cycles
-   * - slice bus ports
-     - registered at both ends, about 0.55 ns of the cycle outside the slice
-       for each input and output in ``func``
-   * - ``ret_out_ready``
-     - used directly, so it gets 0.55 ns inside the slice for the stage's
-       logic (input delay 0.45 ns)
-   * - ``ret_in_ready``
-     - straight from a flop, at its pin within 0.4 ns (output delay 0.6 ns),
-       so that the ready path between two slices fits in one cycle
+   * - request bus ports
+     - registered at both ends, 550 ps inside the slice on ``req_in_*`` and
+       350 ps on ``req_out_*``, 100 ps for the channel
+   * - return bus ports
+     - 650 ps inside on ``ret_in_*`` and ``ret_out_ready`` (used directly, so
+       the stage's compare and select lie behind the pin), 250 ps on
+       ``ret_out_*`` and ``ret_in_ready`` (straight from flops), 100 ps for the
+       channel
    * - top ports
      - 400 ps input on ``in_`` and ``ld_``, 400 ps output on ``out_``, 1.1 ns on
        ``csr_*``, 5 ns on scan ports

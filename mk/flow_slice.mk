@@ -33,7 +33,7 @@ define slice_restart
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-report slice-check \
-	slice-early slice-image slice-clean
+	slice-early slice-image slice-image-final slice-clean
 
 # Synthesize, with scan ports but no scan flops yet
 slice-synth:
@@ -81,6 +81,11 @@ slice-image: slice-place
 	echo 'read_db $(SLICE_RESULTS)/3_place.odb; write_def $(SLICE_RESULTS)/3_place.def' | openroad -no_splash -exit
 	klayout -zz -r flow/bank_slice/image.py -rd def_file=$(SLICE_RESULTS)/3_place.def \
 		-rd out=runs/bank_slice/place.png -rd lefs="$(SLICE_LEFS)"
+
+# Draw the routed slice
+slice-image-final: slice-final
+	klayout -zz -r flow/bank_slice/route_image.py -rd gds_file=$(SLICE_RESULTS)/6_final.gds \
+		-rd out=runs/bank_slice/final.png
 
 slice-clean:
 	$(SLICE_ORFS) clean_all

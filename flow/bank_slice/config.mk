@@ -78,6 +78,12 @@ export POST_RESIZE_TCL       = $(SLICE_FLOW_DIR)/place_repair.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Keep every buffer through setup repair
+# The flow times scan_en at 1 GHz, and at global route the repair took two
+# buffers out of its tree, leaving one driver with 194 scan enable pins and
+# 0.75 ns of slew after routing.
+export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl

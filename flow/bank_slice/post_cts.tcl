@@ -50,6 +50,51 @@ foreach entry $::slice_macro_clocks {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
 }
 
+# Buffer flops that hang on branch nets of the tree
+# The builder left a lone flop on a branch net 45 um from its driver, with
+# 75 ps of clock slew against the 60 ps that sign-off allows. A buffer of the
+# tree's own type beside each such flop mends the slew and brings its
+# latency to that of the leaf nets. Clock gates stay on branch nets, since
+# the builder counts the tree behind each as its insertion delay.
+set branch_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set feeds_buffers 0
+    set flops {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+            set feeds_buffers 1
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend flops $iterm
+        }
+    }
+    if {$feeds_buffers} {
+        lappend branch_pins {*}$flops
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+estimate_parasitics -placement
+foreach iterm $branch_pins {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_branch_$count -net_name clknet_branch_$count
+    puts "cts: [$inst getName] clocked through clkbuf_branch_$count"
+    incr count
+}
+
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which only
 # the built tree gives, so the SDC is sourced again before repair.

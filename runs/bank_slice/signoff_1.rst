@@ -82,5 +82,6 @@ route repair must keep the scan enable buffers (``SKIP_BUFFER_REMOVAL``) or
 the flow must time ``scan_en`` at the shift period, followed by a
 ``repair_design`` on extracted wires. The lone flop needs a buffer of its
 own after the tree. Both cost a new global and detailed route (about 45
-minutes on 8 threads). Hold in flat timing with the top and the
-shift simulation through the chains are not covered by this run.
+minutes on 8 threads). ``grt_2.rst`` takes both through global route.
+Hold in flat timing with the top and the shift simulation through the
+chains are not covered by this run.

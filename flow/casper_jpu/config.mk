@@ -49,8 +49,13 @@ export GPL_TIMING_DRIVEN = 1
 # Leave routability mode off. The slices fill M1 to M6, so the placer's congestion estimate marks
 # about 70% of the tiles as overflowed and inflates cells everywhere.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Hold the register file, the AXI4-Lite engine and the control reset in the center band. Left
+# free, the placer pulled them toward the south ports, and the core-domain command paths crossed
+# about 400 um of buffered wire.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/control_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/control_release.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -34,34 +34,35 @@ Result
    * - Figure
      - Placed top
    * - cells, without taps and end caps
-     - 21,263
+     - 21,058
    * - scan flops
-     - 4,431
+     - 4,438
    * - cell area
-     - 3,329 um2
+     - 3,322 um2
    * - center band
-     - 2,995 um2 of cells in 6,490 um2 (46.1%)
+     - 3,195 um2 of cells in 6,490 um2 (49.2%)
    * - setup WNS and TNS, ``func``, slow corner
-     - -32.7 ps, -331.4 ps
+     - 68.4 ps, 0 ps
    * - hold WNS, slow and fast corner
-     - 20.4 ps, 3.2 ps
+     - 19.2 ps, 2.6 ps
    * - top chains
-     - six of 613 and one of 607 ``clk`` flops, one of 146 ``ctl_clk`` flops
+     - six of 614 and one of 608 ``clk`` flops, one of 146 ``ctl_clk`` flops
    * - own check (``make top-check``)
      - passed
 
 ``make top-timing`` reports::
 
-    slow: setup WNS -32.7 ps, TNS -331.4 ps, hold WNS 20.4 ps
-    fast: setup WNS 335.4 ps, TNS 0.0 ps, hold WNS 3.2 ps
-    cells 21263, scan flops 4431, cell area 3329.2 um2
+    slow: setup WNS 68.4 ps, TNS 0.0 ps, hold WNS 19.2 ps
+    fast: setup WNS 415.1 ps, TNS 0.0 ps, hold WNS 2.6 ps
+    cells 21058, scan flops 4438, cell area 3321.5 um2
 
 
 Runs
 ----
 
-The three runs below share the RTL, the slice abstract and the constraints,
-and differ in one setting each.
+The three runs below share an earlier RTL, the slice abstract and the
+constraints, and differ in one setting each. None of them had the control
+region of the next section.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,78 @@ mode off took the worst slack from -159.1 ps to -32.7 ps.
 With RVT first in ``ASAP7_USE_VT``, synthesis maps the flops and most of the
 logic to RVT, and the register file's command decode missed by 122.6 ps.
 Naming LVT first took the same RTL to -32.7 ps. The top has no SLVT cells.
+
+
+Control region
+--------------
+
+With the 45 command registers behind a clock gate, the placer pulled the
+register file, ``u_axil_engine`` and ``u_control_reset`` toward the AXI4-Lite
+pins on the south edge. A placement of that RTL without a region, in a clean
+checkout, left 278 of their 441 flops and 638 logic cells south of the band
+and read::
+
+    slow: setup WNS -153.3 ps, TNS -287.6 ps, hold WNS 18.7 ps
+    -153.3  17  7 u_register_file.command_address[9]$_DFF_P_/CLK u_register_file.acknowledge_toggle$_SDFFE_PN0P_/D
+    -134.3  17  8 u_register_file.command_address[9]$_DFF_P_/CLK u_register_file.response_error$_SDFFE_PN1P_/D
+
+A run at six threads placed them a little differently and read -192 ps on the
+same path. Both ends of these paths are in the core domain, yet they crossed
+runs of BUFx6f repeaters driving long wires between the band and the south
+edge. Only the AXI4-Lite port paths should cross that distance, since they
+have 0.9 ns inside the die for it.
+
+``control_region.tcl`` (``PRE_GLOBAL_PLACE_SKIP_IO_TCL``) now puts the flops
+of those three modules into a group, together with the logic cone in front of
+them back to other flops, slices and ports (1,655 cells), and gives the group
+an 8 um strip along the south edge of the center band. Flat synthesis keeps
+module names only on flops and clock gates, which is why the cone is traced
+through the netlist. Note that the global placer keeps every cell outside a
+group out of its region, even an inclusive one. A region over the whole band
+pushed the timing-driven placer's kept buffers out into the channels and gave
+-6,758 ps, so the strip is kept narrow and the rest of the band stays open.
+``control_release.tcl`` (``PRE_DETAIL_PLACE_TCL``) removes the group before
+detailed placement, because its improvement pass otherwise stops with::
+
+    [ERROR DPL-0400] Detailed improvement internal error: Unable to assign single height cell to segment.
+
+The control cells then stay in the band, the AXI4-Lite port buffers sit at
+the band end of their repeated wires, and the worst control path is the
+register file's select into the reorder buffer at 93.5 ps. The worst path
+overall is ``u_reorder_buffer.head_index[3]`` to ``u_egress.out_data[101]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Without region
+     - Control strip
+   * - setup WNS, ``func``, slow corner
+     - -153.3 ps
+     - 68.4 ps
+   * - setup TNS
+     - -287.6 ps
+     - 0 ps
+   * - worst register file path
+     - -153.3 ps
+     - 93.5 ps
+   * - hold WNS, slow and fast corner
+     - 18.7 ps, 2.4 ps
+     - 19.2 ps, 2.6 ps
+   * - cells
+     - 20,929
+     - 21,058
+   * - cell area
+     - 3,286 um2
+     - 3,322 um2
+   * - largest move in detailed placement
+     - 57 um
+     - 57 um
+
+The run without the region used three threads, the one with it six. The run
+with the region was made in a working checkout and not repeated in a clean
+one, and placement can vary by some tens of picoseconds from run to run.
 
 
 Worst paths for the RTL

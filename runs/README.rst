@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is a run that decided something, with the record that explains it.
+Setup is at the slow corner and hold at the fast corner, in ``func``. Figures
+before detailed routing use placement or global-route parasitics, and every
+path through a macro rests on the typical-only view of fakeram_256x64 with a
+10% derate, so all timing figures are estimates until sign-off extracts the
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 10 10 10 9 8 13
+
+   * - level
+     - run (record)
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area, utilization
+   * - bank_slice
+     - first placement, 148 x 102.6 um (``place_1``)
+     - detailed placement
+     - -149.5 ps
+     - -46.3 ns
+     - -0.5 ps (unrepaired)
+     -
+     -
+     - 3,418 um2, 59.8%
+   * - bank_slice
+     - placement at 159.62 x 111.24 um (``place_1``)
+     - detailed placement
+     - -28.2 ps
+     - -4.8 ns
+     - -9.3 ps (unrepaired)
+     -
+     -
+     - 3,260 um2, 50.3%
+   * - bank_slice
+     - stock clock tree, trial (``cts_1``)
+     - clock tree
+     - -43.0 ps
+     -
+     - -93.8 ps before repair
+     -
+     -
+     -
+   * - bank_slice
+     - balanced clock tree (``cts_1``)
+     - clock tree
+     - +2.8 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 51%
+   * - bank_slice
+     - first route (``route_1``)
+     - GDS
+     - +2.15 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 router markers
+     - 3,710 um2, 52.8%
+   * - bank_slice
+     - first sign-off (``signoff_1``)
+     - sign-off, FAIL on slew
+     - +8.9 ps
+     - 0
+     - +6.3 ps
+     - 0
+     - 0 beyond stock rules
+     - 3,650 um2, 52.8%
+   * - bank_slice
+     - routed-database repair, stopped (``grt_2``)
+     - detailed route, abandoned
+     -
+     -
+     -
+     -
+     - 361,564 markers at 30% of the first pass
+     -
+   * - bank_slice
+     - slew fixes before routing, trial (``grt_2``)
+     - global route
+     - +0.17 ps
+     - 0
+     - +9.8 ps
+     - 0
+     -
+     -
+   * - casper_jpu
+     - first placement on the placed slice abstract (``placement``)
+     - detailed placement
+     - -32.7 ps
+     - -0.33 ns
+     - +3.2 ps (ideal clocks)
+     -
+     -
+     - 3,329 um2, band 46.1%
+   * - casper_jpu
+     - placement from a clean clone after the outline and budget changes (``placement``)
+     - detailed placement
+     - -191.2 ps
+     - -0.32 ns
+     - +3.4 ps (ideal clocks)
+     -
+     -
+     - 3,283 um2

@@ -198,9 +198,9 @@ overall is ``u_reorder_buffer.head_index[3]`` to ``u_egress.out_data[101]``.
      - 57 um
      - 57 um
 
-The run without the region used three threads, the one with it six. The run
-with the region was made in a working checkout and not repeated in a clean
-one, and placement can vary by some tens of picoseconds from run to run.
+The run without the region used three threads, the one with it six. A clean
+checkout with the region, placed again at six threads, gave exactly the same
+figures.
 
 
 Worst paths for the RTL

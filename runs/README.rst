@@ -111,3 +111,12 @@ routed layout.
      -
      -
      - 3,283 um2
+   * - casper_jpu
+     - control logic held to a strip of the center band (``placement``)
+     - detailed placement
+     - +68.4 ps
+     - 0
+     - +2.6 ps (ideal clocks)
+     -
+     -
+     - 3,322 um2, band 49.2%

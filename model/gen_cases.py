@@ -245,20 +245,21 @@ def case_hot_bank():
                 script.mark(6 + 2 * slice_index)
             pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
             script.beat(pair[0], pair[1], 0x0101, int(index == 139))
-        # Load other rows of the hot banks meanwhile, so that credits return unevenly
-        script.fence()
+
+        # Load other rows of one hot bank at a time meanwhile, which stops its
+        # reads long enough to fill its queue and spend every credit
         spare = [row for row in range(512) if all(make_id(slice_index, row) not in rows[(dim, slice_index)]
                                                   for dim in range(cm.DIMENSIONS))]
-        for index in range(100):
-            tkeep = script.rng.choice((0x0101, 0x0101, 0x0001, 0x0100, 0x0000))
-            tkeep |= script.rng.getrandbits(16) & 0xFEFE
-            pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
-            script.beat(pair[0], pair[1], tkeep, int(index == 99 or script.rng.random() < 0.05))
-            if index % 10 == 0:
-                dim = script.rng.randrange(cm.DIMENSIONS)
-                for _ in range(4):
-                    shard_row = spare.pop(script.rng.randrange(len(spare)))
-                    script.load_queued(dim, make_id(slice_index, shard_row), random_record(script.rng))
+        for burst in range(8):
+            script.fence()
+            for _ in range(16):
+                shard_row = spare.pop(script.rng.randrange(len(spare)))
+                script.load_queued(burst % 4, make_id(slice_index, shard_row), random_record(script.rng))
+            for index in range(25):
+                tkeep = script.rng.choice((0x0101, 0x0101, 0x0001, 0x0100, 0x0000))
+                tkeep |= script.rng.getrandbits(16) & 0xFEFE
+                pair = [[script.rng.choice(rows[(dim, slice_index)]) for dim in range(cm.DIMENSIONS)] for _ in range(2)]
+                script.beat(pair[0], pair[1], tkeep, int(burst == 7 and index == 24 or script.rng.random() < 0.05))
         script.fence()
         script.drain()
     return script

@@ -4,8 +4,8 @@
 
 module casper_jpu_tb;
 
-    localparam int  SCRIPT_WORDS = 4096;
-    localparam int  EXPECT_WORDS = 4096;
+    localparam int  SCRIPT_WORDS = 8192;
+    localparam int  EXPECT_WORDS = 8192;
     localparam int  CSR_TIMEOUT = 20000;
     localparam int  DRAIN_TIMEOUT = 20000;
     localparam int  ERROR_LIMIT = 20;
@@ -1733,7 +1733,9 @@ module casper_jpu_tb;
         int fault_slice = 5;
         int fault_macro = 5;
         int fault_address = 77;
+        int fault_cycles = 0;
         void'($value$plusargs("fault_slice=%d", fault_slice));
+        void'($value$plusargs("ram_fault_cycles=%d", fault_cycles));
         void'($value$plusargs("fault_macro=%d", fault_macro));
         void'($value$plusargs("ram_fault_address=%d", fault_address));
         if (test_name == "mbist_fault_all") begin
@@ -1757,6 +1759,19 @@ module casper_jpu_tb;
             error($sformatf("STATUS after a failing run is %08h", status));
         end
         check_bist_results(fault_slice, fault_macro, fault_address);
+
+        // Run again once the fault has gone, which must clear every result
+        if (fault_cycles > 0) begin
+            while (edge_count < fault_cycles) begin
+                @(negedge clk);
+            end
+            $display("%s: fault gone at cycle %0d, running BIST again", test_name, fault_cycles);
+            bist_run(status);
+            if (status[3:1] !== 3'b100) begin
+                error($sformatf("STATUS after a passing run that followed a failing one is %08h", status));
+            end
+            check_bist_results(-1, -1, 0);
+        end
     endtask
 
     // Reset run

@@ -16,6 +16,8 @@ module fakeram_256x64 (
     reg [7:0]  fault_address;
     reg [63:0] fault_mask;
     reg        fault_value;
+    integer    fault_cycles;
+    integer    clock_count;
 
 `ifndef SYNTHESIS
     reg [8*256-1:0] fault_pattern;
@@ -80,6 +82,8 @@ module fakeram_256x64 (
         fault_address = 0;
         fault_mask = 0;
         fault_value = 1;
+        fault_cycles = 0;
+        clock_count = 0;
         fault_pattern = 0;
         if ($value$plusargs("ram_fault=%s", fault_pattern)) begin
             $sformat(instance_path, "%m");
@@ -101,6 +105,12 @@ module fakeram_256x64 (
                 end else begin
                     fault_value = 1;
                 end
+
+                // Let the fault vanish after this many clock cycles, 0 keeping it for good
+                fault_number = 0;
+                if ($value$plusargs("ram_fault_cycles=%d", fault_number)) begin
+                    fault_cycles = fault_number;
+                end
                 $display("fakeram_256x64 %m: bit mask %h stuck at %0d at address %0d", fault_mask, fault_value, fault_address);
             end
         end
@@ -111,8 +121,14 @@ module fakeram_256x64 (
         fault_address = 0;
         fault_mask = 0;
         fault_value = 1;
+        fault_cycles = 0;
+        clock_count = 0;
     end
 `endif
+
+    always @(posedge clk) begin
+        clock_count <= clock_count + 1;
+    end
 
     // Unlike the kit's model, a write replaces the word instead of ORing into it
     always @(posedge clk) begin
@@ -120,7 +136,7 @@ module fakeram_256x64 (
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
-            if (fault_armed && addr_in == fault_address) begin
+            if (fault_armed && addr_in == fault_address && (fault_cycles == 0 || clock_count < fault_cycles)) begin
                 rd_out <= fault_value ? (mem[addr_in] | fault_mask) : (mem[addr_in] & ~fault_mask);
             end else begin
                 rd_out <= mem[addr_in];

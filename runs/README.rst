@@ -120,3 +120,12 @@ routed layout.
      -
      -
      - 3,322 um2, band 49.2%
+   * - bank_slice
+     - second route with both slew fixes (``signoff_2``)
+     - sign-off, FAIL on one clock leaf and 34 slew pins
+     - +0.8 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0 beyond stock rules
+     - 3,677 um2, 53.0%

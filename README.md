@@ -19,16 +19,17 @@ four slices north and four mirrored slices south of its center band
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and its
-whole `signoff` run fails only on slew: the scan-enable tree (0.75 ns against
-0.32 ns) and one clock pin (74.7 ps against 60 ps). The fix for both is in
-the flow and was checked through global route, but the routed database that
-was judged predates it. The top is placed at full size on the designed
-floorplan; its clock tree, routing, GDS and whole sign-off run are open, and
-so are flat timing across both levels, IR drop at the top and the
-gate-level BIST run of the top. `signoff/pending` lists every open item.
+whole `signoff` run passes 25 checks. It fails on one clock leaf net (90.6 ps
+of clock slew against 60 ps, and one port register 50.1 ps from the mean
+arrival against 50 ps) and on scan-enable slew at 34 pins (0.34 ns against
+0.32 ns), in `runs/bank_slice/signoff_2.rst`. The top is placed at full
+size on the designed floorplan; its clock tree, routing, GDS and whole
+sign-off run are open, and so are flat timing across both levels, IR drop
+at the top and in `mbist` mode, and the gate-level BIST run of the whole
+top. `signoff/pending` lists every open item.
 
 Figures come from the runs in `runs/README.rst` (slice sign-off on commit
-`d2a0ef2`, top placement on `19c2737`, bench on `77e1185`). Placed figures
+`d2a0ef2`, top placement on `19c2737`, bench and mutants on `a4688bb`). Placed figures
 use ideal clocks and placement parasitics, and every figure through the
 macros, and power and IR drop, rest on the typical-only SRAM view, so they
 are estimates.
@@ -39,16 +40,16 @@ are estimates.
 | one hot bank | 1.0 rows/cycle | 1.000 | bench `hot_bank`, RTL |
 | far-row latency | 18 cycles | 15 | bench `latency`, RTL |
 | MBIST, all 64 macros | 3,000 cycles | 2,594 | bench `mbist`, RTL; gate-level run of the slice in its sign-off `gatesim` |
-| slice setup, SS, extracted | 1.0 ns clock, slack >= 0 | +8.9 ps | `runs/bank_slice/signoff_1.rst` |
-| slice hold, FF, extracted | slack >= 0 | +6.3 ps | `runs/bank_slice/signoff_1.rst` |
+| slice setup, SS, extracted | 1.0 ns clock, slack >= 0 | +0.8 ps | `runs/bank_slice/signoff_2.rst` |
+| slice hold, FF, extracted | slack >= 0 | +3.5 ps | `runs/bank_slice/signoff_2.rst` |
 | top setup, SS, placed | slack >= 0 | +68.4 ps (estimate) | `runs/casper_jpu/placement.rst` |
 | flat timing, both levels | met in every mode | open | |
-| slice utilization | 53% | 52.8% routed | `runs/bank_slice/route_1.rst` |
+| slice utilization | 53% | 53.0% routed | `runs/bank_slice/signoff_2.rst` |
 | aspect ratio | 6:1 | 162.24 x 973.44 um (6.00) | `make top-check` |
 | channels between slices | at most 12 um | 5 um | `make top-check` |
 | SLVT share | at most 25% of cells | 10.4% (placed slice) | `runs/bank_slice/place_1.rst` |
 | scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 613 | `make dft-scan-top` |
-| slice IR drop | 1.0% | 0.32% (estimate) | `runs/bank_slice/signoff_1.rst` |
+| slice IR drop, func | 1.0% | 0.44% (estimate) | `runs/bank_slice/signoff_2.rst` |
 | top IR drop | 2.0% | open | |
 | slice cells | 22,000 planned | 22,782 placed, taps aside | `runs/bank_slice/place_1.rst` |
 | top cells | 17,000 planned | 21,058 placed, taps aside | `runs/casper_jpu/placement.rst` |
@@ -85,6 +86,8 @@ signed off.
 | `make bench` | `signoff --only lock,design,bench` at both levels |
 | `make model` | the Murphi models of the bus protocol (not in CI) |
 | `make slice-place`, `make slice-check` | the partition through placement, and its floorplan check |
+| `make slice-cts slice-route slice-final` | the partition's clock tree, routing and GDS |
+| `make dft` | scan shift through every chain, collar capture and the four-state check |
 | `make top-abstract top-place top-check` | the slice views, the top through placement, and its floorplan check |
 | `make ci` | what `.ci/run` runs on every landing |
 

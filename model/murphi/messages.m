@@ -180,16 +180,6 @@ begin
   return allocated > 0 & pair_complete(rob[head]);
 end;
 
-function north_returning() : boolean;
-begin
-  for s : slice_t do
-    if bus_of(s) = 0 & (stage[s].count > 0 | bank[s].macro_valid | bank[s].result_valid) then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
 function drained() : boolean;
 begin
   if allocated > 0 then
@@ -319,7 +309,7 @@ ruleset beat : beat_t; egress : boolean; change : boolean; busy : boolean do
     (beat = NO_BEAT | (phase = SETTLED & allocated < PAIRS & (enable | beat = NO_LOOKUP * TARGETS + NO_LOOKUP) & (!enable | beat / TARGETS != NO_LOOKUP)))
     & (egress | head_complete())
     & (!change | phase = SETTLED)
-    & (!busy | (busy_cycles < BUSY_LIMIT & north_returning()))
+    & (!busy | (busy_cycles < BUSY_LIMIT & stage[0].count > 0))
   ==>
   var
     next_driver : drivers_t;

@@ -57,8 +57,11 @@ def read_run(folder, top, mode):
         percent = float(parsed[1])
         millivolts = float(parsed[3])
 
-        # Check that the percentage is of a 0.7 V supply
-        if abs(percent / 100.0 * SUPPLY_MV - millivolts) > 0.01 + 0.002 * millivolts:
+        # Check that the percentage is of a 0.7 V supply, within the rounding of the
+        # millivolts as printed (12.8 mV stands for 12.75 to 12.85)
+        decimals = len(parsed[3].split(".")[1]) if "." in parsed[3] else 0
+        rounding = 0.5 * 10.0 ** -decimals
+        if abs(percent / 100.0 * SUPPLY_MV - millivolts) > rounding + 0.002 * millivolts:
             raise Unreadable(f"{path}: {name} gives {percent} % for {millivolts} mV, not of a {SUPPLY_MV:.0f} mV supply")
         drops[name.removeprefix("drop/")] = (percent, millivolts, parsed[4], item.get("status"))
     print(f"ir-split: {path}: {top}, run {found[1]}, mode {found[2]}, corner {found[3]}, rails {', '.join(sorted(drops))}")

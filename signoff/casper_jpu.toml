@@ -2,6 +2,10 @@ include = ["signoff/casper_jpu.limits.toml", "flow/casper_jpu/bump_sources.toml"
 design = "designs/casper_jpu.json"
 # The top reads eight slices flat in drc and lvs, so every tool gets four times its time-out
 patience = 4
+# ctl_clk rises on every other rising edge of clk, from the same source, and the SDC times
+# the two together (doc/plan.rst, Clocks and modes); the register handshake between the AXI4-Lite
+# engine and the register file relies on that and has no synchronizer.
+related_clocks = [["clk", "ctl_clk"]]
 
 [files]
 synth = "build/casper_jpu/results/asap7/casper_jpu/base/1_2_yosys.v"
@@ -93,3 +97,47 @@ reason = "The state register holds only the six named codes, because reset loads
 module = "slice_registers"
 text = ["end else if (reg_addr[2:0] == 3'd1) begin", "end else if (reg_addr == BIST_CONTROL) begin"]
 reason = "The register file sends a slice only the word addresses 16d to 16d+9, 0x40 to 0x47 and 0x48. The unused words 16d+10 to 16d+15 and 0x49 to 0x7F never reach a slice, so these else arms are never taken."
+
+# Ports that the specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "The AXI4-Lite port answers only OKAY (0) and SLVERR (2) (doc/interface.rst), so bit 0 of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "Addresses are byte addresses of 32-bit words and bits [1:0] are ignored (doc/interface.rst, Registers)."
+
+[[allow]]
+what = "unread_input"
+names = ["in_tkeep[1]", "in_tkeep[2]", "in_tkeep[3]", "in_tkeep[4]", "in_tkeep[5]", "in_tkeep[6]", "in_tkeep[7]", "in_tkeep[9]", "in_tkeep[10]", "in_tkeep[11]", "in_tkeep[12]", "in_tkeep[13]", "in_tkeep[14]", "in_tkeep[15]"]
+reason = "Bit 8r of in_tkeep marks fact row r present and the other bits are ignored (doc/interface.rst, Probe stream)."
+
+# Resets and scan ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "rst_n is sampled by the core domain's two-stage reset synchronizer (reset_sync), whose second stage is the core logic's synchronous reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_control_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "ctl_rst_n is sampled by the control domain's two-stage reset synchronizer (reset_sync), whose second stage is the control logic's synchronous reset."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["capture", "shift"]
+reason = "With test_mode at 1 the reset synchronizers are bypassed so that the tester drives both resets directly; it holds them inactive through shift and capture."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "mbist"]
+reason = "A slice takes scan_in only while scan_en is 1; in func and mbist scan_en is held at 0, so the scan inputs reach no register."

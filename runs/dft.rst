@@ -167,7 +167,14 @@ comparisons::
     SCAN SHIFT SLICE PASS (71 s)
     SCAN CAPTURE SLICE PASS (172 s)
 
-The top's shift on its final netlist waits for its detailed route.
+On the first routed top (variant ``base``, with the ECO slice linked into
+each of the eight instances) all 24 chains shift at their listed lengths,
+1,734 for each slice chain, 614 for the top's chains 16 to 21, 608 for
+chain 22 and 146 for the ``ctl_clk`` chain::
+
+    make dft-scan-top DFT_TOP_ODB=build/casper_jpu/results/asap7/casper_jpu/base/6_final.odb \
+        DFT_SLICE_ODB=build/bank_slice/results/asap7/bank_slice/eco/6_final.odb
+    SCAN SHIFT TOP PASS (749 s)
 
 Bad inputs
 ----------

@@ -80,7 +80,7 @@ top-clocks:
 	for corner in slow fast; do \
 		$(TOP_ORFS) CORNERS=$$corner CLOCK_STAGE=$(TOP_CLOCK_STAGE) \
 			RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$$corner run \
-			| grep -E '^(clock report|slow|fast)' || exit 1; \
+			| grep -E "^(clock report|slow|fast)" || exit 1; \
 	done
 
 # Draw the routed top

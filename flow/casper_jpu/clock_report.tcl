@@ -83,3 +83,6 @@ puts [format "%s: slice registers (pins plus %.1f to %.1f ps inside)  %6.1f to %
 puts [format "%s: top registers after slice pins by %.1f ps (mean), slice registers after top registers by %.1f to %.1f ps" \
   $corner [expr {$core_mean - $slice_mean}] [expr {$slice_min + $inside_min - $core_mean}] [expr {$slice_max + $inside_max - $core_mean}]]
 puts [format "%s: ctl_clk registers after clk registers by %.1f ps (means)" $corner [expr {$control_mean - $core_mean}]]
+foreach pin $slices {
+  puts [format "%s: %s insertion %6.1f ps" $corner [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}

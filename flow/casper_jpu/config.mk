@@ -35,7 +35,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_slices.tcl
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 0.54
+# Stop the rows 1.08 um from the slices' north and south edges, outside the power straps'
+# 0.8 um halo there (pdn.tcl), so that the rails nearest a slice keep their vias.
+export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
@@ -72,8 +74,12 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 export TOP_SDC                = $(TOP_FLOW)/constraints.sdc
 export TOP_SLICE_LATENCY_PS  ?= 255
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The first route lost 11 ps of setup and broke the 0.32 ns slew limit on three pins
+# between the global route's repair and extraction, so both are repaired with margin.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 20
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
@@ -81,8 +87,9 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/pre_detail_route.tcl
-# Stop detailed routing after eight iterations. The first full run fell from
+# Stop detailed routing after twelve iterations. The first full run fell from
 # 15,360 markers to 70 by the eighth, then spent 14 minutes on each further
 # iteration without clearing them (M5 spacing beside the slice pins).
-export DETAILED_ROUTE_END_ITERATION ?= 8
+export DETAILED_ROUTE_END_ITERATION ?= 12

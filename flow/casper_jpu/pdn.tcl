@@ -32,6 +32,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Drop the M7 straps onto every slice's M6 supply pins
+# The halo keeps the top's M5 and M6 straps 0.8 um clear of the slices' north and south
+# edges. The slices' signal pins stand on M5 at those edges, and where a strap ran up to the
+# edge the first route left 63 spacing and short markers between pins and strap ends. The
+# rows stop 1.08 um from the edges (MACRO_ROWS_HALO_Y), so every rail keeps its M2 to M5 vias.
 set slice_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -39,5 +43,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend slice_masters [$master getName]
   }
 }
-define_pdn_grid -name slices -macro -cells $slice_masters -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name slices -macro -cells $slice_masters -voltage_domains CORE -halo {0 0.8 0 0.8}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -11,6 +11,16 @@ set band_high [dict get $geometry band_high]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2.0}]] \
   -pin_size {0.192 0.024} -force_to_die_boundary
 
+# Keep the other pins 0.5 um clear of clk on either side
+# The pin placer does not count clk, which stands off its slots, and in the
+# first route two in_tdata pins beside it broke M4 spacing.
+set clk_gap [format "left:%.3f-%.3f" [expr {$die_height / 2.0 - 0.5}] [expr {$die_height / 2.0 + 0.5}]]
+if {[info exists ::env(PLACE_PINS_ARGS)]} {
+  append ::env(PLACE_PINS_ARGS) " -exclude $clk_gap"
+} else {
+  set ::env(PLACE_PINS_ARGS) "-exclude $clk_gap"
+}
+
 # Keep the stream pins beside the center band, inside the central third of the long edges.
 # Only the band and the channels have horizontal tracks at the top, since the slices fill M1 to M6.
 set west_names {}

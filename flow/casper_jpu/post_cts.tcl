@@ -5,7 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set slice_latency [expr {double($::env(TOP_SLICE_LATENCY_PS))}]
-set ::trunk_count 0
+source $::env(TOP_FLOW)/clock_balance.tcl
+set ::balance_prefix clkdelay_
 
 proc trunk_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -21,24 +22,6 @@ proc trunk_net {name driver} {
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   return $net
-}
-
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Insert one buffer ahead of a load pin, beside the pin's cell
-proc delay_ahead {load_pin master} {
-  set inst [[get_pins $load_pin] instance]
-  set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-  lassign [$odb_inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set name clkdelay_$::trunk_count
-  incr ::trunk_count
-  insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $load_pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-  return $name
 }
 
 # Gather the builder's roots on clk behind one buffer
@@ -61,7 +44,10 @@ lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] root_x root_y
 insert_buffer -buffer_cell [$trunk_master getName] -load_pins $root_pins \
   -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
   -buffer_name clkroot_top -net_name clkroot_top_net
-set tree_root [[[[lindex $root_iterms 0] getNet] getFirstOutput] getInst]
+
+# Rename the new buffer, since insert_buffer appends a number to the name given
+# The balance finds it by name, here and after global routing.
+[[[[lindex $root_iterms 0] getNet] getFirstOutput] getInst] rename clkroot_top
 puts "cts: [llength $root_pins] tree roots on clk gathered behind clkroot_top"
 
 # Find each slice's clock pin and the side it faces
@@ -128,124 +114,25 @@ dict for {slice entry} $slice_drivers {
   }
 }
 
-# Measure clock arrivals
-proc slice_arrivals {} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [get_pins u_slice*/clk] {
-    dict set arrivals [get_full_name $pin] [clock_arrival $pin]
-  }
-  return $arrivals
-}
-proc register_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match u_slice* [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-# Find the registers where ctl_clk and clk meet
-set core_crossing {}
-set control_crossing {}
-foreach {from to} {clk ctl_clk ctl_clk clk} {
-  foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    set cell [get_full_name [[$path_end pin] instance]]
-    if {$to eq "clk"} {
-      dict set core_crossing $cell [get_pins $cell/CLK]
-    } else {
-      dict set control_crossing $cell [get_pins $cell/CLK]
-    }
-  }
-}
-puts "cts: [dict size $core_crossing] clk and [dict size $control_crossing] ctl_clk crossing registers"
-if {[dict size $core_crossing] == 0 || [dict size $control_crossing] == 0} {
-  error "cts: no crossing registers found"
-}
-set control_roots {}
-foreach iterm [[$block findNet ctl_clk] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend control_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
-if {[llength $control_roots] != 1} {
-  error "cts: expected one tree root on ctl_clk, found [llength $control_roots]"
-}
-set control_root [lindex $control_roots 0]
-puts "cts: ctl_clk tree root $control_root"
 # Balance the trunk, the top's registers and ctl_clk, then legalize and balance again
 # The second pass mends what legalization moved, since the delay buffers stand
-# in crowded channels.
+# in crowded channels. The slice pins are compared with clock wires on M7,
+# where the global router puts the spine: with the M5 estimate of the
+# register trees, the first route's inner slices were padded for spine delay
+# that M7 does not have, and reached their pins up to 80 ps after the outer ones.
+set slice_tap_drivers {}
+dict for {slice entry} $slice_drivers {
+  dict set slice_tap_drivers $slice [[lindex $entry 0] getName]
+}
+lassign [crossing_registers] core_crossing control_crossing
 set core_pins [register_pins clk]
 foreach pass {first second} {
-  # Balance the slice pins against the latest one
-  for {set round 0} {$round < 12} {incr round} {
-    set arrivals [slice_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set early {}
-    dict for {pin arrival} $arrivals {
-      if {$latest - $arrival > 12.0} {
-        lappend early $pin
-      }
-    }
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach pin $early {
-      set slice [lindex [split $pin /] 0]
-      set driver [lindex [dict get $slice_drivers $slice] 0]
-      delay_ahead [$driver getName]/A $delay_master
-    }
-  }
-  dict for {pin arrival} [slice_arrivals] {
-    puts [format "cts: %s at %.1f ps" $pin $arrival]
-  }
-
-  # Clock the top's registers after the slice pins by the slices' own latency
-  # The slices' port budgets count from the mean arrival at their registers, so
-  # a top register that talks to a slice is timed as the budgets assume when it
-  # is clocked that much after the slice's pin.
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set slice_mean [mean_arrival [get_pins u_slice*/clk]]
-    set core_mean [mean_arrival $core_pins]
-    set shortfall [expr {$slice_mean + $slice_latency - $core_mean}]
-    puts [format "cts: slice pins %.1f ps, top registers %.1f ps, short by %.1f ps" $slice_mean $core_mean $shortfall]
-    # Stop within about half a delay buffer either way
-    if {$shortfall > 12.5} {
-      delay_ahead [$tree_root getName]/A $delay_master
-    } elseif {$shortfall < -15.0} {
-      delay_ahead clktrunk_root/A $delay_master
-    } else {
-      break
-    }
-  }
-
-  # Match ctl_clk to clk at the crossing registers
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set core_mean [mean_arrival [dict values $core_crossing]]
-    set control_mean [mean_arrival [dict values $control_crossing]]
-    set shortfall [expr {$core_mean - $control_mean}]
-    puts [format "cts: crossing clk registers %.1f ps, ctl_clk registers %.1f ps, ctl_clk short by %.1f ps" $core_mean $control_mean $shortfall]
-    if {$shortfall > 12.5} {
-      delay_ahead $control_root $delay_master
-    } elseif {$shortfall < -15.0} {
-      delay_ahead [$tree_root getName]/A $delay_master
-      delay_ahead clktrunk_root/A $delay_master
-    } else {
-      break
-    }
-  }
+  set_wire_rc -clock -layer M7
+  set ::balance_estimate {estimate_parasitics -placement}
+  balance_slice_pins $slice_tap_drivers $delay_master
+  set_wire_rc -clock -layer M5
+  balance_top_registers $core_pins $slice_latency $delay_master
+  balance_control_clock $core_crossing $control_crossing $delay_master
   detailed_placement
 }
 

@@ -183,3 +183,21 @@ routed layout.
      - 0
      -
      - 3,910 um2
+   * - casper_jpu
+     - first detailed route, sign-off in check groups (``route_1``)
+     - GDS, sign-off FAIL
+     - -11.1 ps
+     - -0.049 ns
+     - +6.1 ps
+     - 0
+     - 70 router markers
+     - 3,872 um2
+   * - casper_jpu
+     - straps off the slice pins, clock balanced on the global route (``route_2``)
+     - GDS, whole sign-off OPEN on slack
+     - -34.2 ps
+     - -0.034 ns
+     - -0.6 ps
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 3,915 um2

@@ -87,3 +87,24 @@ top-clocks:
 top-image-final:
 	klayout -zz -r flow/casper_jpu/route_image.py -rd gds_file=$(CURDIR)/$(TOP_RESULTS)/6_final.gds \
 		-rd out=$(CURDIR)/runs/casper_jpu/final.png
+
+# Mend a routed top by a scripted ECO into the eco variant
+# The base must be routed first (make top-final TOP_VARIANT=...), and it is not
+# rebuilt here. The threads are pinned, so that the router gives the same
+# layout on every rebuild, and SLVT is added to the kit's Vt list for the swaps.
+TOP_ECO_BASE ?= base
+TOP_ECO_THREADS ?= 8
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_VT = LVT RVT SLVT
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/eco
+
+.PHONY: top-eco
+top-eco: override TOP_VARIANT = eco
+top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
+top-eco:
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.*
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" do-6_report do-gds

@@ -24,23 +24,25 @@ signoff:
 	$(SIGNOFF_ALL) step top-abstract slice-eco -- $(SIGNOFF_MAKE) top-abstract TOP_THREADS=$(SIGNOFF_THREADS) \
 		TOP_SLICE_STAGE=$(SIGNOFF_SLICE_STAGE) TOP_SLICE_VARIANT=$(SIGNOFF_SLICE_VARIANT)
 	$(SIGNOFF_ALL) step top-final top-abstract -- $(SIGNOFF_MAKE) top-final TOP_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step top-bumps top-final -- env TOP_BUMP_ODB=$(abspath $(SIGNOFF_TOP_ODB)) \
+	$(SIGNOFF_ALL) step top-eco top-final -- $(SIGNOFF_MAKE) top-eco
+	$(SIGNOFF_ALL) step top-bumps top-eco -- env TOP_BUMP_ODB=$(abspath $(SIGNOFF_TOP_ODB)) \
 		$(SIGNOFF_MAKE) top-bumps TOP_THREADS=$(SIGNOFF_THREADS)
 	$(SIGNOFF_ALL) step signoff-slice slice-eco -- signoff run signoff/bank_slice.toml -j $(SIGNOFF_THREADS) \
 		--out $(BUILD)/signoff_slice_eco
-	$(SIGNOFF_ALL) step signoff-top top-final top-bumps -- signoff run signoff/casper_jpu.toml -j $(SIGNOFF_THREADS) \
+	$(SIGNOFF_ALL) step signoff-top top-eco top-bumps -- signoff run signoff/casper_jpu.toml -j $(SIGNOFF_THREADS) \
 		--out $(BUILD)/signoff_top
 	$(SIGNOFF_ALL) step ir-mbist-slice slice-eco -- $(SIGNOFF_MAKE) ir-mbist-slice IR_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step ir-mbist-top top-final top-bumps -- $(SIGNOFF_MAKE) ir-mbist-top IR_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step flat-timing slice-eco top-final -- $(SIGNOFF_MAKE) flat-timing
+	$(SIGNOFF_ALL) step ir-mbist-top top-eco top-bumps -- $(SIGNOFF_MAKE) ir-mbist-top IR_THREADS=$(SIGNOFF_THREADS)
+	$(SIGNOFF_ALL) step flat-timing slice-eco top-eco -- $(SIGNOFF_MAKE) flat-timing
 	$(SIGNOFF_ALL) step ir-split -- $(SIGNOFF_MAKE) ir-split
 	$(SIGNOFF_ALL) step slice-check-final slice-eco -- $(SIGNOFF_MAKE) slice-check-final
-	$(SIGNOFF_ALL) step top-check-final top-final -- $(SIGNOFF_MAKE) top-check-final
-	$(SIGNOFF_ALL) step top-clocks top-final -- $(SIGNOFF_MAKE) top-clocks TOP_CLOCK_STAGE=6_final
+	$(SIGNOFF_ALL) step top-check-final top-eco -- $(SIGNOFF_MAKE) top-check-final
+	$(SIGNOFF_ALL) step top-clocks top-eco -- $(SIGNOFF_MAKE) top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco
 	$(SIGNOFF_ALL) step dft-xstate -- $(SIGNOFF_MAKE) dft-xstate
 	$(SIGNOFF_ALL) step dft-scan-slice slice-final -- $(SIGNOFF_MAKE) dft-scan-slice
-	$(SIGNOFF_ALL) step dft-scan-top slice-final top-final -- $(SIGNOFF_MAKE) dft-scan-top
+	$(SIGNOFF_ALL) step dft-scan-top slice-eco top-eco -- $(SIGNOFF_MAKE) dft-scan-top \
+		DFT_TOP_ODB=$(SIGNOFF_TOP_ODB) DFT_SLICE_ODB=$(SIGNOFF_SLICE_ODB)
 	$(SIGNOFF_ALL) step dft-capture slice-final -- $(SIGNOFF_MAKE) dft-capture
 	$(SIGNOFF_ALL) step cases-check -- $(SIGNOFF_MAKE) cases-check
-	$(SIGNOFF_ALL) step views slice-eco top-final -- $(SIGNOFF_MAKE) views
+	$(SIGNOFF_ALL) step views slice-eco top-eco -- $(SIGNOFF_MAKE) views
 	$(SIGNOFF_ALL) end $(SIGNOFF_SUMMARY)

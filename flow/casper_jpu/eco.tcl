@@ -1,0 +1,682 @@
+# Casper-JPU top routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::start_time [clock seconds]
+
+# Print a line with the minutes spent so far
+proc progress {text} {
+    puts [format "eco: %5.1f min  %s" [expr {([clock seconds] - $::start_time) / 60.0}] $text]
+}
+
+# Check the base
+set base $::env(TOP_ECO_BASE)
+set base_dir [file join [file dirname $::env(RESULTS_DIR)] $base]
+set base_drc [file join [file dirname $::env(REPORTS_DIR)] $base 5_route_drc.rpt]
+foreach file [list $base_dir/6_final.odb $base_dir/6_final.spef $base_dir/6_1_fill.sdc $base_drc] {
+    if {![file exists $file]} {
+        error "eco: $file is missing, so the base $base is not routed (make top-final TOP_VARIANT=$base)"
+    }
+}
+
+# Read the libraries at three corners
+# Sign-off judges clock slew at the typical corner, so it is loaded beside
+# the slow and fast corners that the flow repairs.
+define_corners slow fast typical
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(SLICE_VIEWS)/bank_slice_typ.lib] {
+    read_liberty -corner typical $lib
+}
+
+# Read the routed base with its parasitics
+# The base was built without SLVT, so that library's LEF is read here.
+read_db $base_dir/6_final.odb
+foreach lef $::env(ADDITIONAL_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef -library $lef
+    }
+}
+source $::env(SET_RC_TCL)
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $base_dir/6_final.spef
+}
+progress "read $base_dir/6_final.odb and its parasitics"
+
+# Read the functional mode as sign-off does
+# The port budgets keep the reference registers that they find here. The
+# edits below leave the top's register trees alone, so their mean arrival
+# does not move.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+
+# Hold the fast corner this far above zero, as the flow does at sign-off
+set ::hold_floor 3.0
+
+# Return a clock pin's late arrivals at every corner in ps, earliest first
+# With three corners loaded, a pin's arrival property is the worst of them,
+# so the arrivals are read path by path. The slow corner is always the last
+# and the fast corner the first.
+proc arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set iterator [$vertex path_iterator rise max]
+    set values {}
+    while {[$iterator has_next]} {
+        lappend values [expr {[[$iterator next] arrival] * 1e12}]
+    }
+    $iterator finish
+    return [lsort -real $values]
+}
+
+# Return the slice clock pins' arrivals at the slow and fast corners
+proc slice_arrivals {} {
+    sta::worst_slack -max
+    set result {}
+    foreach pin [get_pins u_slice*/clk] {
+        set values [arrivals $pin]
+        dict set result [get_full_name $pin] [list [lindex $values end] [lindex $values 0]]
+    }
+    return $result
+}
+
+# Return the mean slow and fast arrival at the top's registers of a clock
+proc mean_arrivals {clock} {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match u_slice* [get_full_name $pin]]} {
+            continue
+        }
+        set values [arrivals $pin]
+        set slow [expr {$slow + [lindex $values end]}]
+        set fast [expr {$fast + [lindex $values 0]}]
+        incr count
+    }
+    return [list $count [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Print the clock arrivals and return the slice pins' spread at the slow corner
+proc report_clocks {stage} {
+    set slice [slice_arrivals]
+    dict for {pin values} $slice {
+        puts [format "eco: %s %-12s slow %6.1f ps, fast %6.1f ps" $stage $pin {*}$values]
+    }
+    foreach corner {slow fast} index {0 1} {
+        set values [lmap pair [dict values $slice] {lindex $pair $index}]
+        set spread($corner) [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    }
+    puts [format "eco: %s slice pins spread %.1f ps slow, %.1f ps fast" $stage $spread(slow) $spread(fast)]
+    foreach clock {clk ctl_clk} {
+        lassign [mean_arrivals $clock] count slow fast
+        puts [format "eco: %s %d %s registers, mean %.1f ps slow, %.1f ps fast" $stage $count $clock $slow $fast]
+    }
+    return $spread(slow)
+}
+
+# Return the pins over their slew or capacitance limit at any corner
+proc electrical_violators {} {
+    set report [file join $::env(OBJECTS_DIR) eco_electrical.rpt]
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    set stream [open $report]
+    set names {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $stream
+    if {![llength $names]} {
+        return {}
+    }
+    return [get_pins [lsort -unique $names]]
+}
+
+# Return the cells, the SLVT cells among them and their share
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt [expr {100.0 * $slvt / $cells}]]
+}
+
+# Print the figures that the ECO must keep or mend, and return what fails
+proc report_figures {stage} {
+    set problems {}
+    foreach corner {slow fast typical} {
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold [sta::worst_slack -min -corner $corner]
+        puts [format "eco: %s %-7s setup %+7.2f ps, hold %+6.2f ps" $stage $corner $setup $hold]
+        if {$setup < 0} {
+            lappend problems [format "setup %+.2f ps at %s" $setup $corner]
+        }
+        if {$hold < 0 || ($corner eq "fast" && $hold < $::hold_floor)} {
+            lappend problems [format "hold %+.2f ps at %s" $hold $corner]
+        }
+    }
+    set failing [llength [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                              -group_path_count 10000 -endpoint_path_count 1]]
+    puts "eco: $stage $failing endpoints fail setup at slow"
+    set pins [electrical_violators]
+    puts "eco: $stage [llength $pins] pins over their slew or capacitance limit"
+    foreach pin $pins {
+        puts [format "eco:   %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+    if {[llength $pins]} {
+        lappend problems "[llength $pins] pins over their slew or capacitance limit"
+    }
+    lassign [slvt_share] cells slvt share
+    puts [format "eco: %s %d cells, %d SLVT (%.2f%%)" $stage $cells $slvt $share]
+    if {$share >= 25.0} {
+        lappend problems [format "SLVT share %.1f%%" $share]
+    }
+    return $problems
+}
+
+# Print a path's start, end and slack, and its slowest gates
+proc describe_path {path_end gates} {
+    set path [$path_end path]
+    puts [format "eco:   %s to %s, slack %+.2f ps" [get_full_name [lindex [path_pins $path] 0]] \
+        [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    foreach entry [lrange [gate_delays $path] 0 [expr {$gates - 1}]] {
+        lassign $entry inst delay
+        puts [format "eco:     %s (%s) %.1f ps" [get_full_name $inst] [get_property $inst ref_name] $delay]
+    }
+}
+
+# Return the faster twin of a gate, or nothing for a flop, a clock gate or the fastest Vt
+proc faster_twin {inst} {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return {}
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavor]} {
+        return {}
+    }
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return {}
+        }
+    }
+    set twin [get_lib_cells -quiet */${stem}[dict get {R L L SL} $flavor]]
+    if {![llength $twin]} {
+        return {}
+    }
+    return [lindex $twin 0]
+}
+
+# Return a path's pins from its start
+proc path_pins {path} {
+    set pins [$path pins]
+    if {[lindex $pins 0] eq [$path pin]} {
+        return [lreverse $pins]
+    }
+    return $pins
+}
+
+# Return the gates of a path with their delay, slowest first
+proc gate_delays {path} {
+    set delays {}
+    set previous {}
+    foreach pin [path_pins $path] {
+        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+        if {$previous ne "" && [$pin instance] eq [$previous instance] && [$pin is_driver]} {
+            lappend delays [list [$pin instance] [expr {$arrival - $previous_arrival}]]
+        }
+        set previous $pin
+        set previous_arrival $arrival
+    }
+    return [lsort -real -decreasing -index 1 $delays]
+}
+
+# Swap gates on the worst slow path to a faster Vt until it clears the margin
+# The twins have the same footprint and pins, so no wire moves. The slowest
+# gate of the worst path goes first, so that paths that share a cone are
+# mended by the same swaps.
+proc speed_up_setup {margin limit} {
+    set count 0
+    while {$count < $limit} {
+        set slack [sta::worst_slack -max -corner slow]
+        if {$slack >= $margin} {
+            break
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+        set endpoint [get_full_name [$path_end pin]]
+        set swapped 0
+        foreach entry [gate_delays [$path_end path]] {
+            lassign $entry inst delay
+            set twin [faster_twin $inst]
+            if {$twin eq ""} {
+                continue
+            }
+            set old [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            replace_cell $inst $twin
+            puts [format "eco:   %s %s -> %s (%.1f ps) on the path to %s, worst slack was %+.2f ps" \
+                [get_full_name $inst] $old [$twin name] $delay $endpoint $slack]
+            set swapped 1
+            incr count
+            break
+        }
+        if {!$swapped} {
+            puts "eco:   no faster twin is left on the path to $endpoint"
+            break
+        }
+    }
+    return $count
+}
+
+# Insert a buffer ahead of some load pins and give it and its net plain names
+# insert_buffer appends a counter to the names that it is given.
+proc insert_named_buffer {master pins location name} {
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name ${name}_ -net_name ${name}_net_
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer rename $name
+    $net rename ${name}_net
+    lappend ::new_insts $buffer
+    lappend ::touched_nets $net [[$buffer findITerm A] getNet]
+    return $buffer
+}
+
+# Return an instance's location in um
+proc location_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Return a pin's location in um
+proc pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Return the worst slack of some paths in ps
+proc worst_path_slack {min_max corner args} {
+    set path_end [lindex [find_timing_paths -path_delay $min_max -corner $corner {*}$args \
+                              -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        return 1e6
+    }
+    return [expr {[$path_end slack] * 1e12}]
+}
+
+# Return a buffer's own delay at the slow corner
+proc buffer_delay {buffer} {
+    sta::worst_slack -max
+    set name [$buffer getName]
+    return [expr {[lindex [arrivals [get_pins $name/Y]] end] - [lindex [arrivals [get_pins $name/A]] end]}]
+}
+
+# Return the signal nets that the router's markers name, and count the markers
+proc marker_nets {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$::block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: $report names a net $name that the database lacks"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets [$net getName]
+    }
+    return [list $markers [lsort -unique $nets]]
+}
+
+# Print a router report's markers by type and layer
+proc summarize_markers {report} {
+    set stream [open $report]
+    set counts [dict create]
+    set type {}
+    foreach line [split [read $stream] "\n"] {
+        regexp {violation type: (.*)$} $line -> type
+        if {[regexp {on Layer (\S+)} $line -> layer]} {
+            dict incr counts "$type on $layer"
+        }
+    }
+    close $stream
+    dict for {kind count} $counts {
+        puts "eco:   $count $kind"
+    }
+}
+
+# Time the base
+puts "eco: base $base"
+set base_problems [report_figures base]
+set base_violators [lmap pin [electrical_violators] {get_full_name $pin}]
+puts "eco: base misses: [join $base_problems {, }]"
+set base_spread [report_clocks base]
+puts "eco: worst setup path at slow"
+describe_path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0] 4
+puts "eco: worst hold path at fast"
+describe_path [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0] 0
+progress "timed the base"
+
+# Read the base's router markers
+lassign [marker_nets $base_drc] base_markers marker_nets
+puts "eco: $base_markers router markers in $base_drc, on [llength $marker_nets] signal nets"
+summarize_markers $base_drc
+
+# Speed up the thin setup paths at the slow corner
+# Rerouting around the edits moves arrivals by a few picoseconds, so the
+# worst path is swapped until it clears this margin (TOP_ECO_SETUP_MARGIN).
+set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
+set swaps [speed_up_setup $setup_margin 200]
+puts [format "eco: %d Vt swaps, setup %+.2f ps at slow" $swaps [sta::worst_slack -max -corner slow]]
+progress "swapped gates on the thin setup paths"
+
+# Take the fillers out and start tracking changed nets
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set ::new_insts {}
+set ::touched_nets {}
+
+# Balance the slice clock pins at the slow corner
+# A slice whose own paths have little setup to spare can't be clocked later,
+# so the latest such slice sets the target (in the base, slices 3 and 4, whose
+# results run straight into the reorder buffer). An early slice gets delay
+# buffers at its tap driver, so that the trunk wire keeps its length. A late
+# slice loses delay buffers that the tree step put ahead of its tap. The
+# timer can't show either move before the reroute, because the trunk net
+# keeps its extracted wire, so the base arrival plus or minus the buffers'
+# own delays is what is balanced. Hold is checked at the fast corner, where
+# a buffer takes about the same share of the arrival as at the slow corner.
+set spread_tolerance 10.0
+set largest_step 30.0
+set setup_room 50.0
+set hold_room 20.0
+set slices [dict create]
+dict for {pin values} [slice_arrivals] {
+    set slice [lindex [split $pin /] 0]
+    set inputs [get_pins -filter "direction == input" $slice/*]
+    set data [dict create arrival [lindex $values 0] ratio [expr {[lindex $values 1] / [lindex $values 0]}] \
+                  launch_setup [worst_path_slack max slow -from [get_pins $pin]] \
+                  launch_hold [worst_path_slack min fast -from [get_pins $pin]] \
+                  capture_setup [worst_path_slack max slow -to $inputs] \
+                  capture_hold [worst_path_slack min fast -to $inputs]]
+    puts [format "eco:   %s at %.1f ps, paths from it setup %+.1f hold %+.1f ps, into it setup %+.1f hold %+.1f ps" \
+        $pin [dict get $data arrival] [dict get $data launch_setup] [dict get $data launch_hold] \
+        [dict get $data capture_setup] [dict get $data capture_hold]]
+    dict set slices $pin $data
+}
+set anchors [dict filter $slices script {pin data} {expr {[dict get $data launch_setup] < $setup_room}}]
+if {![dict size $anchors]} {
+    set anchors $slices
+}
+set target [tcl::mathfunc::max {*}[lmap data [dict values $anchors] {dict get $data arrival}]]
+puts [format "eco: slice pins are balanced to %.1f ps at slow, set by %s" $target [dict keys $anchors]]
+
+set count 0
+set predicted [dict create]
+dict for {pin data} $slices {
+    set tap [$::block findInst clktap_[lindex [split $pin /] 0]]
+    if {$tap eq "NULL"} {
+        error "eco: no tap driver for $pin"
+    }
+    set moved 0.0
+    while {$target - [dict get $data arrival] - $moved > $spread_tolerance} {
+        set shortfall [expr {$target - [dict get $data arrival] - $moved}]
+        if {[dict get $data launch_setup] - $moved - $largest_step < $setup_room
+            || [dict get $data capture_hold] - ($moved + $largest_step) * [dict get $data ratio] < $hold_room} {
+            puts "eco:   $pin has no room to be clocked later"
+            break
+        }
+        set master [expr {$shortfall > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        set buffer [insert_named_buffer $master [get_pins [$tap getName]/A] [location_of $tap] clkdelay_eco_$count]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        set delay [buffer_delay $buffer]
+        set moved [expr {$moved + $delay}]
+        puts [format "eco:   %s %.1f ps early, %s %s (%.1f ps) ahead of %s" \
+            $pin $shortfall $master [$buffer getName] $delay [$tap getName]]
+        incr count
+    }
+    while {[dict get $data arrival] + $moved - $target > $spread_tolerance} {
+        set excess [expr {[dict get $data arrival] + $moved - $target}]
+        set buffer [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+        if {![regexp {^clk(delay|grt)_} [$buffer getName]]
+            || ![regexp {^BUFx[24]_} [[$buffer getMaster] getName]]} {
+            puts "eco:   $pin has no delay buffer left ahead of [$tap getName]"
+            break
+        }
+        set delay [buffer_delay $buffer]
+        if {[dict get $data launch_hold] + ($moved - $delay) * [dict get $data ratio] < $hold_room
+            || [dict get $data capture_setup] + $moved - $delay < $setup_room} {
+            puts "eco:   $pin has no room to be clocked earlier"
+            break
+        }
+        puts [format "eco:   %s %.1f ps late, %s (%s, %.1f ps) taken out ahead of %s" \
+            $pin $excess [$buffer getName] [[$buffer getMaster] getName] $delay [$tap getName]]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        lappend ::touched_nets $input
+        set moved [expr {$moved - $delay}]
+        incr count
+    }
+    dict set predicted $pin [expr {[dict get $data arrival] + $moved}]
+}
+dict for {pin arrival} $predicted {
+    puts [format "eco:   %s expected at %.1f ps at slow" $pin $arrival]
+}
+set spread [expr {[tcl::mathfunc::max {*}[dict values $predicted]] - [tcl::mathfunc::min {*}[dict values $predicted]]}]
+puts [format "eco: %d clock buffers added or taken out, slice pins expected to spread %.1f ps at slow" $count $spread]
+progress "balanced the slice clock pins"
+
+# Split nets whose pins are over the slew limit
+# A driver over the limit sees too much wire, so a buffer beside it takes
+# the loads more than 10 um away. Loads over the limit behind a driver under
+# it sit at the end of a resistive wire, so a buffer among them takes them.
+set count 0
+set groups [dict create]
+foreach pin [electrical_violators] {
+    dict lappend groups [get_full_name [$pin net]] $pin
+}
+dict for {name pins} $groups {
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver {}
+    set loads {}
+    foreach pin [get_pins -of_objects [[lindex $pins 0] net]] {
+        if {[$pin is_driver]} {
+            set driver $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    set box [$net getTermBBox]
+    puts [format "eco:   %s driven by %s (%s), %d loads over %.1f x %.1f um" $name \
+        [get_full_name $driver] [get_property [$driver instance] ref_name] [llength $loads] \
+        [expr {[$box dx] / double($::dbu)}] [expr {[$box dy] / double($::dbu)}]]
+    report_wire_length -net [$net getName] -detailed_route
+    if {[lsearch -exact $pins $driver] >= 0} {
+        set location [pin_location $driver]
+        lassign $location driver_x driver_y
+        set far {}
+        foreach pin $loads {
+            lassign [pin_location $pin] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 10.0} {
+                lappend far $pin
+            }
+        }
+    } else {
+        set far $pins
+        set x 0.0
+        set y 0.0
+        foreach pin $far {
+            lassign [pin_location $pin] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $far]}]
+            set y [expr {$y + $pin_y / [llength $far]}]
+        }
+        set location [list $x $y]
+    }
+    if {![llength $far]} {
+        error "eco: $name is over the slew limit with no far load to split off"
+    }
+    set buffer [insert_named_buffer BUFx6f_ASAP7_75t_R $far $location slewbuf_eco_$count]
+    puts [format "eco:   %d loads of %s onto %s at (%.1f, %.1f)" [llength $far] $name [$buffer getName] {*}$location]
+    incr count
+}
+puts "eco: $count slew buffers"
+
+# Swap again if the new buffers cost setup
+set swaps [speed_up_setup $setup_margin 100]
+puts [format "eco: %d more Vt swaps, setup %+.2f ps at slow" $swaps [sta::worst_slack -max -corner slow]]
+
+# Delay the endpoints whose hold the edits took under the floor
+# The router moves arrivals by a picosecond or two, so the endpoints are
+# mended up to two picoseconds above the floor. An endpoint whose setup is
+# too thin to pay for a buffer is left for the final check.
+set hold_target [expr {$::hold_floor + 2.0}]
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+}
+set count 0
+foreach entry $endpoints {
+    lassign $entry pin hold
+    if {[$pin is_top_level_port]} {
+        puts [format "eco:   port %s hold %+.2f ps is left for the final check" [get_full_name $pin] $hold]
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 40.0} {
+        puts [format "eco:   %s hold %+.2f ps, setup %+.2f ps is too thin for a delay buffer" \
+            [get_full_name $pin] $hold $setup]
+        continue
+    }
+    set buffer [insert_named_buffer BUFx2_ASAP7_75t_R $pin [pin_location $pin] holdbuf_eco_$count]
+    puts [format "eco:   %s hold %+.2f ps, %s ahead of it" [get_full_name $pin] $hold [$buffer getName]]
+    incr count
+}
+puts [format "eco: %d hold buffers" $count]
+
+# Print the estimate ahead of the reroute
+# Changed nets keep their old extracted wire until then, so slews are not
+# judged here.
+foreach corner {slow fast typical} {
+    puts [format "eco: edited %-7s setup %+7.2f ps, hold %+6.2f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+progress "edited the netlist"
+
+# Legalize the new buffers alone
+set locked {}
+foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_insts $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $::new_insts {
+    puts [format "eco: %s (%s) placed at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] {*}[location_of $inst]]
+}
+progress "legalized [llength $::new_insts] new cells"
+
+# Route the changed nets and the nets beside the markers again
+set reroute $::touched_nets
+foreach name $marker_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+        lappend reroute $net
+    }
+}
+set reroute [lsort -unique $reroute]
+foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: rerouting [llength $reroute] nets"
+global_route -end_incremental
+source $::env(PRE_DETAIL_ROUTE_TCL)
+# Stop ahead of the stubborn tiles iteration (the 7th). On the base it grew
+# past 29 GB and ran for half an hour without clearing the markers between
+# slice pins and straps, which no iteration after the 5th had moved.
+set eco_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route -output_drc $eco_drc -droute_end_iter 7 -verbose 1
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+lassign [marker_nets $eco_drc] eco_markers remaining_nets
+puts "eco: router markers $base_markers in the base, $eco_markers now"
+summarize_markers $eco_drc
+progress "routed"
+
+# Fill the rows and join the supplies
+# The fillers stay in the base's own Vt, so that the SLVT share counts only logic.
+filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) *_SL]
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.rpt
+
+# Write the database ahead of extraction
+# extract_parasitics drops the router's patches from the wires, so the
+# database is written first and moved into the results once the checks pass.
+set routed_db [file join $::env(OBJECTS_DIR) 6_0_eco.odb]
+write_db $routed_db
+progress "filled and wrote $routed_db"
+
+# Time the result on its own parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(OBJECTS_DIR) 6_0_eco.spef]
+write_spef $spef
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+}
+progress "extracted"
+set problems [report_figures eco]
+set eco_spread [report_clocks eco]
+puts "eco: worst setup path at slow"
+describe_path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0] 4
+puts "eco: worst hold path at fast"
+describe_path [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0] 0
+puts [format "eco: slice clock spread at slow %.1f ps in the base, %.1f ps now" $base_spread $eco_spread]
+foreach name $base_violators {
+    puts [format "eco: %s slew %.1f ps, was over the limit in the base" $name [get_property [get_pins $name] slew_max]]
+}
+if {[llength $problems]} {
+    error "eco: the edit leaves [join $problems {, }]"
+}
+
+# Write the new variant with the base's constraints
+file rename -force $routed_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -95,6 +95,7 @@ top-image-final:
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_REROUTE ?= 0
 TOP_ECO_VT = LVT RVT SLVT
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/eco
 
@@ -104,7 +105,8 @@ top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco:
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.*
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
-		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) \
 		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" do-6_report do-gds

@@ -201,3 +201,12 @@ routed layout.
      - 0
      - 0 router markers, 0 beyond stock rules
      - 3,915 um2
+   * - casper_jpu
+     - Vt swaps on the second route (``eco_1``)
+     - sign-off, PASS
+     - +10.6 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 beyond stock rules
+     - 3,915 um2

@@ -8,10 +8,10 @@ patience = 4
 related_clocks = [["clk", "ctl_clk"]]
 
 [files]
-synth = "build/casper_jpu/results/asap7/casper_jpu/r2/1_2_yosys.v"
-odb = "build/casper_jpu/results/asap7/casper_jpu/r2/6_final.odb"
-def = "build/casper_jpu/results/asap7/casper_jpu/r2/6_final.def"
-gds = "build/casper_jpu/results/asap7/casper_jpu/r2/6_final.gds"
+synth = "build/casper_jpu/results/asap7/casper_jpu/eco/1_2_yosys.v"
+odb = "build/casper_jpu/results/asap7/casper_jpu/eco/6_final.odb"
+def = "build/casper_jpu/results/asap7/casper_jpu/eco/6_final.def"
+gds = "build/casper_jpu/results/asap7/casper_jpu/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

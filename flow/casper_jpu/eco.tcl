@@ -282,6 +282,75 @@ proc speed_up_setup {margin limit} {
     return $count
 }
 
+# Return the slower twin of a cell, or nothing for a clock cell or the slowest Vt
+proc slower_twin {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq ""} {
+        return {}
+    }
+    set master [$db_inst getMaster]
+    if {[$master isBlock]} {
+        return {}
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavor]} {
+        return {}
+    }
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return {}
+        }
+    }
+    set twin [get_lib_cells -quiet */${stem}[dict get {SL L L R} $flavor]]
+    if {![llength $twin]} {
+        return {}
+    }
+    return [lindex $twin 0]
+}
+
+# Swap cells on the worst fast hold path to a slower Vt until it clears the floor
+# The launching flop counts too, since a direct scan path has no gate. A swap
+# that takes the slow corner's setup under the margin is undone.
+proc slow_down_hold {setup_margin limit} {
+    set count 0
+    while {$count < $limit} {
+        set slack [sta::worst_slack -min -corner fast]
+        if {$slack >= $::hold_floor} {
+            break
+        }
+        set path_end [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0]
+        set endpoint [get_full_name [$path_end pin]]
+        set swapped 0
+        set seen {}
+        foreach pin [path_pins [$path_end path]] {
+            set inst [$pin instance]
+            if {$inst eq "" || [lsearch -exact $seen $inst] >= 0} {
+                continue
+            }
+            lappend seen $inst
+            set twin [slower_twin $inst]
+            if {$twin eq ""} {
+                continue
+            }
+            set old_master [[sta::sta_to_db_inst $inst] getMaster]
+            replace_cell $inst $twin
+            if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+                replace_cell $inst [lindex [get_lib_cells */[$old_master getName]] 0]
+                continue
+            }
+            puts [format "eco:   %s %s -> %s on the hold path to %s, worst hold was %+.2f ps" \
+                [get_full_name $inst] [$old_master getName] [$twin name] $endpoint $slack]
+            set swapped 1
+            incr count
+            break
+        }
+        if {!$swapped} {
+            puts "eco:   no slower twin is left on the hold path to $endpoint"
+            break
+        }
+    }
+    return $count
+}
+
 # Insert a buffer ahead of some load pins and give it and its net plain names
 # insert_buffer appends a counter to the names that it is given.
 proc insert_named_buffer {master pins location name} {
@@ -389,6 +458,25 @@ set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
 set swaps [speed_up_setup $setup_margin 200]
 puts [format "eco: %d Vt swaps, setup %+.2f ps at slow" $swaps [sta::worst_slack -max -corner slow]]
 progress "swapped gates on the thin setup paths"
+
+# Mend the routed base by Vt swaps alone when no reroute is asked for
+# Twins of the same footprint and pins need no new wire, so the base's
+# routing and parasitics stand (TOP_ECO_REROUTE = 0). A reroute of six nets
+# on the second route left 611 markers in its first two iterations, which
+# took 40 minutes, so this branch is the one that make top-eco takes.
+if {!$::env(TOP_ECO_REROUTE)} {
+    set hold_swaps [slow_down_hold $setup_margin 50]
+    puts [format "eco: %d hold swaps, hold %+.2f ps at fast, setup %+.2f ps at slow" \
+        $hold_swaps [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+    set problems [report_figures swapped]
+    if {[llength $problems]} {
+        error "eco: the swaps leave [join $problems {, }]"
+    }
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $base_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb with swaps only"
+    exit 0
+}
 
 # Take the fillers out and start tracking changed nets
 remove_fillers

@@ -18,30 +18,32 @@ four slices north and four mirrored slices south of its center band
 
 ## Status
 
-The design is **not signed off**. The partition `bank_slice` is: its ECO run
-ends in SIGNOFF PASS (`runs/bank_slice/eco_1.rst`, recorded in
-`runs/signoff.csv`). The top is routed to GDS on the abstract of that slice
-(`runs/casper_jpu/final.png`, `runs/casper_jpu/route_1.rst`) and its sign-off
-was run in check groups, not yet as one whole run. On the routed top,
-gatesim (the at-speed BIST of the whole netlist in 2,594 cycles), equiv,
-rtl, clocks, sdc, constrained, exceptions and levels pass; setup misses by
-11.1 ps at SS (8 endpoints), three pins miss the slew limit, the detailed
-route leaves 70 markers where the slices' M5 pins meet the top's M5 straps,
-and the structure, crossings, power and IR checks are open. Flat timing
-(`make flat-timing`) reads -18.9 ps setup and -0.7 ps hold. `make signoff`
-has not yet run from a clean checkout. `signoff/pending` lists every open
-item with its figure and cause.
+Both levels are signed off. The partition `bank_slice` ends its ECO run in
+SIGNOFF PASS (`runs/bank_slice/eco_1.rst`), and the top `casper_jpu`, routed
+on the abstract of that slice, ends its whole sign-off run in SIGNOFF PASS
+after a scripted ECO on its second route (`runs/casper_jpu/route_2.rst`,
+`runs/casper_jpu/eco_1.rst`): setup +10.6 ps at SS and hold +6.4 ps at FF in
+every mode, 0 router markers, DRC and LVS clean, IR drop 1.62% (VDD) and
+1.83% (VSS). Both runs are recorded in `runs/signoff.csv`.
+
+Still open, each in `signoff/pending` with its figure and cause: flat timing
+of both levels (-11.2 ps setup at one clock-gate enable, which the ECO mended
+against the abstract only), the balance of the top's clock at the tap
+drivers, and the AXI4-Lite readies during the first cycles of a core reset.
+`make signoff` has not yet run from a clean checkout, since it takes longer
+than a working session.
 
 The RTL is frozen at commit `8011d59`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message.
 
 Figures come from the runs in `runs/README.rst`: slice sign-off on commit
-`04d23de` (ECO) over the route of `d2a0ef2`, top clock tree and global
-route on `b749e31`, bench, coverage and mutants on `a4688bb`. Figures
-before detailed routing use placement or global-route parasitics, and every
-figure through the macros, and power and IR drop, rest on the typical-only
-SRAM view, so they are estimates.
+`04d23de` (ECO) over the route of `d2a0ef2`, the top's second route on the
+flow of `7f9e90c` with its ECO and whole sign-off run on the commit that
+brings this table, bench, coverage and mutants on `a4688bb`. Figures before
+detailed routing use placement or global-route parasitics, and every figure
+through the macros, and power and IR drop, rest on the typical-only SRAM
+view, so they are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -52,19 +54,19 @@ SRAM view, so they are estimates.
 | slice setup, SS, extracted | 1.0 ns clock, slack >= 0 | +13.0 ps | `runs/bank_slice/eco_1.rst` |
 | slice hold, FF, extracted | slack >= 0 | +3.5 ps | `runs/bank_slice/eco_1.rst` |
 | slice clock slew, port skew | 60 ps, 50 ps | 59.2 ps, 42.6 ps | `runs/bank_slice/eco_1.rst` |
-| top setup, SS, extracted | slack >= 0 | -11.1 ps | top sign-off, timing group, flow of commit `59b326d` |
-| top hold, FF, extracted | slack >= 0 | +6.1 ps | top sign-off, timing group |
-| flat timing, both levels | met in every mode | -18.9 ps setup, -0.7 ps hold | `make flat-timing` |
+| top setup, SS, extracted | slack >= 0 | +10.6 ps (ECO; -34.2 ps on the route) | whole top sign-off, `runs/casper_jpu/eco_1.rst` |
+| top hold, FF, extracted | slack >= 0 | +6.4 ps (ECO) | `runs/casper_jpu/eco_1.rst`, whole top sign-off |
+| flat timing, both levels | met in every mode | -11.2 ps setup (1 endpoint), +2.6 ps hold | `make flat-timing` on the ECO top |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check` |
 | channels between slices | at most 12 um | 5 um | `make top-check` |
 | SLVT share | at most 25% of cells | 6.1% (routed slice) | `make slice-check-final` |
-| scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 613 | `make dft-scan-top`, `make slice-check-final` |
-| top clock | slices balanced, ctl_clk matched | slice pins within 10.4 ps, ctl_clk 14.4 ps after clk (estimate) | `make top-clocks`, `runs/casper_jpu/route_1.rst` |
+| scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 614 | `make dft-scan-top` on the first routed top, `make slice-check-final` |
+| top clock | slices balanced, ctl_clk matched | slice pins within 27.3 ps, ctl_clk 43.0 ps before clk (means, SS); port skew 28.3 ps | `make top-clocks`, `runs/casper_jpu/route_2.rst` |
 | slice IR drop, func and mbist | 1.0% | 0.436% and 0.458% (estimate) | slice sign-off, `make ir-mbist-slice` |
-| top IR drop and the 3% split | 2.0%, 3% per rail | open | `make ir-split` |
+| top IR drop and the 3% split | 2.0%, 3% per rail | 1.62% VDD, 1.83% VSS in func, 1.67% and 1.88% in mbist; with the slice at most 2.28% (estimate) | top sign-off, `make ir-mbist-top ir-split` |
 | slice cells | 22,000 planned | 22,782 placed, taps aside | `runs/bank_slice/place_1.rst` |
-| top cells | 17,000 planned | 21,068 placed, 28,252 after repair, taps aside | `runs/casper_jpu/route_1.rst` |
+| top cells | 17,000 planned | 20,410 synthesized, 27,001 after repair and the ECO | top sign-off, `runs/casper_jpu/eco_1.rst` |
 | coverage | 90% lines and branches | 100% / 99.7% top, 100% slice | `signoff --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 top; 27 of 30, 20 of 20 slice | `signoff --only mutants` |
 
@@ -104,6 +106,7 @@ signed off.
 | `make slice-check-final`, `make top-check-final` | the floorplan, utilization, SLVT and scan targets on a routed database |
 | `make top-abstract top-place top-check` | the slice views, the top through placement, and its floorplan check |
 | `make top-cts top-route top-final`, `make top-clocks` | the top's clock trees, routing and GDS, and its clock arrival report |
+| `make top-eco` | the scripted ECO on the routed top (variant `eco`), Vt swaps only unless `TOP_ECO_REROUTE=1` |
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, the slice's port budgets and a MANIFEST |

@@ -94,13 +94,14 @@ top-image-final:
 # layout on every rebuild, and SLVT is added to the kit's Vt list for the swaps.
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
-TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_REROUTE ?= 0
 TOP_ECO_VT = LVT RVT SLVT
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/eco
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_VARIANT)
 
 .PHONY: top-eco
-top-eco: override TOP_VARIANT = eco
+top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
 top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco:
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.*

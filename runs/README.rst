@@ -202,9 +202,9 @@ routed layout.
      - 0 router markers, 0 beyond stock rules
      - 3,915 um2
    * - casper_jpu
-     - Vt swaps on the second route (``eco_1``)
+     - Vt swaps on the second route, 30 ps margin (``eco_1``)
      - sign-off, PASS
-     - +10.6 ps
+     - +30.4 ps
      - 0
      - +6.4 ps
      - 0

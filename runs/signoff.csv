@@ -27,8 +27,8 @@ casper_jpu,exceptions,7
 casper_jpu,hold_slack_ns,0.006444
 casper_jpu,max_delays_ns,6
 casper_jpu,period_ns,1
-casper_jpu,power_mw,340.897
-casper_jpu,setup_slack_ns,0.010556
+casper_jpu,power_mw,340.898
+casper_jpu,setup_slack_ns,0.030415
 casper_jpu,synth_cells,20410
 casper_jpu,timed_endpoints,52036
 casper_jpu,wire_length_um,305262

@@ -31,16 +31,19 @@ Edits
 -----
 
 Gates on the worst slow path are swapped to their faster twin (RVT to LVT,
-LVT to SLVT), slowest gate first, until the path clears 10 ps. Twins have the
-same footprint and pins, so no wire moves and the extracted parasitics stay
-valid. 21 swaps took the enable to +10.56 ps. The hold path has no gate, so
+LVT to SLVT), slowest gate first, until the path clears the margin. Twins
+have the same footprint and pins, so no wire moves and the extracted
+parasitics stay valid. At a 10 ps margin 21 swaps took the enable to
++10.56 ps, which signed off, but flat timing of both levels still read
+-11.2 ps there, fed from slice 3, because the flat path is 17 ps longer than
+the abstract shows. At 30 ps (now the default) 67 swaps took it to +30.42 ps. The hold path has no gate, so
 its launching flop became its RVT twin, and a swap that took setup under
 the margin would have been undone::
 
-    eco: 21 Vt swaps, setup +10.56 ps at slow
+    eco: 67 Vt swaps, setup +30.42 ps at slow
     eco:   u_south_driver.lookup_valid[0]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
-    eco: 1 hold swaps, hold +6.44 ps at fast, setup +10.56 ps at slow
-    eco: swapped 27001 cells, 15 SLVT (0.06%)
+    eco: 1 hold swaps, hold +6.44 ps at fast, setup +30.42 ps at slow
+    eco: swapped 27001 cells, 43 SLVT (0.16%)
 
 The script also holds a full ECO with new cells: delay buffers ahead of the
 slice tap drivers (it would take the slice pin spread from 27.3 to 9.6 ps),
@@ -54,26 +57,38 @@ the router grew to 29 GB. ``make top-eco`` therefore takes the swaps alone.
 Results
 -------
 
-====================================  ==============  ==============
-figure                                second route    ECO
-====================================  ==============  ==============
-setup, SS, func and mbist             -34.2 ps        +10.6 ps
-hold, FF, every mode                  -0.6 ps         +6.4 ps
-endpoints failing                     1 setup, 1 hold 0
-SLVT cells                            0               15 (0.06%)
-router markers                        0               0 (no new wire)
-====================================  ==============  ==============
+==============================  ==============  ==============  ==============
+figure                          second route    ECO, 10 ps      ECO, 30 ps
+==============================  ==============  ==============  ==============
+setup, SS, func and mbist       -34.2 ps        +10.6 ps        see below
+hold, FF, every mode            -0.6 ps         +6.4 ps         +6.4 ps
+flat setup, SS                  -51.4 ps        -11.2 ps        +10.2 ps
+flat hold, FF                   -0.6 ps         +2.6 ps         +2.6 ps
+SLVT cells                      0               15 (0.06%)      43 (0.16%)
+router markers                  0               0               0 (no new wire)
+==============================  ==============  ==============  ==============
 
-The figures in the ECO column are the script's own timing on the base's
-extracted parasitics, and the whole sign-off run on the ECO's database read
-the same slacks after its own extraction::
+Both ECO databases went through a whole sign-off run with ``--record``. The
+10 ps run ended in SIGNOFF PASS with setup +10.6 ps and hold +6.4 ps, and
+DRC took 19 of its 20 minutes on 12 threads::
 
     figures: ... setup_slack_ns=0.010556 hold_slack_ns=0.006444 ...
     SIGNOFF PASS casper_jpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-It was run with ``--record`` and wrote ``runs/signoff.csv``. DRC took 19
-minutes of the 20 on 12 threads. Flat timing of both levels on this database
-(``make flat-timing``) still reads -11.2 ps of setup at the same clock-gate
-enable, fed from slice 3, because the flat path is 17 ps longer than the
-abstract shows; hold is +2.6 ps. A swap margin of about 30 ps would cover
-it, and was not run.
+The 30 ps run, whose figures ``runs/signoff.csv`` now holds, ended the same
+way, and flat timing (``make flat-timing``) passes on it in every mode::
+
+    figures: ... setup_slack_ns=0.030415 hold_slack_ns=0.006444 ...
+    SIGNOFF PASS casper_jpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING PASS
+
+Bad input
+---------
+
+The stage stops with an error when its edits leave a miss. Run on the
+first route, whose three slew misses no swap can mend, it fails as it
+should::
+
+    make top-eco TOP_ECO_BASE=base TOP_ECO_VARIANT=eco_fault
+    eco: swapped 3 pins over their slew or capacitance limit
+    Error: eco.tcl, 479 eco: the swaps leave 3 pins over their slew or capacitance limit

@@ -22,14 +22,14 @@ Both levels are signed off. The partition `bank_slice` ends its ECO run in
 SIGNOFF PASS (`runs/bank_slice/eco_1.rst`), and the top `casper_jpu`, routed
 on the abstract of that slice, ends its whole sign-off run in SIGNOFF PASS
 after a scripted ECO on its second route (`runs/casper_jpu/route_2.rst`,
-`runs/casper_jpu/eco_1.rst`): setup +10.6 ps at SS and hold +6.4 ps at FF in
+`runs/casper_jpu/eco_1.rst`): setup +30.4 ps at SS and hold +6.4 ps at FF in
 every mode, 0 router markers, DRC and LVS clean, IR drop 1.62% (VDD) and
-1.83% (VSS). Both runs are recorded in `runs/signoff.csv`.
+1.83% (VSS). Both runs are recorded in `runs/signoff.csv`. Flat timing of
+both levels passes in every mode (+10.2 ps setup, +2.6 ps hold).
 
-Still open, each in `signoff/pending` with its figure and cause: flat timing
-of both levels (-11.2 ps setup at one clock-gate enable, which the ECO mended
-against the abstract only), the balance of the top's clock at the tap
-drivers, and the AXI4-Lite readies during the first cycles of a core reset.
+Still open, each in `signoff/pending` with its figure and cause: the balance
+of the top's clock at the tap drivers (slice pins within 27.3 ps), and the
+AXI4-Lite readies during the first cycles of a core reset.
 `make signoff` has not yet run from a clean checkout, since it takes longer
 than a working session.
 
@@ -54,13 +54,13 @@ view, so they are estimates.
 | slice setup, SS, extracted | 1.0 ns clock, slack >= 0 | +13.0 ps | `runs/bank_slice/eco_1.rst` |
 | slice hold, FF, extracted | slack >= 0 | +3.5 ps | `runs/bank_slice/eco_1.rst` |
 | slice clock slew, port skew | 60 ps, 50 ps | 59.2 ps, 42.6 ps | `runs/bank_slice/eco_1.rst` |
-| top setup, SS, extracted | slack >= 0 | +10.6 ps (ECO; -34.2 ps on the route) | whole top sign-off, `runs/casper_jpu/eco_1.rst` |
+| top setup, SS, extracted | slack >= 0 | +30.4 ps (ECO; -34.2 ps on the route) | whole top sign-off, `runs/casper_jpu/eco_1.rst` |
 | top hold, FF, extracted | slack >= 0 | +6.4 ps (ECO) | `runs/casper_jpu/eco_1.rst`, whole top sign-off |
-| flat timing, both levels | met in every mode | -11.2 ps setup (1 endpoint), +2.6 ps hold | `make flat-timing` on the ECO top |
+| flat timing, both levels | met in every mode | +10.2 ps setup, +2.6 ps hold | `make flat-timing` on the ECO top |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check` |
 | channels between slices | at most 12 um | 5 um | `make top-check` |
-| SLVT share | at most 25% of cells | 6.1% (routed slice) | `make slice-check-final` |
+| SLVT share | at most 25% of cells | 6.1% (routed slice), 0.16% (top, 43 of 27,001) | `make slice-check-final`, `runs/casper_jpu/eco_1.rst` |
 | scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 614 | `make dft-scan-top` on the first routed top, `make slice-check-final` |
 | top clock | slices balanced, ctl_clk matched | slice pins within 27.3 ps, ctl_clk 43.0 ps before clk (means, SS); port skew 28.3 ps | `make top-clocks`, `runs/casper_jpu/route_2.rst` |
 | slice IR drop, func and mbist | 1.0% | 0.436% and 0.458% (estimate) | slice sign-off, `make ir-mbist-slice` |

@@ -176,6 +176,13 @@ chain 22 and 146 for the ``ctl_clk`` chain::
         DFT_SLICE_ODB=build/bank_slice/results/asap7/bank_slice/eco/6_final.odb
     SCAN SHIFT TOP PASS (749 s)
 
+The signed-off top (variant ``eco``, after its Vt swaps) shifts the same way,
+all 24 chains at their listed lengths::
+
+    make dft-scan-top DFT_TOP_ODB=build/casper_jpu/results/asap7/casper_jpu/eco/6_final.odb \
+        DFT_SLICE_ODB=build/bank_slice/results/asap7/bank_slice/eco/6_final.odb
+    SCAN SHIFT TOP PASS (969 s)
+
 Bad inputs
 ----------
 

@@ -61,7 +61,7 @@ view, so they are estimates.
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check` |
 | channels between slices | at most 12 um | 5 um | `make top-check` |
 | SLVT share | at most 25% of cells | 6.1% (routed slice), 0.16% (top, 43 of 27,001) | `make slice-check-final`, `runs/casper_jpu/eco_1.rst` |
-| scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 614 | `make dft-scan-top` on the first routed top, `make slice-check-final` |
+| scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top at most 614 | `make dft-scan-top` and `make top-check-final` on the signed-off top, `make slice-check-final` |
 | top clock | slices balanced, ctl_clk matched | slice pins within 27.3 ps, ctl_clk 43.0 ps before clk (means, SS); port skew 28.3 ps | `make top-clocks`, `runs/casper_jpu/route_2.rst` |
 | slice IR drop, func and mbist | 1.0% | 0.436% and 0.458% (estimate) | slice sign-off, `make ir-mbist-slice` |
 | top IR drop and the 3% split | 2.0%, 3% per rail | 1.62% VDD, 1.83% VSS in func, 1.67% and 1.88% in mbist; with the slice at most 2.28% (estimate) | top sign-off, `make ir-mbist-top ir-split` |

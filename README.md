@@ -39,8 +39,7 @@ message.
 
 Figures come from the runs in `runs/README.rst`: slice sign-off on commit
 `04d23de` (ECO) over the route of `d2a0ef2`, the top's second route on the
-flow of `7f9e90c` with its ECO and whole sign-off run on the commit that
-brings this table, bench, coverage and mutants on `a4688bb`. Figures before
+flow of `7f9e90c` with its ECO and whole sign-off run on `fc96fbd`, bench, coverage and mutants on `a4688bb`. Figures before
 detailed routing use placement or global-route parasitics, and every figure
 through the macros, and power and IR drop, rest on the typical-only SRAM
 view, so they are estimates.

@@ -13,36 +13,49 @@ SIGNOFF_MAKE          := make --no-print-directory
 
 .PHONY: signoff
 
+# Threads of each step. The top is routed on 11, as its signed-off route was
+# (runs/casper_jpu/route_2.rst), since the router's result depends on the
+# thread count. Steps that run side by side share the 15 cores.
+SIGNOFF_TOP_THREADS  := 11
+SIGNOFF_SIDE_THREADS := 4
+
 # Rebuild both levels to GDS, sign them off, then run the own checks and the views
 # Each step runs as long as the steps that build its inputs passed, so that one
 # run shows every failure. The steps call make by name rather than through
-# $(MAKE), so that make -n signoff lists them without running any.
+# $(MAKE), so that make -n signoff lists them without running any. Steps on one
+# recipe line run side by side, and every step that they need has ended on an
+# earlier line. The slice's sign-off ends before the top's, which reads each
+# slice's power from the newest whole slice run; the MBIST IR runs come after both.
 signoff:
 	$(SIGNOFF_ALL) begin
 	$(SIGNOFF_ALL) step slice-final -- $(SIGNOFF_MAKE) slice-final SLICE_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step slice-eco slice-final -- $(SIGNOFF_MAKE) slice-eco
+	$(SIGNOFF_ALL) step slice-eco slice-final -- $(SIGNOFF_MAKE) slice-eco & \
+	{ $(SIGNOFF_ALL) step dft-scan-slice slice-final -- $(SIGNOFF_MAKE) dft-scan-slice; \
+	  $(SIGNOFF_ALL) step dft-capture slice-final -- $(SIGNOFF_MAKE) dft-capture; \
+	  $(SIGNOFF_ALL) step dft-xstate -- $(SIGNOFF_MAKE) dft-xstate; \
+	  $(SIGNOFF_ALL) step cases-check -- $(SIGNOFF_MAKE) cases-check; } & \
+	wait
 	$(SIGNOFF_ALL) step top-abstract slice-eco -- $(SIGNOFF_MAKE) top-abstract TOP_THREADS=$(SIGNOFF_THREADS) \
 		TOP_SLICE_STAGE=$(SIGNOFF_SLICE_STAGE) TOP_SLICE_VARIANT=$(SIGNOFF_SLICE_VARIANT)
-	$(SIGNOFF_ALL) step top-final top-abstract -- $(SIGNOFF_MAKE) top-final TOP_THREADS=$(SIGNOFF_THREADS)
+	$(SIGNOFF_ALL) step top-final top-abstract -- $(SIGNOFF_MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS) & \
+	{ $(SIGNOFF_ALL) step signoff-slice slice-eco -- signoff run signoff/bank_slice.toml -j $(SIGNOFF_SIDE_THREADS) \
+		--out $(BUILD)/signoff_slice_eco; \
+	  $(SIGNOFF_ALL) step slice-check-final slice-eco -- $(SIGNOFF_MAKE) slice-check-final; } & \
+	wait
 	$(SIGNOFF_ALL) step top-eco top-final -- $(SIGNOFF_MAKE) top-eco
 	$(SIGNOFF_ALL) step top-bumps top-eco -- env TOP_BUMP_ODB=$(abspath $(SIGNOFF_TOP_ODB)) \
 		$(SIGNOFF_MAKE) top-bumps TOP_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step signoff-slice slice-eco -- signoff run signoff/bank_slice.toml -j $(SIGNOFF_THREADS) \
-		--out $(BUILD)/signoff_slice_eco
-	$(SIGNOFF_ALL) step signoff-top top-eco top-bumps -- signoff run signoff/casper_jpu.toml -j $(SIGNOFF_THREADS) \
-		--out $(BUILD)/signoff_top
-	$(SIGNOFF_ALL) step ir-mbist-slice slice-eco -- $(SIGNOFF_MAKE) ir-mbist-slice IR_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step ir-mbist-top top-eco top-bumps -- $(SIGNOFF_MAKE) ir-mbist-top IR_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF_ALL) step flat-timing slice-eco top-eco -- $(SIGNOFF_MAKE) flat-timing
-	$(SIGNOFF_ALL) step ir-split -- $(SIGNOFF_MAKE) ir-split
-	$(SIGNOFF_ALL) step slice-check-final slice-eco -- $(SIGNOFF_MAKE) slice-check-final
-	$(SIGNOFF_ALL) step top-check-final top-eco -- $(SIGNOFF_MAKE) top-check-final
-	$(SIGNOFF_ALL) step top-clocks top-eco -- $(SIGNOFF_MAKE) top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco
-	$(SIGNOFF_ALL) step dft-xstate -- $(SIGNOFF_MAKE) dft-xstate
-	$(SIGNOFF_ALL) step dft-scan-slice slice-final -- $(SIGNOFF_MAKE) dft-scan-slice
-	$(SIGNOFF_ALL) step dft-scan-top slice-eco top-eco -- $(SIGNOFF_MAKE) dft-scan-top \
-		DFT_TOP_ODB=$(SIGNOFF_TOP_ODB) DFT_SLICE_ODB=$(SIGNOFF_SLICE_ODB)
-	$(SIGNOFF_ALL) step dft-capture slice-final -- $(SIGNOFF_MAKE) dft-capture
-	$(SIGNOFF_ALL) step cases-check -- $(SIGNOFF_MAKE) cases-check
-	$(SIGNOFF_ALL) step views slice-eco top-eco -- $(SIGNOFF_MAKE) views
+	$(SIGNOFF_ALL) step signoff-top top-eco top-bumps -- signoff run signoff/casper_jpu.toml \
+		-j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_top & \
+	{ $(SIGNOFF_ALL) step top-check-final top-eco -- $(SIGNOFF_MAKE) top-check-final; \
+	  $(SIGNOFF_ALL) step top-clocks top-eco -- $(SIGNOFF_MAKE) top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco; \
+	  $(SIGNOFF_ALL) step dft-scan-top slice-eco top-eco -- $(SIGNOFF_MAKE) dft-scan-top \
+		DFT_TOP_ODB=$(SIGNOFF_TOP_ODB) DFT_SLICE_ODB=$(SIGNOFF_SLICE_ODB); } & \
+	wait
+	{ $(SIGNOFF_ALL) step ir-mbist-slice slice-eco -- $(SIGNOFF_MAKE) ir-mbist-slice IR_THREADS=$(SIGNOFF_SIDE_THREADS); \
+	  $(SIGNOFF_ALL) step ir-mbist-top top-eco top-bumps -- $(SIGNOFF_MAKE) ir-mbist-top IR_THREADS=$(SIGNOFF_SIDE_THREADS); \
+	  $(SIGNOFF_ALL) step ir-split -- $(SIGNOFF_MAKE) ir-split; } & \
+	$(SIGNOFF_ALL) step flat-timing slice-eco top-eco -- $(SIGNOFF_MAKE) flat-timing & \
+	$(SIGNOFF_ALL) step views slice-eco top-eco -- $(SIGNOFF_MAKE) views & \
+	wait
 	$(SIGNOFF_ALL) end $(SIGNOFF_SUMMARY)

@@ -210,3 +210,12 @@ routed layout.
      - 0
      - 0 beyond stock rules
      - 3,915 um2
+   * - both levels
+     - ``make signoff`` from an empty build on ``f1f9cd2`` (``signoff_all_1``)
+     - GDS and sign-off of both levels, SIGNOFF RUN PASS (21 of 21 steps)
+     - +12.97 ps slice, +30.4 ps top
+     - 0
+     - +3.5 ps slice, +6.4 ps top
+     - 0
+     - 0 beyond stock rules
+     - 3,915 um2 (top)

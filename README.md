@@ -30,8 +30,12 @@ both levels passes in every mode (+10.2 ps setup, +2.6 ps hold).
 Still open, each in `signoff/pending` with its figure and cause: the balance
 of the top's clock at the tap drivers (slice pins within 27.3 ps), and the
 AXI4-Lite readies during the first cycles of a core reset.
-`make signoff` has not yet run from a clean checkout, since it takes longer
-than a working session.
+
+`make signoff` rebuilt both levels from an empty build on commit `f1f9cd2`
+and ended in SIGNOFF RUN PASS, all 21 steps in four and a half hours
+(`runs/signoff_all_1.rst`): both whole `signoff` runs pass and every
+figure compared there (slack, clock balance, IR, power, flat timing) came
+out the same as in the runs it was first taken from.
 
 The RTL is frozen at commit `8011d59`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -39,7 +43,7 @@ message.
 
 Figures come from the runs in `runs/README.rst`: slice sign-off on commit
 `04d23de` (ECO) over the route of `d2a0ef2`, the top's second route on the
-flow of `7f9e90c` with its ECO and whole sign-off run on `fc96fbd`, bench, coverage and mutants on `a4688bb`. Figures before
+flow of `7f9e90c` with its ECO and whole sign-off run on `fc96fbd`, the whole rebuild by `make signoff` on `f1f9cd2`, bench, coverage and mutants on `a4688bb`. Figures before
 detailed routing use placement or global-route parasitics, and every figure
 through the macros, and power and IR drop, rest on the typical-only SRAM
 view, so they are estimates.
@@ -109,7 +113,7 @@ signed off.
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, the slice's port budgets and a MANIFEST |
-| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views`, and writes `build/signoff_summary.txt` (takes hours, not in CI) |
+| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views`, and writes `build/signoff_summary.txt` (about four and a half hours on 15 cores, not in CI) |
 | `make ci` | what `.ci/run` runs on every landing |
 
 The test command is `.ci/run`. It runs the bench, coverage and mutants at

@@ -465,18 +465,23 @@ are active low and asynchronous at the ports. Each passes through its own
 ``reset_sync`` (two flops, bypassed in test mode) in its own domain. Every
 flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one, and every clock gate's enable includes the reset so that a gated
-register takes its reset value even when its functional enable is low. The
-core reset reaches each slice through its registered ``rst_n`` port. The path
-from the synchronizer to the flops of every slice has at most three registers
-(the top's stages and the slice's own input register), and the same number
-for every slice. The ingress and load readies are gated by the synchronized
-reset itself, so that they are 0 in the first cycle in which their logic is
-in reset (interface, section Resets). The AXI4-Lite readies are ``ctl_clk``
-flops and fall one ``ctl_clk`` cycle after the core's reset is seen. Gating
-them by the core's synchronized reset directly would make a path from a
-``clk`` register to a ``ctl_clk`` output of one ``clk`` cycle, launched on a
-``clk`` edge without a ``ctl_clk`` edge, against the 1.1 ns budget outside
-the port, which no layout can meet.
+register takes its reset value even when its functional enable is low.
+
+The AXI4-Lite readies are ``ctl_clk`` flops, so they can fall only on a
+``ctl_clk`` edge, one or two ``clk`` cycles after the synchronized core reset
+is seen. The AXI4-Lite engine therefore takes the synchronizer's output
+directly, and the core's own reset passes two more ``clk`` flops first (also
+bypassed in test mode). The readies are then low before the core's logic
+enters reset, whichever ``clk`` edge carries the ``ctl_clk`` edge. Gating the
+readies at the ports by the core reset instead would make a one-cycle path
+from a ``clk`` register to a ``ctl_clk`` output, against the 1.1 ns budget
+outside the port, which no layout can meet. The core reset reaches each slice
+through its registered ``rst_n`` port. The path from the delayed core reset
+to the flops of every slice has at most three registers (the top's stages
+and the slice's own input register), and the same number for every slice.
+The ingress and load readies are gated by the core reset itself, so that
+they are 0 in the first cycle in which their logic is in reset (interface,
+section Resets).
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1

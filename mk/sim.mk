@@ -14,7 +14,7 @@ SIM_WAIVE   := -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-PINMISSING -Wno-LATC
 SIM_WHITEBOX_BINARY := $(SIM_DIR)/whitebox/Vcasper_jpu_tb
 SIM_WHITEBOX_RUNS   := +test=protocol +test=range_preload
 
-.PHONY: sim sim-build sim-bench sim-whitebox sim-range-saturation bench bench-top bench-slice
+.PHONY: sim sim-build sim-bench sim-whitebox sim-range-saturation sim-faults bench bench-top bench-slice
 
 $(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
@@ -60,6 +60,29 @@ sim-whitebox: $(SIM_WHITEBOX_BINARY)
 sim-range-saturation: $(SIM_BINARY)
 	$(SIM_BINARY) +test=range_saturation +period_ns=1.0 | tee $(SIM_DIR)/range_saturation.log
 	grep -q "^BENCH PASS" $(SIM_DIR)/range_saturation.log
+
+# Show that the resets run fails on an RTL copy whose core reset is not delayed
+# behind the AXI4-Lite engine, which then accepts a transfer while the core is in reset
+SIM_FAULT_DIR    ?= $(SIM_DIR)/fault_reset
+SIM_FAULT_RTL    := $(patsubst rtl/%,$(SIM_FAULT_DIR)/rtl/%,$(SIM_RTL))
+SIM_FAULT_BINARY := $(SIM_FAULT_DIR)/obj/Vcasper_jpu_tb
+
+$(SIM_FAULT_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	rm -rf $(SIM_FAULT_DIR)/rtl
+	mkdir -p $(SIM_FAULT_DIR)
+	cp -r rtl $(SIM_FAULT_DIR)/rtl
+	sed -i "s/test_mode ? rst_n : core_reset_delay\[1\];/test_mode ? rst_n : core_reset_early_n;/" $(SIM_FAULT_DIR)/rtl/casper_jpu.v
+	grep -q "test_mode ? rst_n : core_reset_early_n;" $(SIM_FAULT_DIR)/rtl/casper_jpu.v
+	verilator --binary --timing -j $(SIM_THREADS) $(SIM_WAIVE) --top-module casper_jpu_tb \
+		-Mdir $(SIM_FAULT_DIR)/obj $(SIM_FAULT_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_FAULT_DIR)/build.log 2>&1 \
+		|| (tail -30 $(SIM_FAULT_DIR)/build.log; exit 1)
+
+sim-faults: $(SIM_FAULT_BINARY)
+	$(SIM_FAULT_BINARY) +test=resets +seed=3 +period_ns=1.0 > $(SIM_FAULT_DIR)/resets.log 2>&1 || true
+	grep -m 5 ERROR $(SIM_FAULT_DIR)/resets.log || true
+	grep -q "^BENCH FAIL" $(SIM_FAULT_DIR)/resets.log
+	grep -q "are held low by the reset" $(SIM_FAULT_DIR)/resets.log
+	@echo "SIM FAULTS PASS (the resets run failed on the undelayed core reset)"
 
 # Run the sign-off bench check at both levels
 bench: bench-slice bench-top

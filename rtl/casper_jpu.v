@@ -79,6 +79,7 @@ module casper_jpu (
     wire [3:0]     ret_ready [0:7];
 
     // Synchronize each reset in its own domain
+    wire core_reset_early_n;
     wire core_reset_n;
     wire control_reset_n;
 
@@ -86,8 +87,20 @@ module casper_jpu (
         .clk         (clk),
         .reset_n_in  (rst_n),
         .test_mode   (test_mode),
-        .reset_n_out (core_reset_n)
+        .reset_n_out (core_reset_early_n)
     );
+
+    // Delay the core reset by two clk cycles behind the AXI4-Lite engine's view of it.
+    // The engine's readies are ctl_clk flops, which see the synchronized reset at the next
+    // ctl_clk edge, one or two clk cycles later. The core enters reset no earlier than that
+    // edge, so no register transfer is accepted while the core is in reset.
+    reg [1:0] core_reset_delay;
+
+    always @(posedge clk) begin
+        core_reset_delay <= {core_reset_delay[0], core_reset_early_n};
+    end
+
+    assign core_reset_n = test_mode ? rst_n : core_reset_delay[1];
 
     reset_sync u_control_reset (
         .clk         (ctl_clk),
@@ -472,7 +485,7 @@ module casper_jpu (
         .response_rdata     (response_rdata),
         .core_busy          (core_busy),
         .core_synced        (core_synced),
-        .core_reset_n       (core_reset_n),
+        .core_reset_n       (core_reset_early_n),
         .core_irq           (core_irq)
     );
 

@@ -504,6 +504,15 @@ module casper_jpu_tb;
     longint      ctl_fall_clk_edge;
     longint      ctl_rise_edge;
     longint      load_edge [4][4096];
+    longint      core_resets_on_ctl_edge;
+    longint      core_resets_off_ctl_edge;
+    bit          ports_idle_open;
+
+    // Reset timing in clk edges from E0 or C0, and the release bound of in_ and ld_
+    localparam int CORE_RESET_EDGE = 4;
+    localparam int OUT_RESET_EDGE = 5;
+    localparam int CONTROL_RESET_EDGE = 4;
+    localparam int INGRESS_OPEN_CYCLES = 10;
 
     // Hold window of a draining write
     longint      hold_check_from;
@@ -558,6 +567,18 @@ module casper_jpu_tb;
     end
 `endif
 
+    // Name the current clk edge by its place in the resets
+    function automatic string reset_place();
+        string place = "";
+        if (core_in_reset) begin
+            place = $sformatf("E%0d of rst_n", edge_count - core_fall_edge);
+        end
+        if (ctl_in_reset) begin
+            place = {place, place == "" ? "" : ", ", $sformatf("%0d clk edges after C0 of ctl_rst_n", edge_count - ctl_fall_clk_edge)};
+        end
+        return (place == "") ? $sformatf("cycle %0d", edge_count) : place;
+    endfunction
+
     task automatic monitor_edge();
         bit           ctl_edge;
         bit           responses_allowed;
@@ -567,6 +588,11 @@ module casper_jpu_tb;
         logic [15:0]  want_keep;
         bit           has_out;
         int           rows;
+        bit           core_closes_csr;
+        bit           ctl_closes_csr;
+        bit           stream_open;
+        bit           out_open;
+        bit           csr_open;
 
         ctl_edge = ctl_clk;
         if (edge_count > watchdog_cycles && !finished) begin
@@ -579,6 +605,11 @@ module casper_jpu_tb;
             core_in_reset = 1;
             core_fall_edge = edge_count;
             core_fall_on_ctl_edge = ctl_edge;
+            if (ctl_edge) begin
+                core_resets_on_ctl_edge++;
+            end else begin
+                core_resets_off_ctl_edge++;
+            end
             mirror_reset();
             if (write_open && write_address_done) begin
                 write_cut = 1;
@@ -598,7 +629,8 @@ module casper_jpu_tb;
             core_in_reset = 0;
             core_rise_edge = edge_count;
         end
-        if (core_in_reset && edge_count == core_fall_edge + 3) begin
+        // Drop the lost rows once out_ has closed, since a beat offered at E4 may still leave
+        if (core_in_reset && edge_count == core_fall_edge + OUT_RESET_EDGE) begin
             expected.delete();
             out_stalled = 0;
         end
@@ -622,11 +654,13 @@ module casper_jpu_tb;
             end
         end
 
-        // Check the ports from E2, E3, C2 and C3 of each reset
-        // The AXI4-Lite readies follow rst_n from the first ctl_clk edge at E4 or
-        // later, which is E4 when E0 is a ctl_clk edge. C2 and C3 are counted in
-        // clk edges from C0, so every ready is also checked between ctl_clk edges.
-        if (core_in_reset && edge_count >= core_fall_edge + 2) begin
+        // Check the ports from E4, E5, C2 and C3 of each reset
+        // No port may accept at E4 (C2) or later. The AXI4-Lite readies are sampled on
+        // ctl_clk edges only, from the first one at E4 or later in either phase of
+        // ctl_clk. Between two ctl_clk edges they already show the next edge's value.
+        core_closes_csr = core_in_reset && edge_count >= core_fall_edge + CORE_RESET_EDGE;
+        ctl_closes_csr = ctl_in_reset && edge_count >= ctl_fall_clk_edge + CONTROL_RESET_EDGE;
+        if (core_in_reset && edge_count >= core_fall_edge + CORE_RESET_EDGE) begin
             if (in_tready) begin
                 error($sformatf("in_tready high at E%0d of rst_n", edge_count - core_fall_edge));
             end
@@ -634,21 +668,46 @@ module casper_jpu_tb;
                 error($sformatf("ld_tready high at E%0d of rst_n", edge_count - core_fall_edge));
             end
         end
-        if (core_in_reset && edge_count >= core_fall_edge + (core_fall_on_ctl_edge ? 4 : 5)
-            && (csr_awready || csr_wready || csr_arready)) begin
-            error($sformatf("AXI4-Lite ready high at E%0d of rst_n, %0s ctl_clk edge (awready %0d wready %0d arready %0d)",
-                            edge_count - core_fall_edge, ctl_edge ? "a" : "no", csr_awready, csr_wready, csr_arready));
+        if (ctl_edge && core_closes_csr && (csr_awready || csr_wready || csr_arready)) begin
+            error($sformatf("AXI4-Lite ready high at E%0d of rst_n, E0 %0s a ctl_clk edge (awready %0d wready %0d arready %0d)",
+                            edge_count - core_fall_edge, core_fall_on_ctl_edge ? "on" : "not on",
+                            csr_awready, csr_wready, csr_arready));
         end
-        if (core_in_reset && edge_count >= core_fall_edge + 3 && out_tvalid) begin
+        if (core_in_reset && edge_count >= core_fall_edge + OUT_RESET_EDGE && out_tvalid) begin
             error($sformatf("out_tvalid high at E%0d of rst_n", edge_count - core_fall_edge));
         end
-        if (ctl_in_reset && edge_count >= ctl_fall_clk_edge + 4 && (csr_awready || csr_wready || csr_arready)) begin
+        if (ctl_edge && ctl_closes_csr && (csr_awready || csr_wready || csr_arready)) begin
             error($sformatf("AXI4-Lite ready high %0d clk edges after C0 of ctl_rst_n (awready %0d wready %0d arready %0d)",
                             edge_count - ctl_fall_clk_edge, csr_awready, csr_wready, csr_arready));
         end
         if (ctl_in_reset && edge_count >= ctl_fall_clk_edge + 6 && (csr_bvalid || csr_rvalid)) begin
             error($sformatf("AXI4-Lite response high %0d clk edges after C0 of ctl_rst_n (bvalid %0d rvalid %0d)",
                             edge_count - ctl_fall_clk_edge, csr_bvalid, csr_rvalid));
+        end
+
+        // Check the exact edges while the bench keeps every port idle and open
+        // A stream ready can also fall for flow control, so a low in_tready or
+        // ld_tready is taken as held by the reset only here, with no traffic. The
+        // register port serves the same core, so its readies must be low by then.
+        if (ports_idle_open && core_in_reset && ctl_edge && (!in_tready || !ld_tready)
+            && (csr_awready || csr_wready || csr_arready)) begin
+            error($sformatf("AXI4-Lite ready high at E%0d of rst_n while in_tready %0d and ld_tready %0d are held low by the reset (awready %0d wready %0d arready %0d)",
+                            edge_count - core_fall_edge, in_tready, ld_tready, csr_awready, csr_wready, csr_arready));
+        end
+        if (ports_idle_open) begin
+            stream_open = !(core_in_reset && edge_count >= core_fall_edge + CORE_RESET_EDGE);
+            out_open = !(core_in_reset && edge_count >= core_fall_edge + OUT_RESET_EDGE);
+            csr_open = !core_closes_csr && !ctl_closes_csr;
+            if (in_tready != stream_open || ld_tready != stream_open) begin
+                error($sformatf("in_tready %0d and ld_tready %0d at %0s, expected %0d", in_tready, ld_tready, reset_place(), stream_open));
+            end
+            if (out_tvalid != out_open) begin
+                error($sformatf("out_tvalid %0d at %0s, expected %0d", out_tvalid, reset_place(), out_open));
+            end
+            if (ctl_edge && {csr_awready, csr_wready, csr_arready} != {3{csr_open}}) begin
+                error($sformatf("AXI4-Lite readies at %0s are awready %0d wready %0d arready %0d, expected %0d",
+                                reset_place(), csr_awready, csr_wready, csr_arready, csr_open));
+            end
         end
 
         // Register port
@@ -2451,7 +2510,7 @@ module casper_jpu_tb;
         end
     endtask
 
-    // Check that in_ and ld_ open within 8 cycles of the end of rst_n
+    // Check that in_ and ld_ open within 10 cycles of the end of rst_n
     task automatic check_ingress_opens();
         longint release_edge = edge_count;
         bit     in_open = 0;
@@ -2459,9 +2518,9 @@ module casper_jpu_tb;
         while (!(in_open && ld_open)) begin
             in_open |= in_tready;
             ld_open |= ld_tready;
-            if (edge_count - release_edge >= 8 && !(in_open && ld_open)) begin
-                error($sformatf("8 cycles after rst_n rose in_tready has %0sbeen high and ld_tready has %0sbeen high",
-                                in_open ? "" : "not ", ld_open ? "" : "not "));
+            if (edge_count - release_edge >= INGRESS_OPEN_CYCLES && !(in_open && ld_open)) begin
+                error($sformatf("%0d cycles after rst_n rose in_tready has %0sbeen high and ld_tready has %0sbeen high",
+                                INGRESS_OPEN_CYCLES, in_open ? "" : "not ", ld_open ? "" : "not "));
                 break;
             end
             @(negedge clk);
@@ -2499,6 +2558,7 @@ module casper_jpu_tb;
                             name, in_tready, ld_tready, csr_awready, csr_wready, csr_arready, out_tvalid));
         end
         assert_edge = edge_count;
+        ports_idle_open = 1;
         if (kind != 1) begin
             rst_n = 0;
         end
@@ -2510,6 +2570,7 @@ module casper_jpu_tb;
         rst_n = 1;
         ctl_rst_n = 1;
         csr_abort = 0;
+        ports_idle_open = 0;
 
         // Check that the reset began where it was placed
         first_edge = (kind == 1) ? ctl_fall_clk_edge : core_fall_edge;
@@ -2842,6 +2903,13 @@ module casper_jpu_tb;
                 end
             end
         end
+
+        // Report both phases of ctl_clk at E0
+        $display("resets: rst_n fell on a clk edge with a ctl_clk edge %0d times and on one without %0d times",
+                 core_resets_on_ctl_edge, core_resets_off_ctl_edge);
+        if (core_resets_on_ctl_edge == 0 || core_resets_off_ctl_edge == 0) begin
+            error("bench: rst_n did not fall in both phases of ctl_clk");
+        end
     endtask
 
     // Main
@@ -2883,6 +2951,9 @@ module casper_jpu_tb;
         csr_grace_until = 0;
         core_in_reset = 0;
         ctl_in_reset = 0;
+        core_resets_on_ctl_edge = 0;
+        core_resets_off_ctl_edge = 0;
+        ports_idle_open = 0;
         out_stalled = 0;
         in_handshakes = 0;
         ld_handshakes = 0;

@@ -258,78 +258,247 @@ table answers ``OKAY``, reads 0 and ignores writes. The AXI4-Lite port serves
 one transfer at a time, and a transfer waits for the one before it to
 respond.
 
+Each row of the map is one field. The reset value of a field is the value
+that you read in its bits after ``rst_n``, so the word read after reset is
+the OR of its fields' reset values shifted into place (``STATUS`` reads 0x1
+and ``OUTPUT_SELECT`` reads 0x10). The access codes are RW (read and write),
+RO (read only), WO (write only, reads 0), W1C (cleared by writing 1) and WC
+(read only, cleared by a write of any value).
+
 .. list-table:: Register map
    :header-rows: 1
-   :widths: 20 20 10 14 36
+   :widths: 22 18 8 7 8 37
 
    * - Address
-     - Name
+     - Register
+     - Bits
      - Access
      - Reset
-     - Bits
+     - Meaning
    * - 0x000
      - ``CONTROL``
-     - W
+     - [0]
+     - WO
      - 0
-     - [0] ``BIST_START``, write 1 to start. Reads 0
+     - ``BIST_START``, write 1 to start a run
    * - 0x004
      - ``STATUS``
+     - [0]
      - RO
-     - 0x1
-     - [0] ``IDLE``, [1] ``BIST_BUSY``, [2] ``BIST_FAIL``, [3] ``BIST_DONE``
+     - 1
+     - ``IDLE``
+   * -
+     -
+     - [1]
+     - RO
+     - 0
+     - ``BIST_BUSY``
+   * -
+     -
+     - [2]
+     - RO
+     - 0
+     - ``BIST_FAIL``
+   * -
+     -
+     - [3]
+     - RO
+     - 0
+     - ``BIST_DONE``
    * - 0x008
      - ``DIM_ENABLE``
+     - [3:0]
      - RW
      - 0xF
-     - [3:0] one bit for each dimension
+     - one enable for each dimension
    * - 0x00C
      - ``OUTPUT_SELECT``
+     - [1:0]
      - RW
-     - 0x10
-     - [1:0] dimension for lane bits [47:32], [5:4] dimension for [63:48]
+     - 0
+     - dimension projected into lane bits [47:32]
+   * -
+     -
+     - [5:4]
+     - RW
+     - 1
+     - dimension projected into lane bits [63:48]
    * - 0x010
      - ``RANGE_ERRORS``
-     - RO, write clears
+     - [31:0]
+     - WC
      - 0
-     - [31:0] out-of-range IDs of enabled dimensions, saturating
+     - out-of-range IDs of enabled dimensions, saturating
    * - 0x014
      - ``IRQ_STATUS``
+     - [0]
      - W1C
      - 0
-     - [0] a BIST run has finished
+     - a BIST run has finished
    * - 0x018
      - ``IRQ_ENABLE``
+     - [0]
      - RW
      - 0
-     - [0] enables ``csr_irq`` for ``IRQ_STATUS[0]``
-   * - 0x100 + 0x40d + 8f
+     - enables ``csr_irq`` for ``IRQ_STATUS[0]``
+   * - 0x100 + 0x40*d + 8*f
      - ``FIELD_LOW(d,f)``
+     - [15:0]
      - RW
      - 0
-     - [15:0] low bound of field ``f`` of dimension ``d``
-   * - 0x104 + 0x40d + 8f
+     - low bound of field ``f`` of dimension ``d``
+   * - 0x104 + 0x40*d + 8*f
      - ``FIELD_HIGH(d,f)``
+     - [15:0]
      - RW
      - 0xFFFF
-     - [15:0] high bound
-   * - 0x120 + 0x40d
+     - high bound of field ``f`` of dimension ``d``
+   * - 0x120 + 0x40*d
      - ``FIELD_ENABLE(d)``
+     - [3:0]
      - RW
      - 0
-     - [3:0] one bit for each field
-   * - 0x124 + 0x40d
+     - one enable for each field of dimension ``d``
+   * - 0x124 + 0x40*d
      - ``PROJECT_FIELD(d)``
+     - [1:0]
      - RW
      - 0
-     - [1:0] field projected by dimension ``d``
-   * - 0x800 + 0x40s + 4m
+     - field projected by dimension ``d``
+   * - 0x800 + 0x40*s + 4*m
      - ``BIST_RESULT(s,m)``
+     - [31]
      - RO
      - 0
-     - [31] fail, [7:0] first failing address, macro ``m`` of slice ``s``
+     - macro ``m`` of slice ``s`` failed in the last run
+   * -
+     -
+     - [7:0]
+     - RO
+     - 0
+     - first failing macro address of that macro
 
-``d`` and ``f`` run from 0 to 3, ``s`` and ``m`` from 0 to 7. For example,
-``FIELD_HIGH(2,3)`` is at 0x19C and ``BIST_RESULT(7,5)`` at 0x9D4.
+``d`` and ``f`` run from 0 to 3, ``s`` and ``m`` from 0 to 7. The addresses
+of the per-dimension registers and of ``BIST_RESULT`` are listed in full in
+the next two tables. The register cases of the testbench are generated from these three
+tables, so a change to an address or a reset value here must be followed by
+``make cases``.
+
+.. list-table:: Per-dimension register addresses
+   :header-rows: 1
+   :widths: 6 30 30 17 17
+
+   * - d
+     - ``FIELD_LOW(d,f)``, f = 0 to 3
+     - ``FIELD_HIGH(d,f)``, f = 0 to 3
+     - ``FIELD_ENABLE(d)``
+     - ``PROJECT_FIELD(d)``
+   * - 0
+     - 0x100, 0x108, 0x110, 0x118
+     - 0x104, 0x10C, 0x114, 0x11C
+     - 0x120
+     - 0x124
+   * - 1
+     - 0x140, 0x148, 0x150, 0x158
+     - 0x144, 0x14C, 0x154, 0x15C
+     - 0x160
+     - 0x164
+   * - 2
+     - 0x180, 0x188, 0x190, 0x198
+     - 0x184, 0x18C, 0x194, 0x19C
+     - 0x1A0
+     - 0x1A4
+   * - 3
+     - 0x1C0, 0x1C8, 0x1D0, 0x1D8
+     - 0x1C4, 0x1CC, 0x1D4, 0x1DC
+     - 0x1E0
+     - 0x1E4
+
+.. list-table:: BIST_RESULT(s,m) addresses
+   :header-rows: 1
+   :widths: 12 11 11 11 11 11 11 11 11
+
+   * - Slice
+     - m = 0
+     - m = 1
+     - m = 2
+     - m = 3
+     - m = 4
+     - m = 5
+     - m = 6
+     - m = 7
+   * - 0
+     - 0x800
+     - 0x804
+     - 0x808
+     - 0x80C
+     - 0x810
+     - 0x814
+     - 0x818
+     - 0x81C
+   * - 1
+     - 0x840
+     - 0x844
+     - 0x848
+     - 0x84C
+     - 0x850
+     - 0x854
+     - 0x858
+     - 0x85C
+   * - 2
+     - 0x880
+     - 0x884
+     - 0x888
+     - 0x88C
+     - 0x890
+     - 0x894
+     - 0x898
+     - 0x89C
+   * - 3
+     - 0x8C0
+     - 0x8C4
+     - 0x8C8
+     - 0x8CC
+     - 0x8D0
+     - 0x8D4
+     - 0x8D8
+     - 0x8DC
+   * - 4
+     - 0x900
+     - 0x904
+     - 0x908
+     - 0x90C
+     - 0x910
+     - 0x914
+     - 0x918
+     - 0x91C
+   * - 5
+     - 0x940
+     - 0x944
+     - 0x948
+     - 0x94C
+     - 0x950
+     - 0x954
+     - 0x958
+     - 0x95C
+   * - 6
+     - 0x980
+     - 0x984
+     - 0x988
+     - 0x98C
+     - 0x990
+     - 0x994
+     - 0x998
+     - 0x99C
+   * - 7
+     - 0x9C0
+     - 0x9C4
+     - 0x9C8
+     - 0x9CC
+     - 0x9D0
+     - 0x9D4
+     - 0x9D8
+     - 0x9DC
 
 The predicate and projection registers (``FIELD_*`` and ``PROJECT_FIELD``)
 are held in every slice. A write goes to all eight slices, and a read returns
@@ -363,47 +532,64 @@ Slice registers
 
 Each slice has its own registers at 7-bit word addresses, which the register
 file reaches over the buses. You do not address them directly. The table is
-given for debug and for the BIST result map.
+given for debug. Every slice register except ``BIST_CONTROL`` is seen at one
+top address. ``FIELD_*`` and ``PROJECT_FIELD`` of slice 0 are at 0x100 plus
+four times the word address, and ``BIST_RESULT(m)`` of slice ``s`` is
+``BIST_RESULT(s,m)``. ``BIST_CONTROL`` is written only by the broadcast of
+``CONTROL.BIST_START``, and its busy bit reaches you as ``STATUS.BIST_BUSY``.
 
 .. list-table:: Slice register map
    :header-rows: 1
-   :widths: 22 24 12 12 30
+   :widths: 20 20 8 10 8 34
 
    * - Word address
-     - Name
+     - Register
+     - Bits
      - Access
      - Reset
-     - Bits
-   * - 16d + 2f
+     - Meaning
+   * - 16*d + 2*f
      - ``FIELD_LOW(d,f)``
+     - [15:0]
      - RW
      - 0
-     - [15:0]
-   * - 16d + 2f + 1
+     - low bound
+   * - 16*d + 2*f + 1
      - ``FIELD_HIGH(d,f)``
+     - [15:0]
      - RW
      - 0xFFFF
-     - [15:0]
-   * - 16d + 8
+     - high bound
+   * - 16*d + 8
      - ``FIELD_ENABLE(d)``
-     - RW
-     - 0
      - [3:0]
-   * - 16d + 9
-     - ``PROJECT_FIELD(d)``
      - RW
      - 0
+     - field enables
+   * - 16*d + 9
+     - ``PROJECT_FIELD(d)``
      - [1:0]
+     - RW
+     - 0
+     - projected field
    * - 0x40 + m
      - ``BIST_RESULT(m)``
+     - [31]
      - RO
      - 0
-     - [31] fail, [7:0] first failing address
+     - macro ``m`` failed in the last run
+   * -
+     -
+     - [7:0]
+     - RO
+     - 0
+     - first failing macro address
    * - 0x48
      - ``BIST_CONTROL``
-     - W, RO [0]
+     - [0]
+     - WO, RO
      - 0
-     - write [0] = 1 starts a run, read [0] busy
+     - a write of 1 starts a run, reads 1 while the run is busy
 
 A slice answers every access addressed to it. A broadcast write is answered
 only by slices 0 and 7.
@@ -412,23 +598,113 @@ only by slices 0 and 7.
 Memory BIST
 -----------
 
-Macro ``m`` of a slice is ``2d + h``, where ``d`` is the dimension and ``h``
-is 0 for ``u_ram_lo`` and 1 for ``u_ram_hi``. To test the macros, follow
-these steps:
+Every slice tests its eight macros in parallel with March C- at the core
+clock, and the eight slices run together, so one run covers all 64 macros.
+Macro ``m`` of a slice is ``2*d + h``, where ``d`` is the dimension and ``h``
+is 0 for ``u_ram_lo`` and 1 for ``u_ram_hi``. A run overwrites the tables
+(all zeros in a good macro), so you must load them again before the next
+query.
 
-#. Write 1 to ``CONTROL``. The write drains the engine and holds both stream
-   ports, and it responds once every slice has started.
-#. Wait until ``STATUS.BIST_BUSY`` reads 0, or set ``IRQ_ENABLE[0]`` first
-   and wait for ``csr_irq``. A run takes about 2,600 ``clk`` cycles.
-#. Read ``STATUS.BIST_FAIL``. If it is 1, read ``BIST_RESULT(s,m)`` of each
-   macro.
+.. list-table:: Running the BIST
+   :header-rows: 1
+   :widths: 8 46 46
 
-The fail bit of ``BIST_RESULT`` is 1 when any read of the run mismatched,
-and bits [7:0] hold the macro address of the first mismatching read in time,
-which may lie in any March element. That address belongs to table row
-``{h, address, s}`` (ID bits [11], [10:3] and [2:0]) of dimension ``d``. Each
-start clears every result. A run leaves the tables overwritten (all zeros in
-a good macro), so you must load them again before the next query.
+   * - Step
+     - Action
+     - Result
+   * - 1
+     - Write 1 to ``IRQ_ENABLE`` if you want an interrupt.
+     - ``csr_irq`` will rise when the run finishes.
+   * - 2
+     - Write 1 to ``CONTROL``.
+     - The write drains the engine, holds ``in_`` and ``ld_``, clears every
+       ``BIST_RESULT``, and responds once every slice has started.
+       ``STATUS.BIST_BUSY`` reads 1 from the response.
+   * - 3
+     - Read ``STATUS`` until ``BIST_BUSY`` is 0, or wait for ``csr_irq``.
+     - ``BIST_DONE`` and ``IRQ_STATUS[0]`` are 1, and the stream ports open.
+   * - 4
+     - Read ``STATUS.BIST_FAIL``.
+     - 0 means that every macro passed.
+   * - 5
+     - If ``BIST_FAIL`` is 1, read the 64 ``BIST_RESULT(s,m)``.
+     - Each word with bit 31 set names a failing macro.
+   * - 6
+     - Write 1 to ``IRQ_STATUS`` and load the tables again.
+     - ``csr_irq`` falls, and the engine is ready for queries.
+
+From an idle engine, a run takes 2,594 ``clk`` cycles, counted from the
+address handshake of the ``CONTROL`` write to the read of ``STATUS`` that
+returns ``BIST_BUSY`` at 0, against the limit of 3,000. The figure is
+``mbist_cycles`` of the testbench run ``mbist`` (``+test=mbist``), polling
+``STATUS`` back to back. Started behind traffic, a run also waits for the
+drain.
+
+Locating a failure
+~~~~~~~~~~~~~~~~~~
+
+The fail bit of ``BIST_RESULT(s,m)`` is 1 when any read of the run
+mismatched in that macro, and bits [7:0] hold the macro address ``a`` of the
+first mismatching read in time, which may lie in any March element. Bits
+[30:8] read 0. The failing word is row ``256*h + a`` of the slice's 512-row
+shard, which holds table row ``ID = 2048*h + 8*a + s`` of dimension ``d``.
+
+.. list-table:: Decoding a BIST result
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Taken from
+     - Gives
+     - Table row ID bits
+   * - slice ``s`` of the address
+     - slice
+     - [2:0]
+   * - ``m / 2`` (integer part)
+     - dimension ``d`` and its bank
+     -
+   * - ``m mod 2``
+     - macro of the bank ``h``
+     - [11]
+   * - bits [7:0]
+     - macro address ``a``
+     - [10:3]
+
+For example, the testbench run ``mbist_fault`` places a stuck bit at address
+77 of ``u_ram_hi`` in bank 2 of slice 5 and reads ``BIST_RESULT(5,5)`` as
+0x8000004D. That is dimension 2, shard row 333 and table row 0xA6D. The
+mapping from address to table row is derived from the ID bits of the data
+layout in the plan (section Data layout). The testbench checks the slice,
+macro and address of a result, but no run looks up the table row behind it.
+
+Resets during a run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Effect of a reset on a BIST run
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Run
+     - ``STATUS`` and ``IRQ_STATUS``
+     - ``BIST_RESULT``
+   * - ``rst_n``
+     - Stops at once and is not started again when the reset ends.
+     - Return to reset values (``STATUS`` reads 0x1).
+     - Cleared to 0.
+   * - ``ctl_rst_n`` alone
+     - Goes on and finishes.
+     - Kept, and set at the end of the run as usual.
+     - Kept.
+   * - both
+     - As for ``rst_n``.
+     - As for ``rst_n``.
+     - As for ``rst_n``.
+
+The testbench run ``mbist`` asserts ``rst_n`` 700 cycles into a passing run,
+then reads ``STATUS`` as 0x1 ten times and ``BIST_RESULT(0,0)`` as 0. No run asserts ``rst_n`` over a failing result or ``ctl_rst_n`` during a
+run. Those rows follow the reference model, in which a core reset clears
+every result, and the rule in Resets below that ``ctl_rst_n`` alone leaves
+the core and its registers as they are.
 
 
 Where requests meet
@@ -502,15 +778,15 @@ accepts a transfer while the logic behind it is in reset.
 
 Both resets are synchronized by two flops in their own clock domain. For
 ``rst_n``, call E0 the first ``clk`` rising edge at which ``rst_n`` is low.
-The core's synchronized reset is asserted from E1, so the core's logic is in
-reset in the cycle that ends at E2 and takes its reset values at E2. For
-``ctl_rst_n``, C0 is the first ``ctl_clk`` rising edge at which
+The synchronized reset reaches the AXI4-Lite engine from E1, and the core's
+own reset follows two ``clk`` cycles later, from E3. The core's logic is
+therefore in reset in the cycle that ends at E4 and takes its reset values at
+E4. For ``ctl_rst_n``, C0 is the first ``ctl_clk`` rising edge at which
 ``ctl_rst_n`` is low, and the AXI4-Lite engine is in reset from C1 and takes
 its reset values at C2. A port accepts a transfer at an edge only when its
-logic is out of reset in the cycle before that edge, so a ready must be 0
-from E1 (or C1) until its reset ends. The stream readies and the AXI4-Lite
-readies under ``ctl_rst_n`` meet this. The edges in the table are the first
-at which the port shows the value, and they hold until the reset ends.
+logic was out of reset in the cycle before that edge, so no port may accept
+at E4 (or C2) or later until its reset ends. The edges in the table are the
+first at which the port shows the value, and they hold until the reset ends.
 
 .. list-table:: Port behavior at the start of a reset
    :header-rows: 1
@@ -521,13 +797,13 @@ at which the port shows the value, and they hold until the reset ends.
      - ``ctl_rst_n`` alone
      - both
    * - ``in_tready``, ``ld_tready``
-     - 0 at E2 and later
+     - 0 at E4 and later
      - not affected
-     - 0 at E2 and later
+     - 0 at E4 and later
    * - ``out_tvalid``
-     - 0 at E3 and later
+     - 0 at E5 and later
      - not affected
-     - 0 at E3 and later
+     - 0 at E5 and later
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``
      - 0 at the first ``ctl_clk`` edge at E4 or later
      - 0 at C2 and later
@@ -537,15 +813,15 @@ at which the port shows the value, and they hold until the reset ends.
      - 0 at C3 and later
      - 0 at C3 and later
 
-A beat on ``in_`` or ``ld_`` accepted at E1 or earlier has been taken before
+A beat on ``in_`` or ``ld_`` accepted at E3 or earlier has been taken before
 the reset and is lost with the rest of the traffic. ``out_tvalid`` is a
-registered output, and a beat that the egress still offers at E2 is whole,
-so it may be taken at E2. ``ctl_clk`` rises with every other ``clk`` edge,
-so E2 is not always a ``ctl_clk`` edge. The AXI4-Lite readies are
-``ctl_clk`` flops that take the core's synchronized reset at the first
-``ctl_clk`` edge after E1 (E2 or E3), so a register transfer can still be
-accepted at that edge while the core is in reset. It is answered ``SLVERR``.
-This does not meet the rule above and is listed as open.
+registered output, and a beat that the egress still offers at E4 is whole,
+so it may be taken at E4. ``ctl_clk`` rises with every other ``clk`` edge,
+so the AXI4-Lite readies, which are ``ctl_clk`` flops, take the synchronized
+reset at E2 or E3 and are 0 at the next ``ctl_clk`` edge (E4 or E5). The
+core's reset is delayed to E3 so that it never starts before that ``ctl_clk``
+edge. A register transfer accepted at E2 or E3 has been taken before the
+core's reset and is answered like any other transfer in progress (next table).
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -554,14 +830,14 @@ This does not meet the rule above and is listed as open.
    * - Reset
      - What you see
    * - ``rst_n`` alone
-     - Beats accepted before E2, rows in flight and a beat waiting on
-       ``out_`` are lost, and a load accepted before E2 may or may not have
+     - Beats accepted before E4, rows in flight and a beat waiting on
+       ``out_`` are lost, and a load accepted before E4 may or may not have
        reached its table. The tables keep their other contents. Every
        register returns to its reset value, a BIST run stops, and the row
        position restarts at 0. A register transfer that the core had not
        finished answers ``SLVERR`` (a read with data 0). One that it had
        finished answers ``OKAY``. ``in_tready`` and ``ld_tready`` rise no
-       later than 8 ``clk`` cycles after ``rst_n`` rises, once every slice
+       later than 10 ``clk`` cycles after ``rst_n`` rises, once every slice
        has left reset, and a beat may be accepted in that first cycle.
    * - ``ctl_rst_n`` alone
      - The AXI4-Lite port drops its readies and its responses. A transfer in

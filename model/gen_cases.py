@@ -4,11 +4,14 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import casper_model as cm
+
+INTERFACE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "interface.rst")
 
 OP_BEAT = 0x1
 OP_LOAD = 0x2
@@ -96,6 +99,9 @@ class Script:
     def read(self, address, mask=cm.MASK32):
         expected = self.model.read(address) & mask
         self.op(OP_READ, (cm.OKAY << 80) | (address << 64) | (mask << 32) | expected)
+
+    def read_expect(self, address, expected, mask=cm.MASK32):
+        self.op(OP_READ, (cm.OKAY << 80) | (address << 64) | (mask << 32) | (expected & mask))
 
     def wait(self, cycles):
         self.op(OP_WAIT, cycles)
@@ -379,21 +385,237 @@ def query(script, rows, count, last=True, out_of_range=0.0, dim_ids=None):
         script.beat(pair[0], pair[1], 0x0101, int(last and index == count - 1))
 
 
-def case_registers():
+class TableError(Exception):
+    pass
+
+
+INDEX_RANGES = {"d": cm.DIMENSIONS, "f": cm.FIELDS, "s": cm.SLICES, "m": cm.MACROS}
+ACCESS_CODES = {"RW", "RO", "WO", "W1C", "WC"}
+
+# Slice registers and the top register that shows each one, None for bus only
+SLICE_TO_TOP = {
+    "FIELD_LOW": "FIELD_LOW",
+    "FIELD_HIGH": "FIELD_HIGH",
+    "FIELD_ENABLE": "FIELD_ENABLE",
+    "PROJECT_FIELD": "PROJECT_FIELD",
+    "BIST_RESULT": "BIST_RESULT",
+    "BIST_CONTROL": None,
+}
+
+
+def plain(cell):
+    return cell.replace("``", "").strip()
+
+
+# Read one list-table of the document by its title, header row first
+def read_list_table(lines, title, source):
+    starts = [index for index, line in enumerate(lines) if line.rstrip() == ".. list-table:: " + title]
+    if len(starts) != 1:
+        raise TableError("%s: expected one table titled '%s', found %d" % (source, title, len(starts)))
+    index = starts[0] + 1
+    while index < len(lines) and (lines[index].startswith("   :") or not lines[index].strip()):
+        index += 1
+    rows = []
+    while index < len(lines):
+        line = lines[index].rstrip("\n")
+        if line.startswith("   * -"):
+            rows.append([line[6:].strip()])
+        elif line.startswith("     -"):
+            if not rows:
+                raise TableError("%s:%d: cell before the first row of '%s'" % (source, index + 1, title))
+            rows[-1].append(line[6:].strip())
+        elif line.startswith("       ") and line.strip() and rows:
+            rows[-1][-1] = (rows[-1][-1] + " " + line.strip()).strip()
+        elif line.startswith(" ") and line.strip():
+            raise TableError("%s:%d: cannot read line '%s' of '%s'" % (source, index + 1, line.strip(), title))
+        elif line.strip():
+            break
+        index += 1
+    if len(rows) < 2:
+        raise TableError("%s: table '%s' has no rows" % (source, title))
+    width = len(rows[0])
+    for row in rows[1:]:
+        if len(row) != width:
+            raise TableError("%s: row %s of '%s' has %d cells, the header has %d" % (source, row, title, len(row), width))
+    return rows[0], rows[1:]
+
+
+def column(header, name, title):
+    if name not in header:
+        raise TableError("table '%s' has no column '%s'" % (title, name))
+    return header.index(name)
+
+
+# Evaluate an address such as 0x104 + 0x40*d + 8*f over its indices
+def expand_address(text, indices, where):
+    terms = []
+    for term in text.replace(" ", "").split("+"):
+        match = re.fullmatch(r"(0x[0-9A-Fa-f]+|[0-9]+)(?:\*([dfsm]))?|([dfsm])", term)
+        if not match:
+            raise TableError("%s: cannot read address term '%s' in '%s'" % (where, term, text))
+        if match.group(3):
+            terms.append((1, match.group(3)))
+        else:
+            terms.append((int(match.group(1), 0), match.group(2)))
+    used = sorted({index for _, index in terms if index})
+    if used != sorted(indices):
+        raise TableError("%s: address '%s' uses indices %s, the name has %s" % (where, text, used, list(indices)))
+    expanded = {}
+    combinations = [{}]
+    for index in indices:
+        combinations = [dict(values, **{index: value}) for values in combinations for value in range(INDEX_RANGES[index])]
+    for values in combinations:
+        address = sum(factor * (values[index] if index else 1) for factor, index in terms)
+        expanded[tuple(values[index] for index in indices)] = address
+    return expanded
+
+
+def parse_name(text, where):
+    match = re.fullmatch(r"([A-Z][A-Z_]*)(?:\(([dfsm](?:,[dfsm])*)\))?", plain(text))
+    if not match:
+        raise TableError("%s: cannot read register name '%s'" % (where, text))
+    indices = tuple(match.group(2).split(",")) if match.group(2) else ()
+    return match.group(1), indices
+
+
+def parse_bits(text, where):
+    match = re.fullmatch(r"\[(\d+)(?::(\d+))?\]", plain(text))
+    if not match:
+        raise TableError("%s: cannot read bit range '%s'" % (where, text))
+    high = int(match.group(1))
+    low = int(match.group(2)) if match.group(2) is not None else high
+    if low > high or high > 31:
+        raise TableError("%s: bad bit range '%s'" % (where, text))
+    return high, low
+
+
+def parse_value(text, where):
+    try:
+        return int(plain(text), 0)
+    except ValueError:
+        raise TableError("%s: cannot read reset value '%s'" % (where, text))
+
+
+# Fold the field rows of a map into registers with their word reset values
+def read_map(lines, title, address_column, source):
+    header, rows = read_list_table(lines, title, source)
+    columns = [column(header, name, title) for name in (address_column, "Register", "Bits", "Access", "Reset")]
+    registers = []
+    for number, row in enumerate(rows, 1):
+        address, name, bits, access, reset = (row[index] for index in columns)
+        where = "%s: '%s' row %d" % (source, title, number)
+        if address or name:
+            if not (address and name):
+                raise TableError("%s: a register row needs both address and name" % where)
+            base, indices = parse_name(name, where)
+            registers.append({"name": base, "indices": indices,
+                              "addresses": expand_address(plain(address), indices, where),
+                              "reset": 0, "used": 0})
+        elif not registers:
+            raise TableError("%s: field row before the first register" % where)
+        register = registers[-1]
+        for code in access.split(","):
+            if code.strip() not in ACCESS_CODES:
+                raise TableError("%s: unknown access '%s'" % (where, access))
+        high, low = parse_bits(bits, where)
+        mask = ((1 << (high - low + 1)) - 1) << low
+        value = parse_value(reset, where)
+        if value >> (high - low + 1):
+            raise TableError("%s: reset %s does not fit in %s" % (where, reset, bits))
+        if register["used"] & mask:
+            raise TableError("%s: bits %s overlap another field of %s" % (where, bits, register["name"]))
+        register["used"] |= mask
+        register["reset"] |= value << low
+    return registers
+
+
+# Check a table of addresses against the map's formula for the same registers
+def check_address_table(lines, title, source, expected):
+    header, rows = read_list_table(lines, title, source)
+    seen = {}
+    for row in rows:
+        for heading, cell in zip(header[1:], row[1:]):
+            try:
+                seen[(plain(row[0]), plain(heading))] = [int(text, 0) for text in cell.split(",")]
+            except ValueError:
+                raise TableError("%s: cannot read address '%s' in table '%s'" % (source, cell, title))
+    if seen != expected:
+        wrong = sorted(key for key in set(seen) | set(expected) if seen.get(key) != expected.get(key))
+        raise TableError("%s: table '%s' disagrees with the register map at %s" % (source, title, wrong[:4]))
+    return len(rows)
+
+
+def register_tables(path):
+    source = os.path.relpath(path)
+    if not os.path.exists(path):
+        raise TableError("%s: no such file" % source)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+
+    # Read both maps
+    top = read_map(lines, "Register map", "Address", source)
+    by_name = {register["name"]: register for register in top}
+    if len(by_name) != len(top):
+        raise TableError("%s: a register appears twice in the register map" % source)
+    slices = read_map(lines, "Slice register map", "Word address", source)
+
+    # Check every slice register against the top register that shows it
+    for register in slices:
+        if register["name"] not in SLICE_TO_TOP:
+            raise TableError("%s: slice register %s has no known top register" % (source, register["name"]))
+        top_name = SLICE_TO_TOP[register["name"]]
+        if top_name is None:
+            print("registers: slice register %s has no top address, not read" % register["name"])
+            continue
+        shown = by_name.get(top_name)
+        if shown is None or shown["reset"] != register["reset"]:
+            raise TableError("%s: slice register %s resets to %#x, the register map does not agree" % (
+                source, register["name"], register["reset"]))
+        for key, word in register["addresses"].items():
+            if top_name == "BIST_RESULT":
+                pairs = [((slice_index,) + key, 0x800 + 0x40 * slice_index + 4 * (word - 0x40)) for slice_index in range(cm.SLICES)]
+            else:
+                pairs = [(key, 0x100 + 4 * word)]
+            for top_key, address in pairs:
+                if shown["addresses"].get(top_key) != address:
+                    raise TableError("%s: slice register %s%s at word %#x is not at top address %#x" % (
+                        source, register["name"], key, word, address))
+
+    # Check the full address tables
+    dimension_table = {}
+    for dim in range(cm.DIMENSIONS):
+        row = str(dim)
+        dimension_table[(row, "FIELD_LOW(d,f), f = 0 to 3")] = [by_name["FIELD_LOW"]["addresses"][(dim, field)] for field in range(cm.FIELDS)]
+        dimension_table[(row, "FIELD_HIGH(d,f), f = 0 to 3")] = [by_name["FIELD_HIGH"]["addresses"][(dim, field)] for field in range(cm.FIELDS)]
+        dimension_table[(row, "FIELD_ENABLE(d)")] = [by_name["FIELD_ENABLE"]["addresses"][(dim,)]]
+        dimension_table[(row, "PROJECT_FIELD(d)")] = [by_name["PROJECT_FIELD"]["addresses"][(dim,)]]
+    check_address_table(lines, "Per-dimension register addresses", source, dimension_table)
+    result_table = {(str(slice_index), "m = %d" % macro): [by_name["BIST_RESULT"]["addresses"][(slice_index, macro)]]
+                    for slice_index in range(cm.SLICES) for macro in range(cm.MACROS)}
+    check_address_table(lines, "BIST_RESULT(s,m) addresses", source, result_table)
+    return top
+
+
+# Read every register of the map after reset, in table order
+def reset_reads(script, path):
+    reads = 0
+    for register in register_tables(path):
+        for key, address in sorted(register["addresses"].items()):
+            label = register["name"] + (str(key) if key else "")
+            model_value = script.model.read(address)
+            if model_value != register["reset"]:
+                raise CaseError("%s: %s at %#05x resets to %#x in the register map, the model reads %#x" % (
+                    os.path.relpath(path), label, address, register["reset"], model_value))
+            script.read_expect(address, register["reset"])
+            reads += 1
+    print("registers: %d reset reads from %s" % (reads, os.path.relpath(path)))
+
+
+def case_registers(interface=INTERFACE):
     script = Script("registers", 505)
 
     # Check reset values and unmapped addresses
-    for address in (cm.CONTROL, cm.STATUS, cm.DIM_ENABLE, cm.OUTPUT_SELECT, cm.RANGE_ERRORS,
-                    cm.IRQ_STATUS, cm.IRQ_ENABLE):
-        script.read(address)
-    for dim in range(cm.DIMENSIONS):
-        for field in range(cm.FIELDS):
-            script.read(cm.field_low_address(dim, field))
-            script.read(cm.field_high_address(dim, field))
-        script.read(cm.field_enable_address(dim))
-        script.read(cm.project_field_address(dim))
-    for slice_index, macro in ((0, 0), (3, 5), (7, 7)):
-        script.read(cm.bist_result_address(slice_index, macro))
+    reset_reads(script, interface)
     for address in (0x01C, 0x0FC, 0x128, 0x13C, 0x1FC, 0x200, 0x7FC, 0x820, 0x83C, 0x9FC, 0xA00, 0xFFC):
         script.read(address)
 
@@ -538,10 +760,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
+    parser.add_argument("--interface", default=INTERFACE)
     arguments = parser.parse_args()
     cm.self_test()
     for name in arguments.cases:
-        CASES[name]().save(arguments.out)
+        if name == "registers":
+            script = case_registers(arguments.interface)
+        else:
+            script = CASES[name]()
+        script.save(arguments.out)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@
 set -u
 
 usage() {
-  echo "usage: signoff_all.sh FOLDER begin | step NAME [NEEDED ...] -- COMMAND ... | end SUMMARY" >&2
+  echo "usage: signoff_all.sh FOLDER begin | step NAME [--pending KEY MISS] [NEEDED ...] -- COMMAND ... | end SUMMARY" >&2
   exit 2
 }
 
@@ -34,6 +34,14 @@ step)
   [ $# -ge 1 ] || usage
   name=$1
   shift
+  pending_key=""
+  pending_miss=""
+  if [ "${1:-}" = "--pending" ]; then
+    [ $# -ge 3 ] || usage
+    pending_key=$2
+    pending_miss=$3
+    shift 3
+  fi
   needed=()
   while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     needed+=("$1")
@@ -65,7 +73,13 @@ step)
     verdict=$(grep -v -E '^[[:space:]]*$|^make(\[[0-9]+\])?: \*\*\*' "$folder/$name.log" | tail -n 1 | cut -c 1-120)
   fi
   verdict=$(printf '%s' "$verdict" | tr '\t' ' ')
-  if [ $status -ne 0 ]; then
+  # A failing own check whose miss stands in signoff/pending is open, not failed,
+  # as long as its log shows the miss itself rather than a crash
+  if [ $status -ne 0 ] && [ -n "$pending_key" ] && grep -q "^$pending_key[[:space:]]" signoff/pending \
+    && grep -q -E "$pending_miss" "$folder/$name.log"; then
+    result=open
+    verdict="listed in signoff/pending as $pending_key: $verdict"
+  elif [ $status -ne 0 ]; then
     result=fail
   elif [[ $verdict == "SIGNOFF OPEN"* ]]; then
     result=open

@@ -40,7 +40,8 @@ views_signoff_files = $(addprefix $(1)/,report.json layout/final.odb layout/fina
 VIEWS_SLICE_INPUTS = $(VIEWS_SLICE_ODB) $(VIEWS_SLICE_GDS) $(VIEWS_SLICE_FLOW_SPEF) $(VIEWS_SLICE_SDC) \
 	$(call views_signoff_files,$(VIEWS_SLICE_SIGNOFF))
 VIEWS_TOP_INPUTS = $(VIEWS_TOP_ODB) $(VIEWS_TOP_GDS) $(VIEWS_TOP_FLOW_SPEF) $(VIEWS_TOP_SDC) \
-	$(call views_signoff_files,$(VIEWS_TOP_SIGNOFF)) $(VIEWS_DIR)/bank_slice/MANIFEST
+	$(call views_signoff_files,$(VIEWS_TOP_SIGNOFF)) $(VIEWS_DIR)/bank_slice/MANIFEST \
+	$(VIEWS_DIR)/bank_slice/bank_slice_scan_chains.tsv
 
 # ORFS sessions of each level, with their logs in the work folder
 VIEWS_SLICE_WORK = $(abspath $(VIEWS_WORK))/bank_slice
@@ -206,6 +207,11 @@ views-slice:
 		$(foreach mode,$(VIEWS_MODES),$(mode)=$(level)/bank_slice_$(mode).sdc)
 	@echo "bank_slice_port_budgets.csv flow/port_budgets.tcl on bank_slice_*.sdc" >> $(sources)
 
+# Map the scan chains
+	python3 tests/dft/chain_map.py --level slice --odb $(copy)/layout/$(notdir $(VIEWS_SLICE_ODB)) \
+		--source $(VIEWS_SLICE_ODB) --out $(level)/bank_slice_scan_chains.tsv
+	@echo "bank_slice_scan_chains.tsv tests/dft/chain_map.py on $(VIEWS_SLICE_ODB)" >> $(sources)
+
 	$(call views_copy,$(level),bank_slice,$(copy),$(VIEWS_SLICE_GDS),$(VIEWS_SLICE_SIGNOFF),$(VIEWS_SLICE_FLOW_SPEF),$(sources),$(VIEWS_SLICE_ODB))
 	tclsh flow/views_manifest.tcl $(level) $(sources) $(copy)/signoff/report.json $(VIEWS_SLICE_SIGNOFF)
 
@@ -238,6 +244,12 @@ views-top:
 	@echo "casper_jpu.lef flow/views_abstract.tcl on $(VIEWS_TOP_ODB)" >> $(sources)
 
 	$(call views_sdc,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_WORK),$(level),casper_jpu,$(copy)/signoff,flow/casper_jpu/constraints.sdc,$(sources),$(VIEWS_TOP_SIGNOFF))
+# Map the scan chains through the slice chains of this hand-off
+	python3 tests/dft/chain_map.py --level top --odb $(copy)/layout/$(notdir $(VIEWS_TOP_ODB)) \
+		--source $(VIEWS_TOP_ODB) --slice-map $(VIEWS_DIR)/bank_slice/bank_slice_scan_chains.tsv \
+		--out $(level)/casper_jpu_scan_chains.tsv
+	@echo "casper_jpu_scan_chains.tsv tests/dft/chain_map.py on $(VIEWS_TOP_ODB)" >> $(sources)
+
 	$(call views_copy,$(level),casper_jpu,$(copy),$(VIEWS_TOP_GDS),$(VIEWS_TOP_SIGNOFF),$(VIEWS_TOP_FLOW_SPEF),$(sources),$(VIEWS_TOP_ODB))
 	tclsh flow/views_manifest.tcl $(level) $(sources) $(copy)/signoff/report.json $(VIEWS_TOP_SIGNOFF)
 

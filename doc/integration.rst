@@ -1,111 +1,382 @@
 Integration notes
 =================
 
-Casper-JPU is delivered as one hard block, ``casper_jpu``, a 150 x 900 um
-strip that contains eight copies of the hardened ``bank_slice``. It sits
-between the column-scan units on its west edge and the aggregation units on
-its east edge, and the chip has 16 of them. This page covers what you need to
-place it, feed it and bring it up.
+Casper-JPU is delivered as one hard block, ``casper_jpu``, that contains
+eight placed copies of the hardened partition ``bank_slice`` and 64
+``fakeram_256x64`` macros. It is a 6:1 strip between the column-scan units on
+its west edge and the aggregation units on its east edge, and the chip has 16
+of them.
+
+The figures on this page come from the signed-off layout, the third route of
+the top with its ECO. Unless a table names another run, a figure comes from
+the top's whole sign-off run on that layout (``route_3`` in the runs table,
+run on commit ``53d3ff8`` and recorded in ``ee3d490``). The slice figures
+come from the slice's sign-off run on its ECO (``eco_1``, repeated on
+``86f9f60``). The macros have a typical view only, so every figure that
+includes them is marked as an estimate.
+
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - die
+     - 161.62 x 969.72 um (156,726 um2), aspect 6.00
+   * - slice outline
+     - 159.62 x 111.24 um, slices 0 to 3 north of the center band, 4 to 7
+       south of it and mirrored (MX)
+   * - signal routing
+     - M1 to M7
+   * - power
+     - M8 and M9, with the supply pins on M9
+   * - signal pins
+     - M4 on the west and east edges, M5 on the south edge, 0.024 um wide,
+       0.084 um deep, at least 0.096 um apart
+   * - supply pins
+     - 15 ``VDD`` and 16 ``VSS`` straps on M9, 1.6 um wide, running the
+       height of the die. The rails alternate every 5 um, with the first
+       ``VSS`` strap at x = 7.51 um and the first ``VDD`` strap at
+       x = 12.51 um.
+
+The pin map below was read from the ECO database of the third route. A span
+is measured along the edge, from the south end of the west and east edges
+and from the west end of the south edge. Every port is timed with a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+=======  ===============  ======  ====  =====  ==============
+edge     port             dir     bits  layer  span (um)
+=======  ===============  ======  ====  =====  ==============
+west     ``clk``          in      1     M4     484.86
+west     ``in_tdata``     in      128   M4     480.59 to 506.89
+west     ``in_tkeep``     in      16    M4     481.55 to 508.52
+west     ``in_tlast``     in      1     M4     486.92
+west     ``in_tvalid``    in      1     M4     475.12
+west     ``in_tready``    out     1     M4     473.48
+west     ``ld_tdata``     in      64    M4     473.58 to 482.03
+west     ``ld_tuser``     in      14    M4     473.68 to 480.49
+west     ``ld_tvalid``    in      1     M4     474.16
+west     ``ld_tready``    out     1     M4     475.69
+east     ``out_tdata``    out     128   M4     482.12 to 508.52
+east     ``out_tkeep``    out     16    M4     501.71 to 504.49
+east     ``out_tlast``    out     1     M4     496.43
+east     ``out_tvalid``   out     1     M4     502.67
+east     ``out_tready``   in      1     M4     491.05
+south    ``ctl_clk``      in      1     M5     62.70
+south    ``rst_n``        in      1     M5     60.01
+south    ``ctl_rst_n``    in      1     M5     87.28
+south    ``csr_awaddr``   in      12    M5     0.97 to 79.79
+south    ``csr_awvalid``  in      1     M5     78.92
+south    ``csr_awready``  out     1     M5     81.23
+south    ``csr_wdata``    in      32    M5     62.99 to 69.32
+south    ``csr_wvalid``   in      1     M5     69.04
+south    ``csr_wready``   out     1     M5     75.37
+south    ``csr_bresp``    out     2     M5     12.78 to 88.52
+south    ``csr_bvalid``   out     1     M5     85.45
+south    ``csr_bready``   in      1     M5     84.97
+south    ``csr_araddr``   in      12    M5     0.78 to 80.84
+south    ``csr_arvalid``  in      1     M5     80.94
+south    ``csr_arready``  out     1     M5     81.61
+south    ``csr_rdata``    out     32    M5     90.83 to 114.16
+south    ``csr_rresp``    out     2     M5     13.26 to 101.10
+south    ``csr_rvalid``   out     1     M5     86.80
+south    ``csr_rready``   in      1     M5     86.51
+south    ``csr_irq``      out     1     M5     85.55
+south    ``scan_in``      in      24    M5     1.16 to 83.15
+south    ``scan_out``     out     24    M5     10.67 to 82.38
+south    ``scan_en``      in      1     M5     4.43
+south    ``test_mode``    in      1     M5     60.11
+=======  ===============  ======  ====  =====  ==============
+
+The stream ports and ``clk`` take 35.0 um of the west edge (473.48 to
+508.52 um) and the egress port 26.4 um of the east edge (482.12 to
+508.52 um), both inside the central third (323.24 to 646.48 um). Control
+and test take the west 114.2 um of the south edge. The north edge has no
+signal pins.
+
+
+Clocks
+------
+
+``clk`` enters on the west edge and ``ctl_clk`` on the south edge. You must
+deliver ``ctl_clk`` at half the frequency of ``clk``, from the same source,
+rising with every other rising edge of ``clk`` and phase-aligned with it at
+the two ports. The block has no synchronizer between the two clocks, and
+sign-off times them together with their edges coincident at the ports.
+
+Your clock tree must balance the block's clock pins against the insertion
+delays below. Each port budget counts from the mean clock arrival at all the
+registers of its clock, so these means are the reference for your side of
+every port. Sign-off takes each arrival midway between its early and late
+edge.
+
+.. list-table:: Insertion delay at the registers (top sign-off, ``route_3``)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk``, mean (ps)
+     - ``clk`` port registers, most from the mean (ps)
+     - ``ctl_clk``, mean (ps)
+     - ``ctl_clk`` port registers, most from the mean (ps)
+   * - SS
+     - 580.4
+     - 24.4
+     - 585.5
+     - 3.2
+   * - TT
+     - 434.0
+     - 19.9
+     - 430.6
+     - 2.3
+   * - FF
+     - 348.6
+     - 16.9
+     - 341.2
+     - 1.9
+
+``make top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco`` reports the late
+arrival on the flow's own extraction. On the signed-off ECO database it gives
+the figures below. The target exits non-zero, because the spread of the
+eight slice clock pins (23.1 ps at SS, 35.9 ps at FF) misses the block's own
+20 ps bound. That miss is an open item inside the block and needs nothing
+from you.
+
+.. list-table:: Late arrival from ``make top-clocks`` (ECO database of the third route)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` registers (4,292), range and mean
+     - 580.6 to 647.1, 618.8
+     - 349.6 to 400.0, 370.7
+   * - ``clk`` port registers (480), mean and most from it
+     - 606.9, 19.5
+     - 364.9, 13.0
+   * - ``ctl_clk`` registers (146), range and mean
+     - 617.8 to 624.0, 621.3
+     - 359.6 to 363.8, 361.6
+   * - ``ctl_clk`` port registers (96), mean and most from it
+     - 621.1, 3.3
+     - 361.5, 2.3
+   * - ``ctl_clk`` after ``clk`` at the crossing registers (means)
+     - +2.7
+     - -9.4
+
+An offset between the two clocks at the ports adds to the block's own offset
+at the crossing registers. The block is balanced to keep that offset within
+25 ps (plan, section Clock balance), which keeps a direct crossing
+path free of hold buffers, and it uses +2.7 ps at SS and -9.4 ps at FF of
+it. The edge of ``ctl_clk`` at its port may therefore lead the ``clk`` edge
+by at most 15.6 ps and lag it by at most 22.3 ps. Aim for 0, because
+sign-off measured every slack with the edges together.
+
+
+Port budgets
+------------
+
+Every budget is the external delay that sign-off assumes, counted from the
+mean arrival of the port's clock at its registers. Minimum delays are 0 in
+every mode. The budgets come from ``flow/casper_jpu/constraints.sdc`` and the
+limits of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - ``func``
+     - ``mbist``
+     - ``shift``
+     - ``capture``
+   * - clocks
+     - ``clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - ``clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - both 10 ns
+     - both 10 ns
+   * - ``in_*``, ``ld_*``, ``out_*`` (``clk``)
+     - 400 ps in and out
+     - 400 ps in and out
+     - 5 ns
+     - 5 ns
+   * - ``csr_*`` (``ctl_clk``)
+     - 1.1 ns in and out
+     - 1.1 ns in and out
+     - 5 ns
+     - 5 ns
+   * - ``scan_in``, ``scan_out`` (chain 23 on ``ctl_clk``, the rest on
+       ``clk``)
+     - not timed
+     - not timed
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - held at 1
+     - held at 0
+   * - ``test_mode``
+     - held at 0
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``rst_n``, ``ctl_rst_n``
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+In ``mbist`` the BIST select of every slice is held at 1. At the top level
+the ``func`` and ``mbist`` constraints are the same file, because that select
+lies inside the slices. The resets have no budget outside the block. Inside,
+each path from a reset port to its synchronizer is held to 1 ns, or 5 ns in
+the test modes, in which the tester drives the resets through the
+synchronizer bypass and must hold them steady around every strobe.
+
+
+Power and bumps
+---------------
+
+.. list-table:: Power at TT, 0.7 V (estimates)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Block (mW)
+     - Eight slices (mW)
+     - Top's own cells (mW)
+     - One slice (mW)
+   * - ``func``, bench workload (top sign-off ``route_3``, slice sign-off
+       ``eco_1``)
+     - 340.78
+     - 332.22
+     - 8.55
+     - 41.53
+   * - ``mbist``, first BIST run from 60 to 2,560 ns (``make ir-mbist-top``
+       and ``make ir-mbist-slice``)
+     - 346.21
+     - 342.40
+     - 3.81
+     - 42.78
+
+Each macro counts with what its typical view gives at the run's activity
+(about 2.8 mW) plus the 2.0 mW per active macro that the limits set, so the
+macros carry 38.6 mW of a slice's power. Activity comes from simulation
+without cell delays, so glitch power is left out.
+
+The IR-drop limit of 3% per rail is split as 1.0% inside each slice and
+2.0% in the top. The top's analysis assumes the bump model below, which
+``make top-bumps`` writes into ``flow/casper_jpu/bump_sources.toml`` from the
+floorplan geometry. If your bump map differs, the top's drop must be
+analysed again with your map. A single feed point for each bump gave close
+to 3% in the top alone.
+
+.. list-table:: Bump model
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - bumps
+     - 57 for each rail, 3 columns by 19 rows, 50 um apart both ways
+   * - ``VDD`` bump centers
+     - x = 18.31, 68.31 and 118.31 um
+   * - ``VSS`` bump centers
+     - x = 43.31, 93.31 and 143.31 um (25 um east of ``VDD``)
+   * - rows
+     - y = 34.86 um, then every 50 um up to 934.86 um
+   * - pad
+     - 16 um, fed at three points 6 um apart along each of the two M9
+       straps of its rail under it, so 342 feed points for each rail
+
+.. list-table:: Worst static IR drop (estimates, ``make ir-split``)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Mode
+     - Rail
+     - Slice (limit 1.0%)
+     - Top (limit 2.0%)
+     - Sum (limit 3%)
+   * - ``func``
+     - ``VDD``
+     - 0.436%
+     - 1.617%
+     - 2.053%
+   * - ``func``
+     - ``VSS``
+     - 0.374%
+     - 1.827%
+     - 2.202%
+   * - ``mbist``
+     - ``VDD``
+     - 0.458%
+     - 1.666%
+     - 2.124%
+   * - ``mbist``
+     - ``VSS``
+     - 0.399%
+     - 1.883%
+     - 2.283%
+
+The runs, the drop maps and the power behind each figure are recorded in
+``runs/ir.rst``.
 
 
 Views
 -----
 
-Both levels are delivered with the same set of views, built by ``make views``
-from the routed databases.
+``make views`` writes the hand-off views of both levels into
+``build/views/casper_jpu`` and ``build/views/bank_slice``, each with a
+``MANIFEST``. The MANIFEST names the commit, the sign-off run that the views
+were taken from with its verdict, and then the sha256, file and source of
+every view. Take the views only from a MANIFEST whose verdict is PASS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 36 64
 
-   * - View
-     - Use
-   * - GDS
-     - layout, with the eight slices and 64 ``fakeram_256x64`` macros placed
-   * - LEF
-     - abstract with pins and blockages
-   * - Liberty
-     - timing model for each corner, written with one corner loaded
-   * - netlist
-     - Verilog after routing
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - constraints for each mode (``func``, ``mbist``, ``shift``, ``capture``)
-
-The macros have a typical view only, so the Liberty figures that include them
-are estimates with a 10% derate on the macros.
-
-
-Clocks and port budgets
------------------------
-
-``clk`` enters in the middle of the west edge and ``ctl_clk`` on the south
-edge. You must deliver ``ctl_clk`` at half the frequency of ``clk``, rising
-with every other ``clk`` rising edge at the ports, because the block times
-the two clocks together and has no synchronizer between them. Inside the
-block, the two trees agree within a few tens of picoseconds at every crossing
-register. Port budgets count from the mean arrival of the port's clock at the
-port registers, so you must budget your side of each port against that
-arrival and not against the clock pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - ``in_*``, ``ld_*``, ``out_*``
-     - ``clk``
-     - 400 ps input and output delay
-   * - ``csr_*``
-     - ``ctl_clk``
-     - 1.1 ns input and output delay
-   * - ``scan_*``
-     - shift clock (10 ns)
-     - 5 ns input and output delay
-
-Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
-``rst_n`` and ``ctl_rst_n`` are asynchronous and need no budget in normal
-operation.
-
-
-Power
------
-
-The block is fed on M9. The IR-drop limit of 3% per rail is split as 1.0%
-inside each slice and 2.0% in the top. The top's analysis assumes bump pads
-about 16 um wide, 50 um apart for each rail, each modelled as the set of M9
-strap points under the pad. This bump model is an assumption. If your bump
-map is coarser, the drop in the top rises (a single point for each bump
-gave close to 3% in the top alone), and the analysis must be repeated with
-your map. Power is about 210 mW (estimate), using 2.0 mW for each active
-macro. In ``mbist`` all 64 macros are active at once.
+   * - File
+     - Content
+   * - ``casper_jpu.gds``
+     - layout with the slices and macros merged in, from the ECO's
+       ``6_final.gds``
+   * - ``casper_jpu.lef``
+     - abstract, with the signal pins above and the supply pins on M9
+   * - ``casper_jpu_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - timing model of each corner, written with one corner loaded
+       (estimates, because the slice paths through the macros rest on the
+       typical view)
+   * - ``casper_jpu.v``, ``casper_jpu.pg.v``
+     - netlist after routing, without and with supply connections
+   * - ``casper_jpu_slow.spef``, ``_fast.spef``, ``_typ.spef``
+     - extracted parasitics from sign-off. The three files are the same,
+       because sign-off extracts the same RC figures at every corner.
+   * - ``casper_jpu_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``,
+       ``_capture.sdc``
+     - constraints of each mode, written on the routed layout
+   * - ``bank_slice.*``
+     - the same set for the slice, from the slice's sign-off run
+   * - ``bank_slice_port_budgets.csv``
+     - the slice's port budgets in each mode
 
 
 Bring-up
 --------
 
-Hold ``scan_en`` and ``test_mode`` at 0 in normal operation. Assert
-``rst_n`` and ``ctl_rst_n`` for at least their minimum lengths (plan,
-section Resets). The streams and the register port open once
-both resets have ended.
-
-To test the memories, follow these steps:
-
-#. Write 1 to ``CONTROL`` (0x000). The block drains, holds both stream ports
-   and starts a March C- run in every slice.
-#. Wait for ``STATUS.BIST_BUSY`` (0x004, bit 1) to read 0, or enable
-   ``IRQ_ENABLE[0]`` beforehand and wait for ``csr_irq``. A run takes about
-   2,600 ``clk`` cycles.
-#. Read ``STATUS.BIST_FAIL`` (bit 2). If it is 1, read ``BIST_RESULT(s,m)``
-   at 0x800 + 0x40s + 4m for each slice ``s`` and macro ``m``. Bit 31 is the
-   fail flag and bits [7:0] the first failing address.
-#. Load the tables again, because the run overwrites them.
-
-The register map and the full BIST result layout are in the interface
-specification.
+Hold ``scan_en`` and ``test_mode`` at 0 in normal operation, and assert
+``rst_n`` and ``ctl_rst_n`` for at least their minimum lengths (interface
+specification, section Resets). The streams and the register port open once
+both resets have ended. To test the memories, follow the steps of the
+interface specification, section Memory BIST. A run takes 2,594 ``clk``
+cycles in the bench, overwrites the tables, and draws the ``mbist`` power
+above.
 
 
 Flat timing
@@ -150,9 +421,9 @@ The variables below name other folders, for example
      - 3
      - sessions at a time, each on one thread
 
-A session takes about 8 minutes and 4.5 GB, and the eight sessions take
-about 25 minutes at three at a time. Each writes ``MODE_CORNER.rpt``, the
-ten worst crossing setup and hold paths in full in ``MODE_CORNER.paths``,
+In the last ``make signoff`` run (``signoff_all_1``) the eight sessions took
+11 minutes at three at a time. Each writes ``MODE_CORNER.rpt``,
+the ten worst crossing setup and hold paths in full in ``MODE_CORNER.paths``,
 and its log. ``summary.txt`` holds one row per session and the verdict.
 
 .. list-table::
@@ -200,60 +471,26 @@ only when the top's SPEF is read first, and a second read of a slice's SPEF
 would count its parasitics twice. The script reads each file once, the top
 first.
 
+On the signed-off layouts (the top's third route with its ECO, ``route_3``,
+and the slice's ECO, ``eco_1``) flat timing passes in every mode. Slack is
+in ps, and every figure is an estimate, since paths through a macro rest on
+its typical view.
+
+=======  ======  =======  ======  ===============  ==============  =========  =============
+mode     corner  setup    hold    crossing setup   crossing hold   slice_top  slice_partner
+=======  ======  =======  ======  ===============  ==============  =========  =============
+func     SS      +9.7     +18.8   +9.7             +68.0           -20.6      -8.5
+func     FF      +316.6   +4.0    +425.4           +27.4           +27.8      +11.5
+mbist    SS      +9.7     +18.8   +9.7             +68.0           -20.6      -8.5
+mbist    FF      +316.6   +4.0    +425.4           +27.4           +27.8      +11.6
+shift    SS      +4015.8  +18.8   +4015.8          +68.0           -20.6      -8.5
+shift    FF      +4395.5  +4.0    +4395.5          +17.4           +27.8      +11.5
+capture  SS      +4015.8  +18.8   +4015.8          +68.0           -20.6      -8.5
+capture  FF      +4395.5  +4.0    +4395.5          +17.4           +27.8      +11.5
+=======  ======  =======  ======  ===============  ==============  =========  =============
+
 Before the top is routed, ``make flat-dev`` times a top database
-(``FLAT_DEV_ODB``, by default ``3_place.odb``, written out as a netlist in
-``build/flat_dev``) against the routed slice of
-``build/signoff_slice_route2``. Without a clock tree the top's ``clk``
-reaches its 4,300 flops and the eight slices on one unbuffered net, so the
-placed top only exercises the script. With
-``FLAT_DEV_ODB=build/casper_jpu/results/asap7/casper_jpu/base/4_cts.odb``
-and ``FLAT_DEV_PARASITICS=estimate`` the top gets its clock tree and a
-placement estimate of its parasitics, and the figures begin to mean
-something. ``make flat-faults`` shows that the target fails on a missing
-SPEF and on a broken slice netlist.
-
-The development runs below are estimates and stand for no sign-off. The top
-had no routing, and the slice was the second routed slice.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 8 10 10 12 12 20
-
-   * - Top (``func``)
-     - Corner
-     - Setup (ps)
-     - Hold (ps)
-     - Crossing setup (ps)
-     - Crossing hold (ps)
-     - Slice flops minus top flops (ps)
-   * - placed, no parasitics
-     - SS
-     - -1989.7
-     - -2633.0
-     - -1835.9
-     - -1173.5
-     - +246.7 in every slice
-   * - clock tree, estimated parasitics
-     - SS
-     - -17.1
-     - -1.7
-     - -17.1
-     - -1.7
-     - -41.6 (``u_slice4``) to +44.2 (``u_slice0``)
-   * - clock tree, estimated parasitics
-     - FF
-     - +305.3
-     - -70.6
-     - +435.5
-     - -7.8
-     - -25.4 (``u_slice4``) to +76.6 (``u_slice0``)
-
-With the clock tree, the paths inside ``u_slice0`` had +41.8 ps of setup
-and +23.2 ps of hold slack at SS. The worst
-setup path ran from a return stage of ``u_slice3`` to the enable of the
-reorder buffer's result clock gate. The slices next to the center band
-were clocked about 40 ps before the top's bus registers at SS, and the far
-slices about 42 ps after their partners. Hold at FF failed at 85
-endpoints inside the top and 192 across the boundary. The estimate takes
-the platform's wire values, while the top's flow estimates its clock wires
-on M5, so these figures differ from the top's own.
+(``FLAT_DEV_ODB``, by default ``3_place.odb``) against a routed slice, for
+trying the script and, with ``FLAT_DEV_PARASITICS=estimate`` on a clock-tree
+database, for early figures. ``make flat-faults`` shows that the target
+fails on a missing SPEF and on a broken slice netlist.

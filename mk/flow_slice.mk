@@ -82,10 +82,11 @@ slice-image: slice-place
 	klayout -zz -r flow/bank_slice/image.py -rd def_file=$(SLICE_RESULTS)/3_place.def \
 		-rd out=runs/bank_slice/place.png -rd lefs="$(SLICE_LEFS)"
 
-# Draw the routed slice
-slice-image-final: slice-final
-	klayout -zz -r flow/bank_slice/route_image.py -rd gds_file=$(SLICE_RESULTS)/6_final.gds \
-		-rd out=runs/bank_slice/final.png
+# Draw the signed-off slice without its power grid
+slice-image-final:
+	QT_QPA_PLATFORM=offscreen SLICE_IMAGE_ODB=$(CURDIR)/$(call views_files,signoff/bank_slice.toml,odb) \
+		SLICE_IMAGE=$(CURDIR)/runs/bank_slice/final.png \
+		openroad -gui -exit -no_init -threads 2 flow/bank_slice/route_image.tcl
 
 # Mend the routed slice by a scripted ECO into the eco variant
 # The base is built only when it is missing, since ORFS streams its GDS again

@@ -90,10 +90,11 @@ top-clocks:
 			| grep -E "^(clock report|slow|fast)" || failed=1; \
 	done; exit $${failed:-0}
 
-# Draw the routed top
+# Draw the signed-off top without its power grid, whole and around the center band
 top-image-final:
-	klayout -zz -r flow/casper_jpu/route_image.py -rd gds_file=$(CURDIR)/$(TOP_RESULTS)/6_final.gds \
-		-rd out=$(CURDIR)/runs/casper_jpu/final.png
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(CURDIR)/$(call views_files,signoff/casper_jpu.toml,odb) \
+		TOP_IMAGE=$(CURDIR)/runs/casper_jpu/final.png TOP_IMAGE_CENTER=$(CURDIR)/runs/casper_jpu/final_center.png \
+		openroad -gui -exit -no_init -threads 2 flow/casper_jpu/route_image.tcl
 
 # Mend a routed top by a scripted ECO into the eco variant
 # The base must be routed first (make top-final TOP_VARIANT=...), and it is not

@@ -8,6 +8,9 @@ path through a macro rests on the typical-only view of fakeram_256x64 with a
 10% derate, so all timing figures are estimates until sign-off extracts the
 routed layout.
 
+The static IR drop of both levels in ``func`` and ``mbist``, with its split
+against 3% and the drop maps, is recorded in ``ir.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 16 12 10 10 10 9 8 13

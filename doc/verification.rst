@@ -42,10 +42,15 @@ runs every entry, and ``signoff run`` does the same in its ``bench``,
        every macro
    * - ``resets``
      - each reset alone and both together, in mid-traffic and at every cycle
-       of a register transfer
+       of a register transfer, with E0 on and off a ``ctl_clk`` edge. With
+       every port idle and open, each port must change exactly at the edge
+       that the interface specification gives, and no AXI4-Lite ready may be
+       high while the stream readies are held low by the core reset
    * - ``registers``
-     - the register map, draining writes with a beat offered at each cycle
-       around them, and predicate bounds in every slice
+     - a read of every register and ``BIST_RESULT`` address after reset
+       against the reset value in the interface specification's tables,
+       draining writes with a beat offered at each cycle around them, and
+       predicate bounds in every slice
    * - ``loads``
      - record loads against lookups, test mode and the collars
    * - ``backpressure``
@@ -58,6 +63,17 @@ runs every entry, and ``signoff run`` does the same in its ``bench``,
 ``range_saturation`` counts ``RANGE_ERRORS`` to its top through the ports. It
 needs about 537 million beats, so it is not in the list and is run by
 ``make sim-range-saturation``.
+
+
+The register reads are generated from the tables of the interface
+specification, so ``make cases-check`` fails when a table changes without the
+cases, and the bench fails when the RTL's reset values differ from the tables.
+
+The stream and AXI4-Lite checks of ``resets`` do not bound how early a port
+may reopen after a reset ends, only how late (10 ``clk`` cycles for ``in_``
+and ``ld_``). Under traffic only the one-sided checks run, because the stream
+readies also fall for flow control there. No run applies ``ctl_rst_n``
+during a BIST run or ``rst_n`` over a failing BIST result.
 
 
 Protocol cases
@@ -221,3 +237,39 @@ do not compile against the mutated flat netlist of the mutants check. The
 saturating branch of ``RANGE_ERRORS`` (``register_file.v``, line 427)
 therefore stays uncovered there, 297 of 298 branches, and is exercised by
 ``range_preload`` in ``make sim``.
+
+
+Checks of the checks
+--------------------
+
+Each project check is shown failing on a bad input by a target of its own.
+Each target passes only when the check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Bad input
+   * - ``sim-faults``
+     - an RTL copy whose core reset is not delayed behind the AXI4-Lite
+       engine's, which ``resets`` must fail with its AXI4-Lite ready check
+   * - ``cases-faults``
+     - a copy of the interface specification with a wrong reset value, and an
+       RTL copy with a wrong ``FIELD_HIGH`` reset, which ``registers`` must fail
+   * - ``dft-faults``
+     - a chain that skips a flop, a bypass bit read from its neighbour, and an
+       RTL copy whose ingress skid keeps no reset
+   * - ``dft-map-faults``
+     - a chain left open (the chain map must stop) and a map with two flops
+       swapped (the top's shift must fail)
+   * - ``flat-faults``
+     - a missing SPEF and a broken slice netlist
+   * - ``checks-faults``
+     - a slice with every cell swapped to SLVT
+   * - ``views-faults``
+     - a missing sign-off run, a sign-off run of another layout, and a
+       constraint file without a time unit
+   * - ``model-fault-*``
+     - one fault switch of the protocol models each
+

@@ -381,19 +381,27 @@ are 24 chains at the boundary, none longer than 2,000 flops.
 
    * - Top ports
      - Chain
-     - Length (estimate)
+     - Length
    * - ``scan_in[2s+c]``, ``scan_out[2s+c]``
      - chain ``c`` (0, 1) of slice ``s``
-     - about 1,650 (3,300 flops for each slice)
-   * - ``scan_in[22:16]``, ``scan_out[22:16]``
+     - 1,734 (3,468 flops for each slice)
+   * - ``scan_in[21:16]``, ``scan_out[21:16]``
      - top chains, ``clk`` flops
-     - about 830 (6,000 flops in the top, less the control chain)
+     - 614
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - top chain, ``clk`` flops
+     - 610
    * - ``scan_in[23]``, ``scan_out[23]``
      - top chain holding every ``ctl_clk`` flop
-     - a few hundred
+     - 146
 
-The flop counts include the return stage entries and the collar bypass, and
-will be replaced by the counts of the first scan netlist. The chains of a
+The lengths are those of the signed-off netlists of release 1.0 (chain maps
+of ``make views`` in ``make signoff`` on commit ``3b84c2e``), 32,184 flops in
+all, of which 4,440 are in the top. They include the return stage entries and
+the collar bypass. Each SDFH flop passes the complement of its bit
+to the next, and every chain has an even length, so each ``scan_out`` shows
+its ``scan_in`` bits with their own polarity. The chain map gives the polarity
+at every flop. The chains of a
 slice enter and leave on its center-facing edge, and no chain ends on the
 first stage of a synchronizer.
 
@@ -572,7 +580,9 @@ Power and IR drop
 The IR-drop limit of 3% per rail is split as 1.0% in the slice and 2.0% in
 the top, because the drops of the two levels add. It holds in ``func`` and
 ``mbist``. Power uses 2.0 mW per active macro (estimate), which gives about
-25 mW per slice and 210 mW in all (estimates). In ``mbist`` all 64 macros are
+25 mW per slice and 210 mW in all (planning estimates; the workload run of
+release 1.0 reads 41.5 mW per slice and 340.8 mW in all, see the integration
+notes). In ``mbist`` all 64 macros are
 active.
 
 The slice grid uses M1 and M2 rails with M5 and M6 straps, joined to each
@@ -739,8 +749,8 @@ Budgets
        The limits set 44,000 and 34,000, twice the estimate, and sign-off
        allows synthesis 1.5 times that.
    * - flops
-     - about 3,300 for each slice and 6,000 in the top (estimates), so chains
-       of about 1,650 at most
+     - 3,468 for each slice and 4,440 in the top (release 1.0), so chains
+       of 1,734 at most
    * - latency
      - 15 of 18 cycles, far slice
    * - BIST

@@ -258,3 +258,16 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0
      - 72 Rect Only on M5
      -
+   * - both levels
+     - release 1.0, ``make signoff`` from an empty build on ``3b84c2e``, and
+       ``signoff run --release`` at both levels (``release_1``)
+     - GDS and sign-off of both levels, SIGNOFF RUN FAIL (19 of 21 steps
+       passed, ``top-clocks`` open); slice PASS, top FAIL on one scan-input
+       hold and the record
+     - +12.97 ps slice, +30.47 ps top
+     - 0
+     - +3.55 ps slice, +4.63 ps top in func, -11.57 ps top in shift and
+       capture
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 3,825 um2 (top)

@@ -220,13 +220,16 @@ stage keeps three invariants that no input breaks:
        brings a stage into this state, so this mutant is a known gap of the
        bench.
 
-The top's own draw leaves three mutants whose effect was not analysed or
-not tested: ``router.v`` line 124 for bank 29 stalls a one-row beat for about
-27 cycles while three credits are left, which a throughput check after the
-credits run out would show, ``seq_older.v`` line 15 for candidate 6 against
-candidate 1 with ``wrap_a`` stuck, and ``slice_return_stage.v`` line 244,
-which lets ``BIST_BUSY`` of slice 7 fall a few cycles early. These are gaps
-of the bench as well.
+The top's own draw in release 1.0 (28 of 30, and 19 of 20 in control)
+leaves three mutants that are not analysed or not tested. ``router.v`` line
+124 for bank 29 stalls a one-row beat for about 27 cycles while three credits
+are left, which a throughput check after the credits run out would show.
+``slice_return_stage.v`` line 189 holds the reset term of a clock gate enable
+in the return stage of ``u_slice4`` at 1, which keeps that gate open and may
+change nothing at the ports. ``slice_return_stage.v`` line 244 lets
+``BIST_BUSY`` of slice 7 fall a few cycles early. These are gaps of the
+bench. The slice's own draw (28 of 30) leaves ``seq_older.v`` line 15 and
+``slice_return_stage.v`` line 77, both in the table above.
 
 
 Coverage

@@ -7,13 +7,14 @@ eight placed copies of the hardened partition ``bank_slice`` and 64
 its west edge and the aggregation units on its east edge, and the chip has 16
 of them.
 
-The figures on this page come from the signed-off layout, the third route of
-the top with its ECO. Unless a table names another run, a figure comes from
-the top's whole sign-off run on that layout (``route_3`` in the runs table,
-run on commit ``53d3ff8`` and recorded in ``ee3d490``). The slice figures
-come from the slice's sign-off run on its ECO (``eco_1``, repeated on
-``86f9f60``). The macros have a typical view only, so every figure that
-includes them is marked as an estimate.
+The figures on this page come from release 1.0 (``make signoff`` on
+``3b84c2e``, ``runs/release_1.rst``). Unless a table names another run, a
+figure comes from the top's whole sign-off run in that build. The slice
+figures come from the slice's sign-off run in the same build, which repeated
+the figures of its signed-off ECO (``eco_1``). The slice is signed off. The
+top is not, because one scan input misses hold in ``shift`` and ``capture``
+at FF (section Port budgets). The macros have a typical view only, so every
+figure that includes them is marked as an estimate.
 
 
 Outline and pins
@@ -43,7 +44,7 @@ Outline and pins
        ``VSS`` strap at x = 7.51 um and the first ``VDD`` strap at
        x = 12.51 um.
 
-The pin map below was read from the ECO database of the third route. A span
+The pin map below was read from the ECO database of release 1.0. A span
 is measured along the edge, from the south end of the west and east edges
 and from the west end of the south edge. Every port is timed with a
 ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
@@ -52,51 +53,54 @@ and from the west end of the south edge. Every port is timed with a
 edge     port             dir     bits  layer  span (um)
 =======  ===============  ======  ====  =====  ==============
 west     ``clk``          in      1     M4     484.86
-west     ``in_tdata``     in      128   M4     480.59 to 506.89
-west     ``in_tkeep``     in      16    M4     481.55 to 508.52
-west     ``in_tlast``     in      1     M4     486.92
-west     ``in_tvalid``    in      1     M4     475.12
-west     ``in_tready``    out     1     M4     473.48
-west     ``ld_tdata``     in      64    M4     473.58 to 482.03
-west     ``ld_tuser``     in      14    M4     473.68 to 480.49
-west     ``ld_tvalid``    in      1     M4     474.16
-west     ``ld_tready``    out     1     M4     475.69
-east     ``out_tdata``    out     128   M4     482.12 to 508.52
-east     ``out_tkeep``    out     16    M4     501.71 to 504.49
-east     ``out_tlast``    out     1     M4     496.43
-east     ``out_tvalid``   out     1     M4     502.67
-east     ``out_tready``   in      1     M4     491.05
-south    ``ctl_clk``      in      1     M5     62.70
-south    ``rst_n``        in      1     M5     60.01
-south    ``ctl_rst_n``    in      1     M5     87.28
-south    ``csr_awaddr``   in      12    M5     0.97 to 79.79
-south    ``csr_awvalid``  in      1     M5     78.92
-south    ``csr_awready``  out     1     M5     81.23
-south    ``csr_wdata``    in      32    M5     62.99 to 69.32
-south    ``csr_wvalid``   in      1     M5     69.04
-south    ``csr_wready``   out     1     M5     75.37
-south    ``csr_bresp``    out     2     M5     12.78 to 88.52
-south    ``csr_bvalid``   out     1     M5     85.45
-south    ``csr_bready``   in      1     M5     84.97
-south    ``csr_araddr``   in      12    M5     0.78 to 80.84
-south    ``csr_arvalid``  in      1     M5     80.94
-south    ``csr_arready``  out     1     M5     81.61
-south    ``csr_rdata``    out     32    M5     90.83 to 114.16
-south    ``csr_rresp``    out     2     M5     13.26 to 101.10
-south    ``csr_rvalid``   out     1     M5     86.80
-south    ``csr_rready``   in      1     M5     86.51
-south    ``csr_irq``      out     1     M5     85.55
+west     ``in_tdata``     in      128   M4     468.01 to 508.52
+west     ``in_tkeep``     in      16    M4     482.60 to 508.14
+west     ``in_tlast``     in      1     M4     483.76
+west     ``in_tvalid``    in      1     M4     475.21
+west     ``in_tready``    out     1     M4     475.88
+west     ``ld_tdata``     in      64    M4     472.24 to 505.74
+west     ``ld_tuser``     in      14    M4     472.04 to 487.12
+west     ``ld_tvalid``    in      1     M4     475.50
+west     ``ld_tready``    out     1     M4     473.48
+east     ``out_tdata``    out     128   M4     476.17 to 508.52
+east     ``out_tkeep``    out     16    M4     481.64 to 485.10
+east     ``out_tlast``    out     1     M4     482.80
+east     ``out_tvalid``   out     1     M4     482.99
+east     ``out_tready``   in      1     M4     482.70
+south    ``ctl_clk``      in      1     M5     61.45
+south    ``rst_n``        in      1     M5     81.23
+south    ``ctl_rst_n``    in      1     M5     83.72
+south    ``csr_awaddr``   in      12    M5     0.97 to 77.58
+south    ``csr_awvalid``  in      1     M5     77.68
+south    ``csr_awready``  out     1     M5     78.16
+south    ``csr_wdata``    in      32    M5     61.74 to 69.52
+south    ``csr_wvalid``   in      1     M5     67.21
+south    ``csr_wready``   out     1     M5     78.64
+south    ``csr_bresp``    out     2     M5     10.96 to 87.56
+south    ``csr_bvalid``   out     1     M5     85.84
+south    ``csr_bready``   in      1     M5     86.12
+south    ``csr_araddr``   in      12    M5     0.78 to 80.65
+south    ``csr_arvalid``  in      1     M5     81.61
+south    ``csr_arready``  out     1     M5     80.94
+south    ``csr_rdata``    out     32    M5     90.83 to 113.87
+south    ``csr_rresp``    out     2     M5     11.53 to 90.44
+south    ``csr_rvalid``   out     1     M5     89.39
+south    ``csr_rready``   in      1     M5     89.10
+south    ``csr_irq``      out     1     M5     85.36
 south    ``scan_in``      in      24    M5     1.16 to 83.15
-south    ``scan_out``     out     24    M5     10.67 to 82.38
-south    ``scan_en``      in      1     M5     4.43
-south    ``test_mode``    in      1     M5     60.11
+south    ``scan_out``     out     24    M5     10.09 to 82.38
+south    ``scan_en``      in      1     M5     2.80
+south    ``test_mode``    in      1     M5     83.24
 =======  ===============  ======  ====  =====  ==============
 
-The stream ports and ``clk`` take 35.0 um of the west edge (473.48 to
-508.52 um) and the egress port 26.4 um of the east edge (482.12 to
+The stream ports and ``clk`` take 40.5 um of the west edge (468.01 to
+508.52 um) and the egress port 32.4 um of the east edge (476.17 to
 508.52 um), both inside the central third (323.24 to 646.48 um). Control
-and test take the west 114.2 um of the south edge. The north edge has no
-signal pins.
+and test take the west 113.9 um of the south edge. The north edge has no
+signal pins. Only ``clk`` is fixed. The other pins are held to their
+regions and placed near the cells they connect to, so their spans moved when
+the top was rebuilt for release 1.0. The regions, layers and supply straps
+did not change.
 
 
 Clocks
@@ -114,7 +118,7 @@ registers of its clock, so these means are the reference for your side of
 every port. Sign-off takes each arrival midway between its early and late
 edge.
 
-.. list-table:: Insertion delay at the registers (top sign-off, ``route_3``)
+.. list-table:: Insertion delay at the registers (top sign-off, release 1.0)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -124,57 +128,63 @@ edge.
      - ``ctl_clk``, mean (ps)
      - ``ctl_clk`` port registers, most from the mean (ps)
    * - SS
-     - 580.4
-     - 24.4
-     - 585.5
-     - 3.2
+     - 581.4
+     - 27.4
+     - 581.9
+     - 3.0
    * - TT
-     - 434.0
-     - 19.9
-     - 430.6
-     - 2.3
+     - 434.4
+     - 22.0
+     - 432.0
+     - 2.7
    * - FF
      - 348.6
-     - 16.9
-     - 341.2
-     - 1.9
+     - 24.4
+     - 345.2
+     - 2.5
+
+These are the ``func`` and ``mbist`` figures, against bounds of 50 ps for
+``clk`` and 100 ps for ``ctl_clk``. In ``shift`` and ``capture`` the scan
+ports are timed as well, which brings the ``clk`` port registers to 491.
+The farthest of them, ``slice_reset_n[6]`` by slice 6, is 102.5 ps from the
+mean at SS and 86.0 ps at FF, against a bound of 500 ps.
 
 ``make top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco`` reports the late
-arrival on the flow's own extraction. On the signed-off ECO database it gives
-the figures below. The target exits non-zero, because the spread of the
-eight slice clock pins (23.1 ps at SS, 35.9 ps at FF) misses the block's own
-20 ps bound. That miss is an open item inside the block and needs nothing
-from you.
+arrival on the flow's own extraction. On the ECO database of release 1.0 it
+gives the figures below. The target exits non-zero, because the spread of
+the eight slice clock pins (30.2 ps at SS, 43.2 ps at FF) misses the block's
+own 20 ps bound. That miss is an open item inside the block and needs
+nothing from you.
 
-.. list-table:: Late arrival from ``make top-clocks`` (ECO database of the third route)
+.. list-table:: Late arrival from ``make top-clocks`` (ECO database of release 1.0)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - SS (ps)
      - FF (ps)
-   * - ``clk`` registers (4,292), range and mean
-     - 580.6 to 647.1, 618.8
-     - 349.6 to 400.0, 370.7
+   * - ``clk`` registers (4,294), range and mean
+     - 591.7 to 726.3, 619.9
+     - 350.8 to 460.9, 370.7
    * - ``clk`` port registers (480), mean and most from it
-     - 606.9, 19.5
-     - 364.9, 13.0
+     - 605.8, 31.8
+     - 362.8, 34.1
    * - ``ctl_clk`` registers (146), range and mean
-     - 617.8 to 624.0, 621.3
-     - 359.6 to 363.8, 361.6
+     - 614.6 to 620.8, 617.3
+     - 363.4 to 368.6, 365.7
    * - ``ctl_clk`` port registers (96), mean and most from it
-     - 621.1, 3.3
-     - 361.5, 2.3
+     - 617.1, 3.7
+     - 365.6, 3.0
    * - ``ctl_clk`` after ``clk`` at the crossing registers (means)
-     - +2.7
-     - -9.4
+     - -3.7
+     - -4.2
 
 An offset between the two clocks at the ports adds to the block's own offset
 at the crossing registers. The block is balanced to keep that offset within
 25 ps (plan, section Clock balance), which keeps a direct crossing
-path free of hold buffers, and it uses +2.7 ps at SS and -9.4 ps at FF of
+path free of hold buffers, and it uses -3.7 ps at SS and -4.2 ps at FF of
 it. The edge of ``ctl_clk`` at its port may therefore lead the ``clk`` edge
-by at most 15.6 ps and lag it by at most 22.3 ps. Aim for 0, because
+by at most 20.8 ps and lag it by at most 28.7 ps. Aim for 0, because
 sign-off measured every slack with the edges together.
 
 
@@ -239,6 +249,15 @@ each path from a reset port to its synchronizer is held to 1 ns, or 5 ns in
 the test modes, in which the tester drives the resets through the
 synchronizer bypass and must hold them steady around every strobe.
 
+In release 1.0 one scan input misses hold. In ``shift`` and ``capture`` at
+FF the path from ``scan_in[18]`` to the scan input of ``slice_reset_n[6]``,
+the first flop of chain 18, has a slack of -11.6 ps in sign-off and
+-17.9 ps in flat timing. The flop stands by slice 6, and its clock arrives
+late (section Clocks). Every other endpoint meets hold in every mode, and
+setup in ``shift`` and ``capture`` keeps 3.87 ns at SS. Until the block is
+fixed, ``scan_in[18]`` meets hold at FF only with a minimum input delay of
+at least 17.9 ps instead of 0.
+
 
 Power and bumps
 ---------------
@@ -252,17 +271,16 @@ Power and bumps
      - Eight slices (mW)
      - Top's own cells (mW)
      - One slice (mW)
-   * - ``func``, bench workload (top sign-off ``route_3``, slice sign-off
-       ``eco_1``)
-     - 340.78
-     - 332.22
-     - 8.55
+   * - ``func``, bench workload of 2,647 ns (top and slice sign-off)
+     - 340.76
+     - 332.27
+     - 8.49
      - 41.53
    * - ``mbist``, first BIST run from 60 to 2,560 ns (``make ir-mbist-top``
        and ``make ir-mbist-slice``)
-     - 346.21
+     - 346.22
      - 342.40
-     - 3.81
+     - 3.82
      - 42.78
 
 Each macro counts with what its typical view gives at the run's activity
@@ -295,7 +313,7 @@ to 3% in the top alone.
      - 16 um, fed at three points 6 um apart along each of the two M9
        straps of its rail under it, so 342 feed points for each rail
 
-.. list-table:: Worst static IR drop (estimates, ``make ir-split``)
+.. list-table:: Worst static IR drop (estimates, ``make ir-split`` in release 1.0)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -312,7 +330,7 @@ to 3% in the top alone.
    * - ``func``
      - ``VSS``
      - 0.374%
-     - 1.827%
+     - 1.828%
      - 2.202%
    * - ``mbist``
      - ``VDD``
@@ -338,6 +356,11 @@ Views
 were taken from with its verdict, and then the sha256, file and source of
 every view. Take the views only from a MANIFEST whose verdict is PASS.
 
+In release 1.0 the slice's MANIFEST gives ``build/signoff_slice_eco`` with
+verdict PASS. The top's gives ``build/signoff_top`` with verdict FAIL,
+because of the scan-input hold miss (section Port budgets), so its views
+are not signed off. Both name commit ``3b84c2e``.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 64
@@ -361,6 +384,8 @@ every view. Take the views only from a MANIFEST whose verdict is PASS.
    * - ``casper_jpu_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``,
        ``_capture.sdc``
      - constraints of each mode, written on the routed layout
+   * - ``casper_jpu_scan_chains.tsv``
+     - scan chain map, read from the ECO database and the slice's own map
    * - ``bank_slice.*``
      - the same set for the slice, from the slice's sign-off run
    * - ``bank_slice_port_budgets.csv``
@@ -421,10 +446,10 @@ The variables below name other folders, for example
      - 3
      - sessions at a time, each on one thread
 
-In the last ``make signoff`` run (``signoff_all_1``) the eight sessions took
-11 minutes at three at a time. Each writes ``MODE_CORNER.rpt``,
-the ten worst crossing setup and hold paths in full in ``MODE_CORNER.paths``,
-and its log. ``summary.txt`` holds one row per session and the verdict.
+In release 1.0 the eight sessions took 10.1 minutes, three at a time. Each
+writes ``MODE_CORNER.rpt``, the ten worst crossing setup and hold paths in
+full in ``MODE_CORNER.paths``, and its log. ``summary.txt`` holds one row per
+session and the verdict.
 
 .. list-table::
    :header-rows: 1
@@ -471,22 +496,24 @@ only when the top's SPEF is read first, and a second read of a slice's SPEF
 would count its parasitics twice. The script reads each file once, the top
 first.
 
-On the signed-off layouts (the top's third route with its ECO, ``route_3``,
-and the slice's ECO, ``eco_1``) flat timing passes in every mode. Slack is
-in ps, and every figure is an estimate, since paths through a macro rest on
-its typical view.
+On the layouts of release 1.0 flat timing fails. In ``shift`` and
+``capture`` at FF one endpoint misses hold by 17.9 ps, the path from
+``scan_in[18]`` to ``slice_reset_n[6]`` that sign-off finds at -11.6 ps
+(section Port budgets). Every other slack is positive, and ``func`` and
+``mbist`` pass at both corners. Slack is in ps, and every figure is an
+estimate, since paths through a macro rest on its typical view.
 
 =======  ======  =======  ======  ===============  ==============  =========  =============
 mode     corner  setup    hold    crossing setup   crossing hold   slice_top  slice_partner
 =======  ======  =======  ======  ===============  ==============  =========  =============
-func     SS      +9.7     +18.8   +9.7             +68.0           -20.6      -8.5
-func     FF      +316.6   +4.0    +425.4           +27.4           +27.8      +11.5
-mbist    SS      +9.7     +18.8   +9.7             +68.0           -20.6      -8.5
-mbist    FF      +316.6   +4.0    +425.4           +27.4           +27.8      +11.6
-shift    SS      +4015.8  +18.8   +4015.8          +68.0           -20.6      -8.5
-shift    FF      +4395.5  +4.0    +4395.5          +17.4           +27.8      +11.5
-capture  SS      +4015.8  +18.8   +4015.8          +68.0           -20.6      -8.5
-capture  FF      +4395.5  +4.0    +4395.5          +17.4           +27.8      +11.5
+func     SS      +6.6     +10.6   +6.6             +33.4           -32.6      +14.4
+func     FF      +292.8   +2.2    +421.0           +12.6           +23.5      +23.3
+mbist    SS      +6.6     +10.6   +6.6             +33.4           -32.6      +14.5
+mbist    FF      +292.8   +2.2    +421.0           +12.6           +23.5      +23.3
+shift    SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
+shift    FF      +4267.6  -17.9   +4267.6          +12.5           +23.5      +23.3
+capture  SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
+capture  FF      +4267.6  -17.9   +4267.6          +12.5           +23.5      +23.3
 =======  ======  =======  ======  ===============  ==============  =========  =============
 
 Before the top is routed, ``make flat-dev`` times a top database

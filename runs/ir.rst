@@ -9,8 +9,9 @@ Because the two drops add, the limit of 3% of 0.7 V per rail is split as
 and rail, which assumes that the top's worst point and the slice's own worst
 point coincide.
 
-Both levels hold their shares in ``func`` and ``mbist``, and the highest sum
-is 2.283% (``VSS`` in ``mbist``).
+The figures below come from release 1.0 (``make signoff`` on ``3b84c2e``,
+``runs/release_1.rst``). Both levels hold their shares in ``func`` and
+``mbist``, and the highest sum is 2.283% (``VSS`` in ``mbist``).
 
 
 Runs
@@ -26,25 +27,22 @@ Runs
      - Power at TT
    * - slice
      - ``func``
-     - slice sign-off on its ECO (``eco_1``, repeated on ``86f9f60``), bench
-       workload of 2,645 ns
+     - slice sign-off on its ECO in release 1.0, bench workload of 2,647 ns
      - 41.53 mW
    * - slice
      - ``mbist``
-     - ``make ir-mbist-slice`` in ``make signoff`` on ``f1f9cd2``
-       (``signoff_all_1``), the same slice database, first BIST run from
-       60 to 2,560 ns
+     - ``make ir-mbist-slice`` in release 1.0, the same slice database,
+       first BIST run from 60 to 2,560 ns
      - 42.78 mW
    * - top
      - ``func``
-     - top sign-off of the third route with its ECO (``route_3``, run on
-       ``53d3ff8`` and recorded in ``ee3d490``), bench workload of 2,645 ns
-     - 340.78 mW, of which 8 x 41.53 mW in the slices
+     - top sign-off on its ECO in release 1.0, bench workload of 2,647 ns
+     - 340.76 mW, of which 8 x 41.53 mW in the slices
    * - top
      - ``mbist``
-     - ``make ir-mbist-top`` on the same ECO database (``route_3``), first
+     - ``make ir-mbist-top`` in release 1.0, the same ECO database, first
        BIST run from 60 to 2,560 ns
-     - 346.21 mW, of which 8 x 42.8 mW in the slices
+     - 346.22 mW, of which 8 x 42.8 mW in the slices
 
 In both modes every ``fakeram_256x64`` counts with the power of its typical
 view at the run's activity (about 2.8 mW) plus the 2.0 mW per active macro of
@@ -67,8 +65,8 @@ The sign-off command reports the worst node of each rail::
     slice func   drop/VSS  0.37429 % (at most 1), 2.62 mV at clkbuf_leaf_15_clk_regs (19.278, 100.17)
     slice mbist  drop/VDD  0.458 % (at most 1), 3.21 mV at clkbuf_leaf_15_clk_regs (19.278, 99.9)
     slice mbist  drop/VSS  0.39914 % (at most 1), 2.79 mV at place4559 (98.388, 86.67)
-    top func     drop/VDD  1.6167 % (at most 2), 11.3 mV at u_slice0 (13.336, 912.76)
-    top func     drop/VSS  1.8274 % (at most 2), 12.8 mV at u_slice0 (13.157, 912.645)
+    top func     drop/VDD  1.617 % (at most 2), 11.3 mV at u_slice0 (13.336, 912.76)
+    top func     drop/VSS  1.8277 % (at most 2), 12.8 mV at u_slice0 (13.157, 912.645)
     top mbist    drop/VDD  1.6663 % (at most 2), 11.7 mV at u_slice0 (13.336, 912.76)
     top mbist    drop/VSS  1.8834 % (at most 2), 13.2 mV at u_slice0 (13.157, 912.645)
 
@@ -76,7 +74,7 @@ The sign-off command reports the worst node of each rail::
 
     ir-split: mode   rail   slice %    top %    sum %  limit 3 %
     ir-split: func   VDD      0.436    1.617    2.053  ok
-    ir-split: func   VSS      0.374    1.827    2.202  ok
+    ir-split: func   VSS      0.374    1.828    2.202  ok
     ir-split: mbist  VDD      0.458    1.666    2.124  ok
     ir-split: mbist  VSS      0.399    1.883    2.283  ok
     IR SPLIT PASS
@@ -98,7 +96,7 @@ The sign-off command reports the worst node of each rail::
    * - ``func``
      - ``VSS``
      - 0.374% (2.62 mV)
-     - 1.827% (12.79 mV)
+     - 1.828% (12.79 mV)
      - 2.202%
    * - ``mbist``
      - ``VDD``
@@ -113,8 +111,8 @@ The sign-off command reports the worst node of each rail::
 
 The top's worst node is ``u_slice0``, the far north slice, in both rails and
 modes. The top's own cells, in the channels and the center band, stay lower.
-In ``mbist`` they reach 6.54 mV on ``VDD`` (``clktrunk_south_1``) and
-10.36 mV on ``VSS`` (an end cap on the west edge at y = 237.3 um), against
+In ``mbist`` they reach 6.34 mV on ``VDD`` (``clktrunk_south_1``) and
+10.38 mV on ``VSS`` (an end cap on the west edge at y = 236.8 um), against
 11.66 and 13.18 mV at ``u_slice0``.
 
 
@@ -148,25 +146,27 @@ each slice as one node, drawn as a larger square.
           :width: 200
 
 
-Against the second route
-------------------------
+Against the earlier routes
+--------------------------
 
 The grid, the bumps and the slice did not change from the second route, and
-the slices draw more than 97% of the top's power, so the rebuilt top left the
-drop where it was:
+the slices draw more than 97% of the top's power, so neither the third route
+nor the rebuilt top of release 1.0, with its two reset delay flops, moved
+the drop:
 
-==============================  ====================  ==================
-figure                          second route, ECO     third route, ECO
-                                (``signoff_all_1``)   (``route_3``)
-==============================  ====================  ==================
-top power, ``func``             340.9 mW              340.78 mW
-top power, ``mbist``            346.28 mW             346.21 mW
-top ``VDD``, ``func``           1.617%                1.617%
-top ``VSS``, ``func``           1.828%                1.827%
-top ``VDD``, ``mbist``          1.666%                1.666%
-top ``VSS``, ``mbist``          1.884%                1.883%
-highest sum                     2.283%                2.283%
-==============================  ====================  ==================
+==========================  ===================  =============  ================
+figure                      second route, ECO    third route,   release 1.0
+                            (``signoff_all_1``)  ECO            (``3b84c2e``)
+                                                 (``route_3``)
+==========================  ===================  =============  ================
+top power, ``func``         340.9 mW             340.78 mW      340.76 mW
+top power, ``mbist``        346.28 mW            346.21 mW      346.22 mW
+top ``VDD``, ``func``       1.617%               1.617%         1.617%
+top ``VSS``, ``func``       1.828%               1.827%         1.828%
+top ``VDD``, ``mbist``      1.666%               1.666%         1.666%
+top ``VSS``, ``mbist``      1.884%               1.883%         1.883%
+highest sum                 2.283%               2.283%         2.283%
+==========================  ===================  =============  ================
 
 
 Estimates and what was not checked

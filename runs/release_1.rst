@@ -117,8 +117,11 @@ The two reset delay flops and their loads add eight endpoints under the
 reset's path exceptions. Every other figure held within 2% of the third
 route's record (setup +30.47 ps against +30.26 ps, 340.76 mW against
 340.78 mW). The figures were recorded again afterwards on the release's
-databases with ``signoff run --record`` (commit ``d8f6f35``, which lists the
-hold rows as pending).
+databases by ``signoff run --record`` on commit ``d8f6f35``, which lists the
+hold rows as pending. That run ended in SIGNOFF OPEN, open only on
+``slack``, and its figures are committed in ``c5881f6``::
+
+    SIGNOFF OPEN casper_jpu (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 
 Against the README

@@ -745,9 +745,8 @@ Budgets
    * - Budget
      - Figure
    * - cells
-     - 22,000 for each slice and 17,000 in the top, as placed (estimates).
-       The limits set 44,000 and 34,000, twice the estimate, and sign-off
-       allows synthesis 1.5 times that.
+     - 22,000 for each slice (estimate) and 26,400 in the top. The limits
+       set 44,000 and 34,000, and sign-off allows synthesis 1.5 times that.
    * - flops
      - 3,468 for each slice and 4,440 in the top (release 1.0), so chains
        of 1,734 at most
@@ -777,6 +776,43 @@ Budgets
      - 1.0% slice plus 2.0% top, against 3% per rail
    * - SLVT
      - at most 25% of cells
+
+Top size
+~~~~~~~~
+
+The top was first planned at 17,000 cells. Release 1.0 synthesized it to
+20,564 cells, and the routed top after repair and the ECO holds 26,357, so the
+planned size of the top is now 26,400. The growth comes from the physical
+flow rather than the logic, as the cell names of the release database show.
+The logic counts fewer cells there than after synthesis, because the flow
+takes out synthesis buffers before placement.
+
+.. list-table:: Top cells in release 1.0 (routed database after the ECO)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells
+     - Count
+   * - synthesized logic with its flops and clock gates
+     - 18,471
+   * - hold buffers, mostly on scan and port paths
+     - 4,007
+   * - repair buffers along the 970 um strip (``place``, ``wire``,
+       ``rebuffer``, ``clone``, ``split``)
+     - 1,910
+   * - port buffers
+     - 366
+   * - clock trees, slice trunk, taps and delay buffers
+     - 1,059
+   * - tie cells
+     - 544
+   * - total
+     - 26,357
+
+Most of the growth is hold repair. Scan paths between neighbouring flops
+and port paths against their budgets have little delay of their own, and the
+fast corner needs a buffer or two on each. Long nets between the center band
+and the far slices take repeaters.
 
 Clock balance
 ~~~~~~~~~~~~~

@@ -100,22 +100,73 @@ top-image-final:
 # The base must be routed first (make top-final TOP_VARIANT=...), and it is not
 # rebuilt here. The threads are pinned, so that the router gives the same
 # layout on every rebuild, and SLVT is added to the kit's Vt list for the swaps.
+# The Vt swaps read the functional mode only, so every sign-off mode is then
+# timed at both corners, the endpoints under the hold target get delay buffers
+# and an incremental route, and every mode is timed again on the extraction.
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 30
+TOP_ECO_HOLD_TARGET ?= 10
+TOP_ECO_HOLD_FLOOR ?= 3
 TOP_ECO_REROUTE ?= 0
 TOP_ECO_VT = LVT RVT SLVT
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_VARIANT)
+TOP_ECO_OBJECTS = $(TOP_BUILD)/objects/asap7/casper_jpu/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/casper_jpu/$(TOP_ECO_VARIANT)
+TOP_ECO_MODES = func mbist shift capture
 
-.PHONY: top-eco
+# Time every mode at one corner in sessions side by side: stage, database, parasitics
+define top_eco_modes
+	for corner in slow fast; do \
+		pids=""; \
+		for mode in $(TOP_ECO_MODES); do \
+			$(TOP_ORFS) NUM_CORES=2 ASAP7_USE_VT="$(TOP_ECO_VT)" ECO_STAGE=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner \
+				ECO_ODB=$(abspath $(2)) ECO_SPEF=$(abspath $(3)) \
+				ECO_TABLE=$(abspath $(TOP_ECO_OBJECTS))/eco_$(1)_$${mode}_$$corner.tsv \
+				RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_modes.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)_$${mode}_$$corner \
+				run > /dev/null 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
+	grep -h -E "^eco: $(1) |Error|ERROR" $(TOP_ECO_LOGS)/6_0_eco_$(1)_*.log; \
+	exit $${failed:-0}
+endef
+
+.PHONY: top-eco top-eco-table-faults
 top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
 top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco:
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.*
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
 		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) \
 		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	mkdir -p $(TOP_ECO_OBJECTS)
+	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef)
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
+		ECO_SPEF=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef) \
+		ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_before_$(mode)_$(corner).tsv))" \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+	$(call top_eco_modes,after,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_OBJECTS)/6_0_eco_hold.spef)
+	set -o pipefail; python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_OBJECTS) \
+		--hold-floor $(TOP_ECO_HOLD_FLOOR) --hold-target $(TOP_ECO_HOLD_TARGET) | tee $(TOP_ECO_LOGS)/6_0_eco_modes.log
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	cp $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" do-6_report do-gds
+
+# Show the mode table failing on a hold miss and on a table without its worst slack
+TOP_ECO_FAULTS = $(BUILD)/eco_table_faults
+top-eco-table-faults:
+	rm -rf $(TOP_ECO_FAULTS) && mkdir -p $(TOP_ECO_FAULTS)
+	for stage in before after; do for mode in $(TOP_ECO_MODES); do for corner in slow fast; do \
+		printf 'check\tmode\tcorner\tendpoint\tslack_ps\nworst_setup\t%s\t%s\t-\t12.0\nworst_hold\t%s\t%s\t-\t6.0\n' \
+			$$mode $$corner $$mode $$corner > $(TOP_ECO_FAULTS)/eco_$${stage}_$${mode}_$$corner.tsv; \
+	done; done; done
+	python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
+	sed -i 's/^worst_hold\(.*\)6.0$$/worst_hold\1-1.5/' $(TOP_ECO_FAULTS)/eco_after_shift_fast.tsv
+	! python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
+	sed -i '/^worst_setup/d' $(TOP_ECO_FAULTS)/eco_after_shift_fast.tsv
+	! python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
+	@echo "top-eco-table-faults: the table passes a clean run and fails on a hold miss and on a missing figure"

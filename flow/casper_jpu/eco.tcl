@@ -1,12 +1,8 @@
 # Casper-JPU top routed ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/eco_procs.tcl
 set ::start_time [clock seconds]
-
-# Print a line with the minutes spent so far
-proc progress {text} {
-    puts [format "eco: %5.1f min  %s" [expr {([clock seconds] - $::start_time) / 60.0}] $text]
-}
 
 # Check the base
 set base $::env(TOP_ECO_BASE)
@@ -190,17 +186,6 @@ proc report_figures {stage} {
     return $problems
 }
 
-# Print a path's start, end and slack, and its slowest gates
-proc describe_path {path_end gates} {
-    set path [$path_end path]
-    puts [format "eco:   %s to %s, slack %+.2f ps" [get_full_name [lindex [path_pins $path] 0]] \
-        [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
-    foreach entry [lrange [gate_delays $path] 0 [expr {$gates - 1}]] {
-        lassign $entry inst delay
-        puts [format "eco:     %s (%s) %.1f ps" [get_full_name $inst] [get_property $inst ref_name] $delay]
-    }
-}
-
 # Return the faster twin of a gate, or nothing for a flop, a clock gate or the fastest Vt
 proc faster_twin {inst} {
     set master [[sta::sta_to_db_inst $inst] getMaster]
@@ -220,30 +205,6 @@ proc faster_twin {inst} {
         return {}
     }
     return [lindex $twin 0]
-}
-
-# Return a path's pins from its start
-proc path_pins {path} {
-    set pins [$path pins]
-    if {[lindex $pins 0] eq [$path pin]} {
-        return [lreverse $pins]
-    }
-    return $pins
-}
-
-# Return the gates of a path with their delay, slowest first
-proc gate_delays {path} {
-    set delays {}
-    set previous {}
-    foreach pin [path_pins $path] {
-        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-        if {$previous ne "" && [$pin instance] eq [$previous instance] && [$pin is_driver]} {
-            lappend delays [list [$pin instance] [expr {$arrival - $previous_arrival}]]
-        }
-        set previous $pin
-        set previous_arrival $arrival
-    }
-    return [lsort -real -decreasing -index 1 $delays]
 }
 
 # Swap gates on the worst slow path to a faster Vt until it clears the margin
@@ -351,32 +312,6 @@ proc slow_down_hold {setup_margin limit} {
     return $count
 }
 
-# Insert a buffer ahead of some load pins and give it and its net plain names
-# insert_buffer appends a counter to the names that it is given.
-proc insert_named_buffer {master pins location name} {
-    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-        -buffer_name ${name}_ -net_name ${name}_net_
-    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    set buffer [[$net getFirstOutput] getInst]
-    $buffer rename $name
-    $net rename ${name}_net
-    lappend ::new_insts $buffer
-    lappend ::touched_nets $net [[$buffer findITerm A] getNet]
-    return $buffer
-}
-
-# Return an instance's location in um
-proc location_of {inst} {
-    lassign [$inst getLocation] x y
-    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
-
-# Return a pin's location in um
-proc pin_location {pin} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
-
 # Return the worst slack of some paths in ps
 proc worst_path_slack {min_max corner args} {
     set path_end [lindex [find_timing_paths -path_delay $min_max -corner $corner {*}$args \
@@ -392,46 +327,6 @@ proc buffer_delay {buffer} {
     sta::worst_slack -max
     set name [$buffer getName]
     return [expr {[lindex [arrivals [get_pins $name/Y]] end] - [lindex [arrivals [get_pins $name/A]] end]}]
-}
-
-# Return the signal nets that the router's markers name, and count the markers
-proc marker_nets {report} {
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set markers [regexp -all {violation type:} $text]
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$::block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "eco: $report names a net $name that the database lacks"
-        }
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        lappend nets [$net getName]
-    }
-    return [list $markers [lsort -unique $nets]]
-}
-
-# Print a router report's markers by type and layer
-proc summarize_markers {report} {
-    set stream [open $report]
-    set counts [dict create]
-    set type {}
-    foreach line [split [read $stream] "\n"] {
-        regexp {violation type: (.*)$} $line -> type
-        if {[regexp {on Layer (\S+)} $line -> layer]} {
-            dict incr counts "$type on $layer"
-        }
-    }
-    close $stream
-    dict for {kind count} $counts {
-        puts "eco:   $count $kind"
-    }
 }
 
 # Time the base

@@ -1,0 +1,146 @@
+# Casper-JPU top ECO procedures
+
+# Print a line with the minutes spent so far
+proc progress {text} {
+    puts [format "eco: %5.1f min  %s" [expr {([clock seconds] - $::start_time) / 60.0}] $text]
+}
+
+# Print a path's start, end and slack, and its slowest gates
+proc describe_path {path_end gates} {
+    set path [$path_end path]
+    puts [format "eco:   %s to %s, slack %+.2f ps" [get_full_name [lindex [path_pins $path] 0]] \
+        [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    foreach entry [lrange [gate_delays $path] 0 [expr {$gates - 1}]] {
+        lassign $entry inst delay
+        puts [format "eco:     %s (%s) %.1f ps" [get_full_name $inst] [get_property $inst ref_name] $delay]
+    }
+}
+
+# Return a path's pins from its start
+proc path_pins {path} {
+    set pins [$path pins]
+    if {[lindex $pins 0] eq [$path pin]} {
+        return [lreverse $pins]
+    }
+    return $pins
+}
+
+# Return the gates of a path with their delay, slowest first
+proc gate_delays {path} {
+    set delays {}
+    set previous {}
+    foreach pin [path_pins $path] {
+        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+        if {$previous ne "" && [$pin instance] eq [$previous instance] && [$pin is_driver]} {
+            lappend delays [list [$pin instance] [expr {$arrival - $previous_arrival}]]
+        }
+        set previous $pin
+        set previous_arrival $arrival
+    }
+    return [lsort -real -decreasing -index 1 $delays]
+}
+
+# Insert a buffer ahead of some load pins and give it and its net plain names
+# insert_buffer appends a counter to the names that it is given.
+proc insert_named_buffer {master pins location name} {
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name ${name}_ -net_name ${name}_net_
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer rename $name
+    $net rename ${name}_net
+    lappend ::new_insts $buffer
+    lappend ::touched_nets $net [[$buffer findITerm A] getNet]
+    return $buffer
+}
+
+# Return an instance's location in um
+proc location_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Return a pin's location in um
+proc pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Return the signal nets that the router's markers name, and count the markers
+proc marker_nets {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$::block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: $report names a net $name that the database lacks"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets [$net getName]
+    }
+    return [list $markers [lsort -unique $nets]]
+}
+
+# Print a router report's markers by type and layer
+proc summarize_markers {report} {
+    set stream [open $report]
+    set counts [dict create]
+    set type {}
+    foreach line [split [read $stream] "\n"] {
+        regexp {violation type: (.*)$} $line -> type
+        if {[regexp {on Layer (\S+)} $line -> layer]} {
+            dict incr counts "$type on $layer"
+        }
+    }
+    close $stream
+    dict for {kind count} $counts {
+        puts "eco:   $count $kind"
+    }
+}
+
+# Return the Liberty files with the clock gates' when conditions taken out
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1 while its
+# clock arc carries that condition, so in shift mode the gated registers would
+# drop out of the mean clock arrival that the port budgets refer to. Sign-off
+# times them, so the ECO reads run-time copies without the condition.
+proc eco_liberty_files {files} {
+    set folder [file join $::env(OBJECTS_DIR) eco_liberty]
+    file mkdir $folder
+    set result {}
+    foreach file $files {
+        if {![string match *_SEQ_* [file tail $file]]} {
+            lappend result $file
+            continue
+        }
+        set copy [file join $folder [file rootname [file tail [string map {.gz {}} $file]]].lib]
+        if {![file exists $copy]} {
+            if {[string match *.gz $file]} {
+                set text [exec gzip -dc $file]
+            } else {
+                set stream [open $file]
+                set text [read $stream]
+                close $stream
+            }
+            set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+            if {!$count} {
+                error "eco: $file has no clock gate condition to take out"
+            }
+            set partial $copy.[pid]
+            set stream [open $partial w]
+            puts -nonewline $stream $text
+            close $stream
+            file rename -force $partial $copy
+            puts "eco: $copy without $count clock gate conditions"
+        }
+        lappend result $copy
+    }
+    return $result
+}

@@ -65,7 +65,7 @@
       "+test=hot_bank",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_fault +ram_fault=u_slice5*u_bank2*u_ram_hi +ram_fault_address=77 +ram_fault_bit=13 +fault_slice=5 +fault_macro=5",
+      "+test=mbist_resets +ram_fault=u_slice7*u_bank2*u_ram_hi +ram_fault_address=77 +ram_fault_bit=13 +fault_slice=7 +fault_macro=5",
       "+test=mbist_fault_all +ram_fault=u_ram +ram_fault_address=200 +ram_fault_bit=40 +ram_fault_value=0 +ram_fault_cycles=4000",
       "+test=resets +seed=3",
       "+test=registers",

@@ -701,10 +701,14 @@ Resets during a run
      - As for ``rst_n``.
 
 The testbench run ``mbist`` asserts ``rst_n`` 700 cycles into a passing run,
-then reads ``STATUS`` as 0x1 ten times and ``BIST_RESULT(0,0)`` as 0. No run asserts ``rst_n`` over a failing result or ``ctl_rst_n`` during a
-run. Those rows follow the reference model, in which a core reset clears
-every result, and the rule in Resets below that ``ctl_rst_n`` alone leaves
-the core and its registers as they are.
+then reads ``STATUS`` as 0x1 ten times and ``BIST_RESULT(0,0)`` as 0. The
+run ``mbist_resets`` applies every row of the table to runs that find a stuck
+bit in macro 5 of slice 7: ``rst_n`` while the failing result is held, and
+``ctl_rst_n`` alone, ``rst_n`` alone and both resets 600 cycles into a run.
+After each reset it writes ``BIST_START`` from the cycle in which the reset
+ends, which the port takes in its first open cycle (Resets below), and checks
+that the run completes with the stuck bit as its only failure. Its checks
+are listed in Verification, section Resets during BIST.
 
 
 Where requests meet
@@ -722,9 +726,12 @@ Where requests meet
        may see the old or the new record.
    * - two lookups of one bank
      - Both are served, in order, row 0 before row 1 and an older beat
-       first. The second reads one cycle after the first. When the bank's
-       credits run out, the router stalls the beat and ``in_tready`` falls.
-       Results still retire in acceptance order.
+       first. The second reads one cycle after the first. A bank holds 14
+       credits, one for each lookup sent to it and not yet read, so from an
+       idle engine seven beats whose two rows go to one bank are taken in
+       seven consecutive cycles. When the bank's credits run out, the router
+       stalls the beat and ``in_tready`` falls. Results still retire in
+       acceptance order.
    * - two loads of one row
      - Applied in order, the later wins.
    * - register write during traffic
@@ -823,6 +830,34 @@ core's reset is delayed to E3 so that it never starts before that ``ctl_clk``
 edge. A register transfer accepted at E2 or E3 has been taken before the
 core's reset and is answered like any other transfer in progress (next table).
 
+When a reset ends, call R0 the first ``clk`` rising edge at which ``rst_n``
+is high again, and D0 the first ``ctl_clk`` rising edge at which
+``ctl_rst_n`` is high again. With ``test_mode`` at 0 and no transfer
+outstanding on the port, each port opens exactly at the edge in the next
+table, which is the first edge at which it shows 1. A transfer that you offer
+from the end of the reset is therefore taken at that edge. ``in_`` and
+``ld_`` open after every slice has left reset, and the AXI4-Lite port after
+the toggle handshake has been set up again (plan, section Toggle handshake
+after a reset). ``out_tvalid`` stays 0 until a beat taken after the reset
+leaves.
+
+.. list-table:: Port behavior at the end of a reset
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port
+     - ``rst_n`` alone
+     - ``ctl_rst_n`` alone
+     - both
+   * - ``in_tready``, ``ld_tready``
+     - 1 at R7
+     - not affected
+     - 1 at R7
+   * - ``csr_awready``, ``csr_wready``, ``csr_arready``
+     - 1 at the first ``ctl_clk`` edge at R9 or later
+     - 1 at D4, once the core is not busy
+     - 1 at the later of the two
+
 .. list-table:: Effect of each reset
    :header-rows: 1
    :widths: 18 82
@@ -836,9 +871,8 @@ core's reset and is answered like any other transfer in progress (next table).
        register returns to its reset value, a BIST run stops, and the row
        position restarts at 0. A register transfer that the core had not
        finished answers ``SLVERR`` (a read with data 0). One that it had
-       finished answers ``OKAY``. ``in_tready`` and ``ld_tready`` rise no
-       later than 10 ``clk`` cycles after ``rst_n`` rises, once every slice
-       has left reset, and a beat may be accepted in that first cycle.
+       finished answers ``OKAY``. ``in_tready`` and ``ld_tready`` rise at R7,
+       after every slice has left reset, and a beat may be accepted at R7.
    * - ``ctl_rst_n`` alone
      - The AXI4-Lite port drops its readies and its responses. A transfer in
        progress gets no response. If the core had already taken it, the

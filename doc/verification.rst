@@ -20,8 +20,10 @@ Bench runs
 
 Each run is one ``+test`` entry in the bench list of ``designs/casper_jpu.json``
 and ``designs/bank_slice.json``. ``make sim`` builds the bench in Verilator and
-runs every entry, and ``signoff run`` does the same in its ``bench``,
-``coverage`` and ``mutants`` checks.
+runs every entry of the top's list, and ``signoff run`` does the same in its
+``bench``, ``coverage`` and ``mutants`` checks. Sign-off takes at most twelve
+runs, so the top's list has ``mbist_resets`` in place of ``mbist_fault``,
+which it begins with. The slice's list keeps ``mbist_fault``.
 
 .. list-table::
    :header-rows: 1
@@ -40,12 +42,17 @@ runs every entry, and ``signoff run`` does the same in its ``bench``,
    * - ``mbist``, ``mbist_fault``, ``mbist_fault_all``
      - BIST from the register port, with no fault, one fault and a fault in
        every macro
+   * - ``mbist_resets``
+     - the ``mbist_fault`` checks with the fault in slice 7, then each row of
+       the interface specification's table of resets during a BIST run, with
+       a new run written from the end of each reset, below
    * - ``resets``
      - each reset alone and both together, in mid-traffic and at every cycle
        of a register transfer, with E0 on and off a ``ctl_clk`` edge. With
-       every port idle and open, each port must change exactly at the edge
-       that the interface specification gives, and no AXI4-Lite ready may be
-       high while the stream readies are held low by the core reset
+       every port idle and open, each port must close and reopen exactly at
+       the edges that the interface specification gives, and no AXI4-Lite
+       ready may be high while the stream readies are held low by the core
+       reset
    * - ``registers``
      - a read of every register and ``BIST_RESULT`` address after reset
        against the reset value in the interface specification's tables,
@@ -69,11 +76,60 @@ The register reads are generated from the tables of the interface
 specification, so ``make cases-check`` fails when a table changes without the
 cases, and the bench fails when the RTL's reset values differ from the tables.
 
-The stream and AXI4-Lite checks of ``resets`` do not bound how early a port
-may reopen after a reset ends, only how late (10 ``clk`` cycles for ``in_``
-and ``ld_``). Under traffic only the one-sided checks run, because the stream
-readies also fall for flow control there. No run applies ``ctl_rst_n``
-during a BIST run or ``rst_n`` over a failing BIST result.
+In ``resets``, each reset with every port idle and open is followed by a
+beat on ``in_``, a record on ``ld_`` and a read of ``DIM_ENABLE``, all
+offered from the cycle in which the reset ends. Up to the edge at which a
+port reopens (R7 for ``in_`` and ``ld_``, R9 or the next ``ctl_clk`` edge and
+D4 for the AXI4-Lite readies), its ready must be 0, at that edge it must be
+1, and the transfer must be taken there. Under traffic the stream readies
+also fall for flow control, so only the one-sided checks run there. In every
+run, no ready may be high from the edge at which a reset closes its port
+until the edge at which the port reopens, and ``in_`` and ``ld_`` must
+reopen within 10 cycles of the end of ``rst_n``. The edges hold with
+``test_mode`` at 0, so the bench does not apply them to the resets of the
+``loads`` run, which it gives in test mode.
+
+Resets during BIST
+~~~~~~~~~~~~~~~~~~
+
+``mbist_resets`` places a stuck bit at address 77 of macro 5 in slice 7,
+at the far end of the south bus, and first plays the ``mbist_fault`` checks.
+It then applies the resets below, each at its minimum length. After each
+reset it writes ``BIST_START`` from the cycle in which the reset ends. That
+write must be taken at the edge at which the AXI4-Lite port reopens, and a
+run started by it must take 2,560 to 2,700 cycles from its address
+handshake to the ``STATUS`` read with ``BIST_BUSY`` at 0, end with
+``STATUS[3:1]`` at 3'b110 and ``IRQ_STATUS`` at 1, and read the stuck bit in
+``BIST_RESULT(7,5)`` and 0 in the other 63 results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Checks
+   * - ``rst_n`` over the failing result
+     - ``csr_irq`` is 1 before the reset. In the new run ``STATUS`` reads
+       ``BIST_BUSY`` at 1 and ``BIST_FAIL`` and ``BIST_DONE`` at 0,
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and ``csr_irq`` is 0.
+   * - ``ctl_rst_n`` alone, 600 cycles into that run
+     - The ``BIST_START`` written after the reset answers ``OKAY`` within 100
+       cycles and starts nothing, ``IRQ_ENABLE`` keeps its 1, the run ends
+       2,560 to 2,700 cycles after its own start with the stuck bit found,
+       and ``csr_irq`` rises.
+   * - ``rst_n`` alone, 600 cycles into a new run
+     - As for the first row. The fault is found about 410 cycles into a run,
+       so the reset meets a run that has already failed.
+   * - both resets together, 600 cycles into a new run
+     - As for the first row.
+   * - ``rst_n`` over the failing result, no run after it
+     - ``STATUS`` reads 0x1 in bits [3:0], ``IRQ_STATUS`` and ``IRQ_ENABLE``
+       read 0, ``csr_irq`` is 0 and all 64 ``BIST_RESULT`` read 0.
+
+A run in progress ignores ``BIST_START``, so a run that ``rst_n`` failed to
+stop would end early and fail the 2,560-cycle bound. That ``rst_n`` does not
+start a run again by itself is checked by ``mbist``, which reads ``STATUS``
+ten times after its reset with no write in between.
 
 
 Protocol cases
@@ -123,7 +179,9 @@ table.
 
 The run ends with every bank out of credits in turn. Seven two-row beats to
 one bank spend its 14 credits, a one-row beat must then wait for a credit to
-return, and twelve more two-row beats keep the bank hot.
+return, and twelve more two-row beats keep the bank hot. The bank starts
+with all its credits, so the first seven beats must be taken in seven
+consecutive cycles.
 
 Latency is counted from the ``in_`` handshake to the ``out_`` handshake with
 ``out_tready`` high.
@@ -221,16 +279,47 @@ stage keeps three invariants that no input breaks:
        bench.
 
 The top's own draw in release 1.0 (28 of 30, and 19 of 20 in control)
-leaves three mutants that are not analysed or not tested. ``router.v`` line
-124 for bank 29 stalls a one-row beat for about 27 cycles while three credits
-are left, which a throughput check after the credits run out would show.
-``slice_return_stage.v`` line 189 holds the reset term of a clock gate enable
-in the return stage of ``u_slice4`` at 1, which keeps that gate open and may
-change nothing at the ports. ``slice_return_stage.v`` line 244 lets
-``BIST_BUSY`` of slice 7 fall a few cycles early. These are gaps of the
-bench. The slice's own draw (28 of 30) leaves ``seq_older.v`` line 15 and
-``slice_return_stage.v`` line 77, both in the table above.
+leaves the three mutants in the next table, each as the mutants check names
+it in its notes. A copy of the RTL with each mutation, made with ``sed``, was
+run through every run of the top's list. The slice's own draw (28 of 30)
+leaves ``seq_older.v`` line 15 and ``slice_return_stage.v`` line 77, both in
+the table above.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Effect at the ports
+   * - ``router.v`` line 124, ``base_ge3`` inverted in the ``ge1`` update of
+       bank 29 (dimension 1 of slice 7) in a cycle in which two of its
+       lookups issue
+     - After such a cycle ``ge1`` is inverted, 0 while credits are left and 1
+       when none is, so from full credits the router issues a two-row beat to
+       that bank only every other cycle. The ``protocol`` run fails on it,
+       because its first seven beats to the bank take 11 cycles instead of 7
+       (``make sim-faults``). The other runs pass on it.
+   * - ``slice_return_stage.v`` line 189, the reset term of the clock gate
+       enable of dimension 3 in ``u_slice4`` stuck at 1
+     - None. The gate then opens in every cycle. In a cycle in which it
+       would stay shut, nothing arrives and nothing is sent, so the sorted
+       slots equal the held entries, which are packed and sorted. The valid
+       bits and the valid entries load the same values, and only entries that
+       are not valid take zeros in place of old data. Those entries reach the
+       return merge of the top, which uses an entry only with its valid bit.
+       The copy passed every run.
+   * - ``slice_return_stage.v`` line 244, the BIST busy of ``u_slice7``
+       stuck at 0 in ``ret_out_bist_busy``
+     - None. Slice 7 never reports busy, but ``STATUS.BIST_BUSY`` follows
+       the OR of the busy chains of both buses. Slice 0 receives the
+       broadcast start in the same cycle as slice 7, runs the same march of
+       2,560 cycles, and reports through the same number of return stages
+       (four), so its busy covers that of slice 7 in every cycle, also
+       after a reset. In a scratch copy of the design with probes, the busy
+       of slices 0 and 7 rose and fell in the same cycles in ``mbist``, and
+       so did the chain outputs of slices 3 and 4. The mutant copy passed
+       every run, and ``mbist`` measured 2,594 cycles as on the design. A fault in slice 7 still reaches
+       ``BIST_FAIL``, which has its own chain, in ``mbist_resets``.
 
 Coverage
 --------
@@ -255,8 +344,12 @@ Each target passes only when the check fails.
    * - Target
      - Bad input
    * - ``sim-faults``
-     - an RTL copy whose core reset is not delayed behind the AXI4-Lite
-       engine's, which ``resets`` must fail with its AXI4-Lite ready check
+     - four RTL copies, built without C++ optimization. ``resets`` must
+       fail on a core reset that is not delayed behind the AXI4-Lite
+       engine's (AXI4-Lite ready check) and on ``in_`` and ``ld_`` that
+       reopen at R6 after ``rst_n`` (reopening check). ``protocol`` must fail
+       on the router mutant of bank 29 (credit check), and ``mbist_resets``
+       on collars that keep their BIST results through ``rst_n``.
    * - ``cases-faults``
      - a copy of the interface specification with a wrong reset value, and an
        RTL copy with a wrong ``FIELD_HIGH`` reset, which ``registers`` must fail

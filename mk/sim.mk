@@ -61,28 +61,73 @@ sim-range-saturation: $(SIM_BINARY)
 	$(SIM_BINARY) +test=range_saturation +period_ns=1.0 | tee $(SIM_DIR)/range_saturation.log
 	grep -q "^BENCH PASS" $(SIM_DIR)/range_saturation.log
 
-# Show that the resets run fails on an RTL copy whose core reset is not delayed
-# behind the AXI4-Lite engine, which then accepts a transfer while the core is in reset
+# Fault copies of the RTL, each with one sed edit that a bench run must fail.
+# They are built without C++ optimization, because each plays a single run and
+# the optimized build takes about 17 minutes on two threads.
+SIM_FAULT_OPT := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# Copy the RTL to $(1), apply the sed script $(3) to rtl/$(2), check that $(4) is now there, and build the bench
+define sim_fault_build
+	rm -rf $(1)/rtl
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	sed -i '$(3)' $(1)/rtl/$(2)
+	grep -qF '$(4)' $(1)/rtl/$(2)
+	verilator --binary --timing -j $(SIM_THREADS) $(SIM_WAIVE) $(SIM_FAULT_OPT) --top-module casper_jpu_tb \
+		-Mdir $(1)/obj $(patsubst rtl/%,$(1)/rtl/%,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) > $(1)/build.log 2>&1 \
+		|| (tail -30 $(1)/build.log; exit 1)
+endef
+
+# Play run $(2) on the fault copy in $(1), which must fail with a line containing $(3)
+define sim_fault_run
+	$(1)/obj/Vcasper_jpu_tb $(2) +period_ns=1.0 > $(1)/run.log 2>&1 || true
+	grep -m 5 ERROR $(1)/run.log || true
+	grep -q "^BENCH FAIL" $(1)/run.log
+	grep -q "$(3)" $(1)/run.log
+endef
+
+# The core reset is not delayed behind the AXI4-Lite engine, which then accepts
+# a transfer while the core is in reset
 SIM_FAULT_DIR    ?= $(SIM_DIR)/fault_reset
-SIM_FAULT_RTL    := $(patsubst rtl/%,$(SIM_FAULT_DIR)/rtl/%,$(SIM_RTL))
 SIM_FAULT_BINARY := $(SIM_FAULT_DIR)/obj/Vcasper_jpu_tb
 
 $(SIM_FAULT_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
-	rm -rf $(SIM_FAULT_DIR)/rtl
-	mkdir -p $(SIM_FAULT_DIR)
-	cp -r rtl $(SIM_FAULT_DIR)/rtl
-	sed -i "s/test_mode ? rst_n : core_reset_delay\[1\];/test_mode ? rst_n : core_reset_early_n;/" $(SIM_FAULT_DIR)/rtl/casper_jpu.v
-	grep -q "test_mode ? rst_n : core_reset_early_n;" $(SIM_FAULT_DIR)/rtl/casper_jpu.v
-	verilator --binary --timing -j $(SIM_THREADS) $(SIM_WAIVE) --top-module casper_jpu_tb \
-		-Mdir $(SIM_FAULT_DIR)/obj $(SIM_FAULT_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_FAULT_DIR)/build.log 2>&1 \
-		|| (tail -30 $(SIM_FAULT_DIR)/build.log; exit 1)
+	$(call sim_fault_build,$(SIM_FAULT_DIR),casper_jpu.v,s/test_mode ? rst_n : core_reset_delay\[1\];/test_mode ? rst_n : core_reset_early_n;/,test_mode ? rst_n : core_reset_early_n;)
 
-sim-faults: $(SIM_FAULT_BINARY)
-	$(SIM_FAULT_BINARY) +test=resets +seed=3 +period_ns=1.0 > $(SIM_FAULT_DIR)/resets.log 2>&1 || true
-	grep -m 5 ERROR $(SIM_FAULT_DIR)/resets.log || true
-	grep -q "^BENCH FAIL" $(SIM_FAULT_DIR)/resets.log
-	grep -q "are held low by the reset" $(SIM_FAULT_DIR)/resets.log
-	@echo "SIM FAULTS PASS (the resets run failed on the undelayed core reset)"
+# in_ and ld_ reopen one cycle early after rst_n, because the stream enable
+# follows the core reset without the register that ports_open adds
+SIM_REOPEN_DIR    := $(SIM_DIR)/fault_reopen
+SIM_REOPEN_BINARY := $(SIM_REOPEN_DIR)/obj/Vcasper_jpu_tb
+
+$(SIM_REOPEN_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	$(call sim_fault_build,$(SIM_REOPEN_DIR),register_file.v,s/stream_enable <= ports_open \&/stream_enable <= rst_n \&/,stream_enable <= rst_n &)
+
+# The mutant that sign-off left at router.v line 124: base_ge3 inverted in the
+# ge1 update of bank 29 when two of its lookups issue together
+SIM_ROUTER_DIR    := $(SIM_DIR)/mutant_router
+SIM_ROUTER_BINARY := $(SIM_ROUTER_DIR)/obj/Vcasper_jpu_tb
+
+$(SIM_ROUTER_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	$(call sim_fault_build,$(SIM_ROUTER_DIR),router.v,s/ge1   <= base_ge3;/ge1   <= (bank == 29) ? !base_ge3 : base_ge3;/,ge1   <= (bank == 29) ? !base_ge3 : base_ge3;)
+
+# rst_n leaves the collars' BIST results as they were
+SIM_RESULT_DIR    := $(SIM_DIR)/fault_bist_result
+SIM_RESULT_BINARY := $(SIM_RESULT_DIR)/obj/Vcasper_jpu_tb
+SIM_MBIST_RESETS   = $(shell python3 -c "import json; print([p for p in json.load(open('designs/casper_jpu.json'))['bench']['plusargs'] if p.startswith('+test=mbist_resets')][0])")
+
+$(SIM_RESULT_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	$(call sim_fault_build,$(SIM_RESULT_DIR),macro_collar.v,s/if (reset | bist_clear) begin/if (bist_clear) begin/,if (bist_clear) begin)
+
+sim-faults: $(SIM_FAULT_BINARY) $(SIM_REOPEN_BINARY) $(SIM_ROUTER_BINARY) $(SIM_RESULT_BINARY)
+	$(call sim_fault_run,$(SIM_FAULT_DIR),+test=resets +seed=3,are held low by the reset)
+	@echo "sim-faults: resets failed on the undelayed core reset"
+	$(call sim_fault_run,$(SIM_REOPEN_DIR),+test=resets +seed=3,before the stream ports reopen)
+	@echo "sim-faults: resets failed on in_ and ld_ reopening one cycle early"
+	$(call sim_fault_run,$(SIM_ROUTER_DIR),+test=protocol,from full credits)
+	@echo "sim-faults: protocol failed on the router mutant of bank 29"
+	$(call sim_fault_run,$(SIM_RESULT_DIR),$(SIM_MBIST_RESETS),expected a pass)
+	@echo "sim-faults: mbist_resets failed on BIST results that survive rst_n"
+	@echo "SIM FAULTS PASS (each fault copy failed its run)"
 
 # Run the sign-off bench check at both levels
 bench: bench-slice bench-top

@@ -503,6 +503,12 @@ module casper_jpu_tb;
     longint      ctl_fall_edge;
     longint      ctl_fall_clk_edge;
     longint      ctl_rise_edge;
+    longint      ctl_rise_clk_edge;
+    longint      last_ctl_clk_edge;
+    longint      stream_reopen_edge;
+    longint      csr_reopen_edge;
+    bit          out_parked;
+    bit          stream_offered;
     longint      load_edge [4][4096];
     longint      core_resets_on_ctl_edge;
     longint      core_resets_off_ctl_edge;
@@ -513,6 +519,11 @@ module casper_jpu_tb;
     localparam int OUT_RESET_EDGE = 5;
     localparam int CONTROL_RESET_EDGE = 4;
     localparam int INGRESS_OPEN_CYCLES = 10;
+
+    // Reopening in clk edges from R0 or D0, the first edges at which each reset is high again
+    localparam int STREAM_REOPEN_EDGE = 7;
+    localparam int CORE_CSR_REOPEN_EDGE = 9;
+    localparam int CONTROL_CSR_REOPEN_EDGE = 8;
 
     // Hold window of a draining write
     longint      hold_check_from;
@@ -526,6 +537,10 @@ module casper_jpu_tb;
 
     longint       in_handshakes;
     longint       ld_handshakes;
+    longint       first_in_edge;
+    longint       last_in_edge;
+    longint       first_ld_edge;
+    longint       last_ld_edge;
     longint       stream_edges[$];
     longint       latencies[$];
 
@@ -576,7 +591,18 @@ module casper_jpu_tb;
         if (ctl_in_reset) begin
             place = {place, place == "" ? "" : ", ", $sformatf("%0d clk edges after C0 of ctl_rst_n", edge_count - ctl_fall_clk_edge)};
         end
+        if (!core_in_reset && edge_count - core_rise_edge < 16) begin
+            place = {place, place == "" ? "" : ", ", $sformatf("R%0d of rst_n", edge_count - core_rise_edge)};
+        end
+        if (!ctl_in_reset && edge_count - ctl_rise_clk_edge < 16) begin
+            place = {place, place == "" ? "" : ", ", $sformatf("%0d clk edges after D0 of ctl_rst_n", edge_count - ctl_rise_clk_edge)};
+        end
         return (place == "") ? $sformatf("cycle %0d", edge_count) : place;
+    endfunction
+
+    // First clk edge at or after this one that carries a ctl_clk edge
+    function automatic longint ctl_edge_from(input longint from_edge);
+        return from_edge + ((from_edge - last_ctl_clk_edge) % 2);
     endfunction
 
     task automatic monitor_edge();
@@ -595,6 +621,9 @@ module casper_jpu_tb;
         bit           csr_open;
 
         ctl_edge = ctl_clk;
+        if (ctl_edge) begin
+            last_ctl_clk_edge = edge_count;
+        end
         if (edge_count > watchdog_cycles && !finished) begin
             error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
             finish_bench();
@@ -628,11 +657,20 @@ module casper_jpu_tb;
         end else if (rst_n && core_in_reset) begin
             core_in_reset = 0;
             core_rise_edge = edge_count;
+
+            // Test mode bypasses the synchronizers, so the reopening edges apply outside it
+            if (!test_mode) begin
+                stream_reopen_edge = edge_count + STREAM_REOPEN_EDGE;
+            end
+            if (!test_mode && ctl_edge_from(edge_count + CORE_CSR_REOPEN_EDGE) > csr_reopen_edge) begin
+                csr_reopen_edge = ctl_edge_from(edge_count + CORE_CSR_REOPEN_EDGE);
+            end
         end
         // Drop the lost rows once out_ has closed, since a beat offered at E4 may still leave
         if (core_in_reset && edge_count == core_fall_edge + OUT_RESET_EDGE) begin
             expected.delete();
             out_stalled = 0;
+            out_parked = 0;
         end
 
         // Track the control reset on ctl_clk edges
@@ -651,6 +689,10 @@ module casper_jpu_tb;
             end else if (ctl_rst_n && ctl_in_reset) begin
                 ctl_in_reset = 0;
                 ctl_rise_edge = ctl_edge_count;
+                ctl_rise_clk_edge = edge_count;
+                if (!test_mode && edge_count + CONTROL_CSR_REOPEN_EDGE > csr_reopen_edge) begin
+                    csr_reopen_edge = edge_count + CONTROL_CSR_REOPEN_EDGE;
+                end
             end
         end
 
@@ -667,6 +709,17 @@ module casper_jpu_tb;
             if (ld_tready) begin
                 error($sformatf("ld_tready high at E%0d of rst_n", edge_count - core_fall_edge));
             end
+        end
+
+        // Check that no port reopens before its stated edge after a reset ends
+        if (!core_in_reset && edge_count < stream_reopen_edge && (in_tready || ld_tready)) begin
+            error($sformatf("in_tready %0d and ld_tready %0d at %0s, before the stream ports reopen at R%0d",
+                            in_tready, ld_tready, reset_place(), STREAM_REOPEN_EDGE));
+        end
+        if (ctl_edge && !core_in_reset && !ctl_in_reset && edge_count < csr_reopen_edge
+            && (csr_awready || csr_wready || csr_arready)) begin
+            error($sformatf("AXI4-Lite ready high at %0s, before the port reopens at cycle %0d (awready %0d wready %0d arready %0d)",
+                            reset_place(), csr_reopen_edge, csr_awready, csr_wready, csr_arready));
         end
         if (ctl_edge && core_closes_csr && (csr_awready || csr_wready || csr_arready)) begin
             error($sformatf("AXI4-Lite ready high at E%0d of rst_n, E0 %0s a ctl_clk edge (awready %0d wready %0d arready %0d)",
@@ -694,17 +747,21 @@ module casper_jpu_tb;
             error($sformatf("AXI4-Lite ready high at E%0d of rst_n while in_tready %0d and ld_tready %0d are held low by the reset (awready %0d wready %0d arready %0d)",
                             edge_count - core_fall_edge, in_tready, ld_tready, csr_awready, csr_wready, csr_arready));
         end
+        // After the reset the bench offers one transfer on each port, so each port is
+        // held to its value only up to the edge at which it must reopen.
         if (ports_idle_open) begin
-            stream_open = !(core_in_reset && edge_count >= core_fall_edge + CORE_RESET_EDGE);
-            out_open = !(core_in_reset && edge_count >= core_fall_edge + OUT_RESET_EDGE);
-            csr_open = !core_closes_csr && !ctl_closes_csr;
-            if (in_tready != stream_open || ld_tready != stream_open) begin
+            stream_open = !(core_in_reset && edge_count >= core_fall_edge + CORE_RESET_EDGE)
+                          && !(!core_in_reset && edge_count < stream_reopen_edge);
+            out_open = out_parked;
+            csr_open = !core_closes_csr && !ctl_closes_csr && !(!core_in_reset && !ctl_in_reset && edge_count < csr_reopen_edge);
+            if ((core_in_reset || edge_count <= stream_reopen_edge || !stream_offered) && (in_tready != stream_open || ld_tready != stream_open)) begin
                 error($sformatf("in_tready %0d and ld_tready %0d at %0s, expected %0d", in_tready, ld_tready, reset_place(), stream_open));
             end
-            if (out_tvalid != out_open) begin
+            if ((core_in_reset || edge_count <= stream_reopen_edge || out_parked) && out_tvalid != out_open) begin
                 error($sformatf("out_tvalid %0d at %0s, expected %0d", out_tvalid, reset_place(), out_open));
             end
-            if (ctl_edge && {csr_awready, csr_wready, csr_arready} != {3{csr_open}}) begin
+            if (ctl_edge && (core_in_reset || ctl_in_reset || edge_count <= csr_reopen_edge)
+                && {csr_awready, csr_wready, csr_arready} != {3{csr_open}}) begin
                 error($sformatf("AXI4-Lite readies at %0s are awready %0d wready %0d arready %0d, expected %0d",
                                 reset_place(), csr_awready, csr_wready, csr_arready, csr_open));
             end
@@ -789,6 +846,10 @@ module casper_jpu_tb;
         if (ld_tvalid && ld_tready) begin
             ld_taken = 1;
             ld_handshakes++;
+            if (edge_count > last_ld_edge + 1) begin
+                first_ld_edge = edge_count;
+            end
+            last_ld_edge = edge_count;
             if (keep_history) begin
                 stream_edges.push_back(edge_count);
             end
@@ -805,6 +866,10 @@ module casper_jpu_tb;
         if (in_tvalid && in_tready) begin
             in_taken = 1;
             in_handshakes++;
+            if (edge_count > last_in_edge + 1) begin
+                first_in_edge = edge_count;
+            end
+            last_in_edge = edge_count;
             if (keep_history) begin
                 stream_edges.push_back(edge_count);
             end
@@ -1409,6 +1474,7 @@ module casper_jpu_tb;
                 rate_worst = rate;
             end
         end
+
         $display("FIGURE hot_rows_per_cycle %0.3f", rate_worst);
         if (rate_worst < 1.0) begin
             error("a hot bank takes less than one row per cycle, the requirement is 1");
@@ -2067,6 +2133,12 @@ module casper_jpu_tb;
                 credit_lowest = 14;
 `endif
                 drain(0);
+
+                // Check that the first seven beats, which spend all 14 credits, were taken back to back
+                if (accept_edge[first + 6] - accept_edge[first] != 6) begin
+                    error($sformatf("credits: seven two-row beats to bank %0d of slice %0d took %0d cycles from full credits, expected 7",
+                                    d, slice, accept_edge[first + 6] - accept_edge[first] + 1));
+                end
 `ifdef BENCH_WHITEBOX
                 if (credit_lowest != 0) begin
                     credit_misses++;
@@ -2288,14 +2360,23 @@ module casper_jpu_tb;
     longint bist_last_busy_ar_edge;
     longint bist_b_edge;
 
-    // Start BIST and poll STATUS until it reports done
-    task automatic bist_run(output logic [31:0] status);
-        int     polls = 0;
-        longint ar_edge;
-        csr_write(CONTROL, 32'h1);
+    // Start BIST, presenting the write at once when asked
+    task automatic bist_start(input bit immediate = 0);
+        csr_write(CONTROL, 32'h1, immediate);
         bist_start_edge = last_aw_edge;
         bist_b_edge = last_b_edge;
         bist_last_busy_ar_edge = bist_b_edge;
+    endtask
+
+    task automatic bist_run(output logic [31:0] status, input bit immediate = 0);
+        bist_start(immediate);
+        bist_wait(status);
+    endtask
+
+    // Poll STATUS until the run reports done
+    task automatic bist_wait(output logic [31:0] status);
+        int     polls = 0;
+        longint ar_edge;
         forever begin
             csr_read(STATUS, status);
             ar_edge = last_ar_edge;
@@ -2333,7 +2414,8 @@ module casper_jpu_tb;
     endtask
 
     // Fault slice 8 means that every macro holds the fault, -1 that none does
-    task automatic check_bist_results(input int fault_slice, input int fault_macro, input int fault_address);
+    task automatic check_bist_results(input int fault_slice, input int fault_macro, input int fault_address,
+                                      input bit unmapped = 1);
         logic [31:0] data;
         int          failing = 0;
         for (int s = 0; s < 8; s++) begin
@@ -2349,7 +2431,9 @@ module casper_jpu_tb;
                 failing += data[31];
 
                 // Check that the unmapped upper half of the slice's block reads 0
-                csr_expect(12'h820 + 12'h40 * s + 12'h4 * m, 32'h0);
+                if (unmapped) begin
+                    csr_expect(12'h820 + 12'h40 * s + 12'h4 * m, 32'h0);
+                end
             end
         end
         $display("%s: %0d of 64 macros report a failure", test_name, failing);
@@ -2493,6 +2577,135 @@ module casper_jpu_tb;
         end
     endtask
 
+    // Resets during a BIST run
+
+    task automatic both_resets(input int cycles);
+        ctl_step();
+        rst_n = 0;
+        ctl_rst_n = 0;
+        csr_abort = 1;
+        repeat (cycles) @(negedge clk);
+        rst_n = 1;
+        ctl_rst_n = 1;
+        csr_abort = 0;
+    endtask
+
+    // Check that the write presented at the end of a reset was taken as the port reopened
+    task automatic check_first_write(input string name);
+        if (last_aw_edge != csr_reopen_edge) begin
+            error($sformatf("BIST_START offered from the end of %s taken at cycle %0d, the port reopens at cycle %0d",
+                            name, last_aw_edge, csr_reopen_edge));
+        end
+    endtask
+
+    // Read, early in the run that follows a core reset, the fields that the run itself does not set yet
+    task automatic check_reset_values_in_run(input string name);
+        csr_expect(STATUS, 32'h2, 32'hE);
+        csr_expect(IRQ_STATUS, 32'h0);
+        csr_expect(IRQ_ENABLE, 32'h0);
+        if (csr_irq !== 1'b0) begin
+            error($sformatf("csr_irq high after %s", name));
+        end
+    endtask
+
+    // Check a finished run that started at start_edge and found the fault
+    task automatic check_finished_run(input string name, input logic [31:0] status, input longint start_edge,
+                                      input int fault_slice, input int fault_macro, input int fault_address);
+        longint cycles = bist_busy_low_edge - start_edge;
+        $display("mbist_resets: run after %s took %0d cycles", name, cycles);
+        if (cycles < 2560 || cycles > 2700) begin
+            error($sformatf("run after %s took %0d cycles, expected one whole run of 2,560 to 2,700", name, cycles));
+        end
+        if (status[3:1] !== 3'b110) begin
+            error($sformatf("STATUS after the failing run after %s is %08h", name, status));
+        end
+        csr_expect(IRQ_STATUS, 32'h1);
+        check_bist_results(fault_slice, fault_macro, fault_address, 0);
+    endtask
+
+    task automatic expect_irq(input logic level, input string step);
+        wait_cycles(4);
+        if (csr_irq !== level) begin
+            error($sformatf("csr_irq is %0d %0s, expected %0d", csr_irq, step, level));
+        end
+    endtask
+
+    task automatic run_mbist_resets();
+        logic [31:0] status;
+        logic [1:0]  resp;
+        bit          responded;
+        longint      start_edge;
+        int fault_slice = 5;
+        int fault_macro = 5;
+        int fault_address = 77;
+        void'($value$plusargs("fault_slice=%d", fault_slice));
+        void'($value$plusargs("fault_macro=%d", fault_macro));
+        void'($value$plusargs("ram_fault_address=%d", fault_address));
+
+        // Hold a failing result, as the mbist_fault run does
+        run_mbist_fault();
+        csr_write(IRQ_ENABLE, 32'h1);
+        expect_irq(1, "with a failing result held");
+
+        // rst_n over the failing result, then a run started in the first cycle allowed
+        $display("mbist_resets: rst_n while a failing result is held");
+        core_reset(8);
+        bist_start(1);
+        check_first_write("rst_n");
+        start_edge = bist_start_edge;
+        check_reset_values_in_run("rst_n");
+
+        // ctl_rst_n alone in the middle of that run, and BIST_START in the first cycle allowed
+        $display("mbist_resets: ctl_rst_n alone in the middle of a run");
+        csr_write(IRQ_ENABLE, 32'h1);
+        wait_cycles(600);
+        ctl_reset(4);
+        csr_write_full(CONTROL, 32'h1, resp, responded, 1);
+        check_first_write("ctl_rst_n");
+        if (!responded || resp != OKAY || last_b_edge - last_aw_edge > 100) begin
+            error($sformatf("BIST_START after ctl_rst_n during a run answered %0d after %0d cycles (responded %0d)",
+                            resp, last_b_edge - last_aw_edge, responded));
+        end
+        csr_expect(IRQ_ENABLE, 32'h1);
+        bist_wait(status);
+        check_finished_run("rst_n and then ctl_rst_n alone", status, start_edge, fault_slice, fault_macro, fault_address);
+        expect_irq(1, "after the run that ctl_rst_n met");
+
+        // rst_n in the middle of a run, then a new run in the first cycle allowed
+        $display("mbist_resets: rst_n in the middle of a run");
+        bist_start();
+        wait_cycles(600);
+        core_reset(8);
+        bist_start(1);
+        check_first_write("rst_n");
+        check_reset_values_in_run("rst_n in a run");
+        bist_wait(status);
+        check_finished_run("rst_n in a run", status, bist_start_edge, fault_slice, fault_macro, fault_address);
+
+        // Both resets in the middle of a run, then a new run in the first cycle allowed
+        $display("mbist_resets: both resets in the middle of a run");
+        csr_write(IRQ_ENABLE, 32'h1);
+        bist_start();
+        wait_cycles(600);
+        both_resets(8);
+        bist_start(1);
+        check_first_write("both resets");
+        check_reset_values_in_run("both resets in a run");
+        bist_wait(status);
+        check_finished_run("both resets in a run", status, bist_start_edge, fault_slice, fault_macro, fault_address);
+
+        // rst_n over the failing result, read without a new run
+        $display("mbist_resets: registers after rst_n over a failing result");
+        csr_write(IRQ_ENABLE, 32'h1);
+        expect_irq(1, "with a failing result held");
+        core_reset(8);
+        csr_expect(STATUS, 32'h1, 32'hF, 1);
+        csr_expect(IRQ_STATUS, 32'h0);
+        csr_expect(IRQ_ENABLE, 32'h0);
+        expect_irq(0, "after rst_n");
+        check_bist_results(-1, -1, 0, 0);
+    endtask
+
     // Reset run
 
     bit traffic_on;
@@ -2542,6 +2755,8 @@ module casper_jpu_tb;
         string  name = (kind == 0) ? "rst_n" : (kind == 1) ? "ctl_rst_n" : "both resets";
         longint assert_edge;
         longint first_edge;
+        longint in_before;
+        longint ld_before;
 
         // Park one beat on out_ and let the port settle
         out_ready_hold_low = 1;
@@ -2559,6 +2774,7 @@ module casper_jpu_tb;
         end
         assert_edge = edge_count;
         ports_idle_open = 1;
+        out_parked = 1;
         if (kind != 1) begin
             rst_n = 0;
         end
@@ -2570,7 +2786,34 @@ module casper_jpu_tb;
         rst_n = 1;
         ctl_rst_n = 1;
         csr_abort = 0;
+
+        // Offer a beat, a record and a read from the release, so that each is taken in its port's first open cycle
+        in_before = in_handshakes;
+        ld_before = ld_handshakes;
+        if (kind != 1) begin
+            stream_offered = 1;
+            push_load($urandom_range(3), scratch_id(), random_record());
+            push_beat({random_row_ids(0), random_row_ids(0)}, 16'h0101, 1);
+        end
+        csr_expect(DIM_ENABLE, mirror_read(DIM_ENABLE), 32'hFFFF_FFFF, 1);
+        if (last_ar_edge != csr_reopen_edge) begin
+            error($sformatf("read offered from the end of %s taken at cycle %0d, the port reopens at cycle %0d",
+                            name, last_ar_edge, csr_reopen_edge));
+        end
+        if (kind != 1 && (in_handshakes != in_before + 1 || first_in_edge != stream_reopen_edge
+                          || ld_handshakes != ld_before + 1 || first_ld_edge != stream_reopen_edge)) begin
+            error($sformatf("beat and record offered from the end of %s taken at cycles %0d and %0d, the ports reopen at cycle %0d",
+                            name, first_in_edge, first_ld_edge, stream_reopen_edge));
+        end
+        if (kind == 1) begin
+            $display("resets: after %s the AXI4-Lite port reopened %0d clk edges after D0", name, last_ar_edge - ctl_rise_clk_edge);
+        end else begin
+            $display("resets: after %s the AXI4-Lite port reopened at R%0d, in_ and ld_ at R%0d", name,
+                     last_ar_edge - core_rise_edge, first_in_edge - core_rise_edge);
+        end
         ports_idle_open = 0;
+        stream_offered = 0;
+        out_parked = 0;
 
         // Check that the reset began where it was placed
         first_edge = (kind == 1) ? ctl_fall_clk_edge : core_fall_edge;
@@ -2580,11 +2823,6 @@ module casper_jpu_tb;
         $display("resets: %s with every port open, asserted just %0s a ctl_clk edge, first edge at cycle %0d", name,
                  early ? "before" : "after", first_edge);
 
-        // Use both ports at once after the reset
-        if (kind != 1) begin
-            check_ingress_opens();
-        end
-        csr_expect(DIM_ENABLE, mirror_read(DIM_ENABLE), 32'hFFFF_FFFF, 1);
         out_ready_hold_low = 0;
         drain();
     endtask
@@ -2951,12 +3189,23 @@ module casper_jpu_tb;
         csr_grace_until = 0;
         core_in_reset = 0;
         ctl_in_reset = 0;
+        core_rise_edge = -100;
+        ctl_rise_clk_edge = -100;
+        last_ctl_clk_edge = 1;
+        stream_reopen_edge = 0;
+        csr_reopen_edge = 0;
+        out_parked = 0;
+        stream_offered = 0;
         core_resets_on_ctl_edge = 0;
         core_resets_off_ctl_edge = 0;
         ports_idle_open = 0;
         out_stalled = 0;
         in_handshakes = 0;
         ld_handshakes = 0;
+        first_in_edge = -1;
+        last_in_edge = -10;
+        first_ld_edge = -1;
+        last_ld_edge = -10;
         bvalid_rise_edge = -1;
         last_b_edge = -1;
         traffic_on = 0;
@@ -2977,6 +3226,7 @@ module casper_jpu_tb;
             "mbist": run_mbist();
             "mbist_fault": run_mbist_fault();
             "mbist_fault_all": run_mbist_fault();
+            "mbist_resets": run_mbist_resets();
             "resets": run_resets();
             "registers": run_registers();
             "loads": run_loads();

@@ -101,8 +101,9 @@ top-image-final:
 # rebuilt here. The threads are pinned, so that the router gives the same
 # layout on every rebuild, and SLVT is added to the kit's Vt list for the swaps.
 # The Vt swaps read the functional mode only, so every sign-off mode is then
-# timed at both corners, the endpoints under the hold target get delay buffers
-# and an incremental route, and every mode is timed again on the extraction.
+# timed at both corners, the endpoints under the hold floor get delay buffers
+# up to the hold target and an incremental route, and every mode is timed
+# again on the extraction.
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 30
@@ -145,7 +146,7 @@ top-eco:
 	mkdir -p $(TOP_ECO_OBJECTS)
 	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef)
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
+		TOP_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
 		ECO_SPEF=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef) \
 		ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_before_$(mode)_$(corner).tsv))" \
 		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run

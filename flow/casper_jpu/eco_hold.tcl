@@ -5,6 +5,7 @@ source $::env(TOP_FLOW)/eco_procs.tcl
 set ::start_time [clock seconds]
 set odb $::env(RESULTS_DIR)/6_1_fill.odb
 set spef $::env(ECO_SPEF)
+set hold_floor [expr {double($::env(TOP_ECO_HOLD_FLOOR))}]
 set hold_target [expr {double($::env(TOP_ECO_HOLD_TARGET))}]
 set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
 set buffer_master BUFx2_ASAP7_75t_R
@@ -52,17 +53,19 @@ if {[dict size $worst_hold] != 8} {
     error "eco: the tables give [dict size $worst_hold] mode and corner pairs, not 8"
 }
 
-# Pick the endpoints under the hold target
+# Pick the endpoints under the hold floor in some mode
 # Flat timing reads hold a few picoseconds worse than the top alone near a
-# slice, so every mode is held to TOP_ECO_HOLD_TARGET rather than to zero.
+# slice, so each of them is mended to TOP_ECO_HOLD_TARGET rather than to the
+# floor. Endpoints above the floor are left as they are, because every new
+# cell on the routed top costs a detailed route over the whole die.
 set candidates {}
 dict for {endpoint slack} $hold {
-    if {$slack < $hold_target} {
+    if {$slack < $hold_floor} {
         lappend candidates [list $endpoint $slack]
     }
 }
 set candidates [lsort -real -index 1 $candidates]
-puts [format "eco: %d endpoints under %.1f ps of hold in some mode" [llength $candidates] $hold_target]
+puts [format "eco: %d endpoints under %.1f ps of hold in some mode" [llength $candidates] $hold_floor]
 foreach entry $candidates {
     lassign $entry endpoint slack
     set room [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 300.0}]
@@ -202,6 +205,8 @@ foreach inst $::new_insts {
 progress "legalized [llength $::new_insts] new cells"
 
 # Route the changed nets again
+# The global route of the session gives every net a guide, so the detailed
+# router works over the whole die and takes about as long as the first route.
 set reroute [lsort -unique $::touched_nets]
 foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -212,7 +217,7 @@ puts "eco: rerouting [llength $reroute] nets: [join [lmap net $reroute {$net get
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set eco_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
-detailed_route -output_drc $eco_drc -droute_end_iter 7 -verbose 1
+detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }

@@ -205,8 +205,11 @@ foreach inst $::new_insts {
 progress "legalized [llength $::new_insts] new cells"
 
 # Route the changed nets again
-# The global route of the session gives every net a guide, so the detailed
-# router works over the whole die and takes about as long as the first route.
+# The detailed router passes over the whole die even for a few nets, and on
+# the routed top its own check reads about 570 markers in wires that the
+# ECO leaves alone (release 1.0, which sign-off DRC passes) and that no later
+# iteration moves. One iteration routes the changed nets, and the ECO stops
+# on any marker that names one of them.
 set reroute [lsort -unique $::touched_nets]
 foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -217,15 +220,25 @@ puts "eco: rerouting [llength $reroute] nets: [join [lmap net $reroute {$net get
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set eco_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
-detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $eco_drc -droute_end_iter 1 -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
 lassign [marker_nets $eco_drc] markers marker_net_names
-puts "eco: $markers router markers after the reroute"
 summarize_markers $eco_drc
-if {$markers} {
-    error "eco: the reroute leaves $markers router markers"
+set changed_names [lmap net $reroute {$net getName}]
+set hits [lmap name $marker_net_names {expr {$name in $changed_names ? $name : [continue]}}]
+set stream [open $eco_drc]
+set report [read $stream]
+close $stream
+foreach inst $::new_insts {
+    if {[string first "inst:[$inst getName] " "$report "] >= 0 || [string first "inst:[$inst getName]\n" $report] >= 0} {
+        lappend hits [$inst getName]
+    }
+}
+puts "eco: $markers router markers after the reroute, [llength $hits] of them on changed nets or new cells"
+if {[llength $hits]} {
+    error "eco: the reroute leaves markers on [join [lsort -unique $hits] {, }]"
 }
 progress "routed"
 

@@ -868,6 +868,76 @@ register trees hang on one root buffer next to the ``clk`` port, so that
 the port net and root are common to every path, and the inner slices' pins
 are padded only up to the latest outer one.
 
+Mirrored slice clock trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow builds one of two slice trunks, chosen by ``TOP_TRUNK`` in
+flow/casper_jpu/config.mk. The default, ``spine``, is the trunk that the
+release builds. It runs a spine from the center outward with one
+BUFx12 stage in front of each slice and a tap per slice, and the inner
+slices get delay stages ahead of their taps, so that all eight see the same
+count. You select the mirrored trunk with ``TOP_TRUNK=mirror`` on the make
+command line (for example ``make top-grt TOP_TRUNK=mirror``). Give every
+later target on that build the same setting, because the ECO's routing and
+``make top-clocks`` read it too.
+
+Each half of the mirrored trunk is the mirror image of the other about the
+center band. A slice's clock pin stands on its center-facing edge, so the
+four pins of a half lie on four levels one slice pitch apart (116.24 um):
+the band for the inner slice and the three channels beyond it. Every slice
+pin is reached through the same cells and nearly the same wire: the root,
+three BUFx12 stages that each carry the wire delay of one pitch on M7, and a
+BUFx12 tap that drives about 40 um across its channel to the pin. Where a
+path must end on the level where a stage started, that stage runs across the
+band or its channel on M4 for 0.69 of a pitch (80.2 um), since M4 has 2.1
+times the resistance and capacitance product of M7 a micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Slices
+     - Stages after the root
+   * - 3
+     - 0 and 7
+     - spine 0 up, spine 1 up, spine 2 up, tap from the east
+   * - 2
+     - 1 and 6
+     - spine 0 up, spine 1 up, across the channel, tap from the west
+   * - 1
+     - 2 and 5
+     - spine 0 up, up, down, tap from the east
+   * - 0
+     - 3 and 4
+     - spine 0 up, down, across the band, tap from the west
+
+Every trunk cell stands in the band or a channel and is held there once
+legalized. Each vertical run has a column of its own, in the middle of a gap
+between the M7 power straps (5.4 um apart), so that no two runs share a
+column and none starts under a strap. Because every path carries the same
+share of cell and wire delay, a balance made at SS holds at FF, where cells
+speed up and wires do not, and delay cells are added only for what routing
+leaves, ahead of the taps. Clock nets route on M4 to M7. The trunk nets
+carry a spacing-only rule of twice the default on M4, M6 and M7, so that no
+signal runs on the track next to them. The control and test nets of the
+south edge cross slices 4 to 7 on M7, and on the next track such a net added
+13.5 fF to a 14 fF spine net of release 1.0.
+
+The mirrored trunk met the 20 ps bound at global route, with the slice pins
+spread 12.5 ps at SS and 13.6 ps at FF (runs/casper_jpu/trunk_1.rst). It has
+not been routed in detail, extracted or signed off. These items are open:
+
+- the coupling after detailed routing, and whether the router can meet the
+  spacing rule,
+- the register trees' leaf nets, which route on M4 and above with this
+  trunk and were checked only at global route,
+- the north and south routes, which are not yet mirror images,
+- setup at the enable of the reorder buffer's result clock gate (-25.9 ps
+  at global route),
+- the ECO's Vt trim of the tap drivers and delay buffers, which was not
+  rerun.
+
 The router's issue decision and the retire-and-compact step are the two
 hardest single-cycle paths in the top. The collar mux adds a gate to the
 macro address and enable paths, and the test bypass adds one to the read

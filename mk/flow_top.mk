@@ -74,6 +74,13 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
+# Run the tree step and global routing alone, on the placement in the build
+# The do- targets skip make's date checks, so a placement copied from another
+# build is taken as it is, even where the checkout's sources are newer.
+.PHONY: top-grt
+top-grt:
+	$(TOP_ORFS) do-cts do-5_1_grt
+
 # Report the top's clock arrivals, one corner a session, and fail on a missed bound
 # The bounds are derived in doc/plan.rst (Budgets). SLVT is read too, since the
 # ECO's clock trim swaps tap drivers and delay buffers to it.
@@ -89,6 +96,18 @@ top-clocks:
 			RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$$corner run \
 			| grep -E "^(clock report|slow|fast)" || failed=1; \
 	done; exit $${failed:-0}
+
+# Report the slice clock trunk's wires per layer, vias, detours and neighbours
+# A routed stage is read from its wires and its SPEF, a globally routed one
+# from its guides. TOP_TRUNK_ODB and TOP_TRUNK_SPEF name another database.
+TOP_TRUNK_STAGE ?= 5_1_grt
+TOP_TRUNK_ODB ?= $(TOP_RESULTS)/$(TOP_TRUNK_STAGE).odb
+TOP_TRUNK_SPEF ?= $(TOP_RESULTS)/$(TOP_TRUNK_STAGE).spef
+.PHONY: top-trunk
+top-trunk:
+	set -o pipefail; TRUNK_ODB=$(abspath $(TOP_TRUNK_ODB)) TRUNK_SPEF=$(abspath $(TOP_TRUNK_SPEF)) \
+		openroad -exit -no_init -threads $(TOP_THREADS) flow/casper_jpu/trunk_report.tcl \
+		| grep -E "^(trunk|net|clk)"
 
 # Draw the signed-off top without its power grid, whole and around the center band
 top-image-final:

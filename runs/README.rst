@@ -271,3 +271,33 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0
      - 0 router markers, 0 beyond stock rules
      - 3,825 um2 (top)
+   * - casper_jpu
+     - mirrored trunk, runs across a whole pitch, routed on M2 (``trunk_1``, first
+       trial, from release 1.0's placement)
+     - global route, spread 13.7 ps SS and 27.1 ps FF
+     - -42.48 ps
+     -
+     - +9.77 ps
+     - 0
+     -
+     -
+   * - casper_jpu
+     - mirrored trunk, runs across 0.69 of a pitch on M4, clocks on M4 to
+       M7 (``trunk_1``, second trial)
+     - global route, spread 13.8 ps SS and 16.5 ps FF
+     - -28.38 ps
+     -
+     - +10.00 ps
+     - 0
+     -
+     -
+   * - casper_jpu
+     - mirrored trunk, vertical stages between the M7 straps (``trunk_1``,
+       third trial)
+     - global route, spread 12.5 ps SS and 13.6 ps FF
+     - -25.93 ps
+     -
+     - +10.00 ps
+     - 0
+     -
+     -

@@ -269,10 +269,17 @@ proc trim_slice_pins {slice_drivers} {
 # is clocked that much after the slice's pin. The trunk and the register
 # trees share the root buffer, so a late slice side is mended by taking a
 # delay buffer off the register side, and only then by delaying both spines.
-proc balance_top_registers {core_pins slice_latency master} {
+# The mirrored trunk's tree step passes the slice pins' mean as read with
+# clock wires on M7, since the M5 estimate of the register trees put that
+# trunk's pins 77 ps late and the registers with them. Without it the mean is
+# read again every round.
+proc balance_top_registers {core_pins slice_latency master {slice_mean ""}} {
+  set slice_given [expr {$slice_mean ne ""}]
   for {set round 0} {$round < 40} {incr round} {
     balance_estimate
-    set slice_mean [mean_arrival [get_pins u_slice*/clk]]
+    if {!$slice_given} {
+      set slice_mean [mean_arrival [get_pins u_slice*/clk]]
+    }
     set core_mean [mean_arrival $core_pins]
     set shortfall [expr {$slice_mean + $slice_latency - $core_mean}]
     puts [format "clock balance: slice pins %.1f ps, top registers %.1f ps, short by %.1f ps" \

@@ -9,9 +9,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(RESULTS_DIR)/$stage.spef
+set mirror_trunk [expr {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"}]
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ($stage.spef)"
+} elseif {$mirror_trunk && [grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   # Estimate clock wires on M5, as the tree builder did
   set_wire_rc -clock -layer M5
@@ -70,6 +74,17 @@ if {[llength $core] == 0 || [llength $control] == 0 || [llength $slices] != 8} {
 }
 lassign [arrival_range $core] core_min core_mean core_max
 lassign [arrival_range $control] control_min control_mean control_max
+
+# Read the mirrored trunk's slice pins with clock wires on M7 on a placement estimate
+# That trunk runs on M4 and M7, and the M5 estimate of the register trees
+# gives its vertical stages half again their resistance. The tree step
+# balanced the slice pins on the same M7 estimate.
+set slice_layer_m7 [expr {$mirror_trunk && [string match "placement estimate*" $parasitics]}]
+if {$slice_layer_m7} {
+  set_wire_rc -clock -layer M7
+  estimate_parasitics -placement
+  puts "clock report: slice pins read with clock wires on M7"
+}
 lassign [arrival_range $slices] slice_min slice_mean slice_max
 lassign [slice_tree_path $corner] inside_min inside_max
 puts [format "%s: clk registers      %4d  insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
@@ -85,6 +100,10 @@ puts [format "%s: top registers after slice pins by %.1f ps (mean), slice regist
 puts [format "%s: ctl_clk registers after clk registers by %.1f ps (means)" $corner [expr {$control_mean - $core_mean}]]
 foreach pin $slices {
   puts [format "%s: %s insertion %6.1f ps" $corner [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+if {$slice_layer_m7} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 }
 
 # Find the registers where clk and ctl_clk meet

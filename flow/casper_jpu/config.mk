@@ -85,9 +85,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 
+# Slice clock trunk
+# spine is the release trunk, and mirror is the trunk of runs/casper_jpu/trunk_1.rst.
+export TOP_TRUNK ?= spine
+ifeq ($(filter spine mirror,$(TOP_TRUNK)),)
+$(error TOP_TRUNK must be spine or mirror, not "$(TOP_TRUNK)")
+endif
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/post_global_route.tcl
+# Repair the mirrored trunk after the clock balance of the global-route hook,
+# not before it. The stock repair timed its routed trunk against registers
+# balanced on placement estimates, with the slice pins late, and kept
+# inserting hold buffers at the slices' request inputs (1,381 in its first
+# trial).
+ifeq ($(TOP_TRUNK),mirror)
+export SKIP_INCREMENTAL_REPAIR = 1
+endif
 export PRE_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/pre_detail_route.tcl
 # Stop detailed routing after twelve iterations. The first full run fell from
 # 15,360 markers to 70 by the eighth, then spent 14 minutes on each further

@@ -82,66 +82,72 @@ $register_root disconnect
 $register_root connect $root_net
 set first_pin_x [lindex [lindex [dict get $halves north] 0] 1]
 
-# Run a spine from the center outward, one stage in front of each slice, and
-# tap each slice through its own driver. The inner slices get the stages that
-# the outer ones spend on the spine, so that all eight see the same count.
-set slice_drivers {}
-foreach half {north south} {
-  set slices [dict get $halves $half]
-  if {$half eq "north"} {
-    set slices [lsort -real -index 2 $slices]
-  } else {
-    set slices [lsort -real -decreasing -index 2 $slices]
+# Build the slice trunk, mirrored on request
+set mirror_trunk [expr {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"}]
+if {$mirror_trunk} {
+  source $::env(TOP_FLOW)/trunk_mirror.tcl
+} else {
+  # Run a spine from the center outward, one stage in front of each slice, and
+  # tap each slice through its own driver. The inner slices get the stages that
+  # the outer ones spend on the spine, so that all eight see the same count.
+  set slice_drivers {}
+  foreach half {north south} {
+    set slices [dict get $halves $half]
+    if {$half eq "north"} {
+      set slices [lsort -real -index 2 $slices]
+    } else {
+      set slices [lsort -real -decreasing -index 2 $slices]
+    }
+    if {[llength $slices] != 4} {
+      error "cts: expected four slices on the $half side"
+    }
+    set feed $root_net
+    set stage 0
+    foreach slice $slices {
+      lassign $slice inst pin_x pin_y offset
+      set spine [trunk_buffer $trunk_master clktrunk_${half}_$stage [expr {$pin_x + 2.0}] [expr {$pin_y + $offset}]]
+      [$spine findITerm A] connect $feed
+      set feed [trunk_net clktrunk_${half}_${stage}_net $spine]
+      set driver [trunk_buffer $trunk_master clktap_[$inst getName] [expr {$pin_x - 2.0}] [expr {$pin_y + $offset}]]
+      [$driver findITerm A] connect $feed
+      set tap_net [trunk_net clktap_[$inst getName]_net $driver]
+      [$inst findITerm clk] connect $tap_net
+      dict set slice_drivers [$inst getName] [list $driver [expr {3 - $stage}]]
+      incr stage
+    }
   }
-  if {[llength $slices] != 4} {
-    error "cts: expected four slices on the $half side"
-  }
-  set feed $root_net
-  set stage 0
-  foreach slice $slices {
-    lassign $slice inst pin_x pin_y offset
-    set spine [trunk_buffer $trunk_master clktrunk_${half}_$stage [expr {$pin_x + 2.0}] [expr {$pin_y + $offset}]]
-    [$spine findITerm A] connect $feed
-    set feed [trunk_net clktrunk_${half}_${stage}_net $spine]
-    set driver [trunk_buffer $trunk_master clktap_[$inst getName] [expr {$pin_x - 2.0}] [expr {$pin_y + $offset}]]
-    [$driver findITerm A] connect $feed
-    set tap_net [trunk_net clktap_[$inst getName]_net $driver]
-    [$inst findITerm clk] connect $tap_net
-    dict set slice_drivers [$inst getName] [list $driver [expr {3 - $stage}]]
-    incr stage
-  }
-}
 
-# Legalize the trunk, then add the inner slices' extra stages
-detailed_placement
-estimate_parasitics -placement
-dict for {slice entry} $slice_drivers {
-  lassign $entry driver extra
-  for {set stage 0} {$stage < $extra} {incr stage} {
-    delay_ahead [$driver getName]/A $trunk_master
-  }
-}
-
-# Balance the trunk, the top's registers and ctl_clk, then legalize and balance again
-# The second pass mends what legalization moved, since the delay buffers stand
-# in crowded channels. The slice pins are compared with clock wires on M7,
-# where the global router puts the spine: with the M5 estimate of the
-# register trees, the first route's inner slices were padded for spine delay
-# that M7 does not have, and reached their pins up to 80 ps after the outer ones.
-set slice_tap_drivers {}
-dict for {slice entry} $slice_drivers {
-  dict set slice_tap_drivers $slice [[lindex $entry 0] getName]
-}
-lassign [crossing_registers] core_crossing control_crossing
-set core_pins [register_pins clk]
-foreach pass {first second} {
-  set_wire_rc -clock -layer M7
-  set ::balance_estimate {estimate_parasitics -placement}
-  balance_slice_pins $slice_tap_drivers $delay_master
-  set_wire_rc -clock -layer M5
-  balance_top_registers $core_pins $slice_latency $delay_master
-  balance_control_clock $core_crossing $control_crossing $delay_master
+  # Legalize the trunk, then add the inner slices' extra stages
   detailed_placement
+  estimate_parasitics -placement
+  dict for {slice entry} $slice_drivers {
+    lassign $entry driver extra
+    for {set stage 0} {$stage < $extra} {incr stage} {
+      delay_ahead [$driver getName]/A $trunk_master
+    }
+  }
+
+  # Balance the trunk, the top's registers and ctl_clk, then legalize and balance again
+  # The second pass mends what legalization moved, since the delay buffers stand
+  # in crowded channels. The slice pins are compared with clock wires on M7,
+  # where the global router puts the spine: with the M5 estimate of the
+  # register trees, the first route's inner slices were padded for spine delay
+  # that M7 does not have, and reached their pins up to 80 ps after the outer ones.
+  set slice_tap_drivers {}
+  dict for {slice entry} $slice_drivers {
+    dict set slice_tap_drivers $slice [[lindex $entry 0] getName]
+  }
+  lassign [crossing_registers] core_crossing control_crossing
+  set core_pins [register_pins clk]
+  foreach pass {first second} {
+    set_wire_rc -clock -layer M7
+    set ::balance_estimate {estimate_parasitics -placement}
+    balance_slice_pins $slice_tap_drivers $delay_master
+    set_wire_rc -clock -layer M5
+    balance_top_registers $core_pins $slice_latency $delay_master
+    balance_control_clock $core_crossing $control_crossing $delay_master
+    detailed_placement
+  }
 }
 
 # Read the constraints again with the tree built
@@ -149,6 +155,15 @@ foreach pass {first second} {
 # the built tree gives, so the SDC is sourced again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Repair the mirrored trunk with clock wires on M7
+# Every slice path of that trunk carries three pitches of trunk wire, which the
+# M5 estimate put 77 ps late. Repair then chased slice paths that global
+# routing does not have, and left -65.7 ps of setup after 4,156 hold buffers,
+# against -13.2 ps after 2,822 on M7.
+if {$mirror_trunk} {
+  set_wire_rc -clock -layer M7
+}
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast

@@ -25,6 +25,16 @@ if {[dict size $slice_tap_drivers] != 8} {
   error "clock balance: expected eight slices"
 }
 
+# Repair slew and capacitance on the mirrored trunk
+# That build skips the stock repair at global route (SKIP_INCREMENTAL_REPAIR),
+# so the design is repaired here and timed only after the balance below.
+if {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"} {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Add buffers only
 # A buffer removed or resized between incremental global routes left the
 # estimator inconsistent (EST-0104) at the next estimate, so overshoots and

@@ -240,11 +240,13 @@ puts "eco: $markers router markers after the reroute, [llength $hits] of them on
 if {[llength $hits]} {
     error "eco: the reroute leaves markers on [join [lsort -unique $hits] {, }]"
 }
+write_db [file join $::env(OBJECTS_DIR) 6_0_eco_hold_routed.odb]
 progress "routed"
 
 # Fill the rows and join the supplies
-# The fillers stay in the base's own Vt, so that the SLVT share counts only logic.
-filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) *_SL]
+# The swaps put SLVT cells in the rows, and the placer wants a filler of
+# every implant, so the whole filler list is given.
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_hold_antennas.rpt

@@ -19,16 +19,16 @@ casper_jpu,bench_far_latency_cycles,15
 casper_jpu,bench_hot_rows_per_cycle,1
 casper_jpu,bench_mbist_cycles,2594
 casper_jpu,bench_spread_rows_per_cycle,2
-casper_jpu,cell_area_um2,3825.4
+casper_jpu,cell_area_um2,3825.62
 casper_jpu,core_area_um2,156564
 casper_jpu,die_area_um2,156726
 casper_jpu,excepted_endpoints,3190
 casper_jpu,exceptions,7
-casper_jpu,hold_slack_ns,-0.011565
+casper_jpu,hold_slack_ns,0.004629
 casper_jpu,max_delays_ns,6
 casper_jpu,period_ns,1
 casper_jpu,power_mw,340.76
-casper_jpu,setup_slack_ns,0.030474
+casper_jpu,setup_slack_ns,0.030476
 casper_jpu,synth_cells,20564
 casper_jpu,timed_endpoints,52054
-casper_jpu,wire_length_um,299028
+casper_jpu,wire_length_um,299030

@@ -127,7 +127,8 @@ signed off.
 | `make slice-check-final`, `make top-check-final` | the floorplan, utilization, SLVT and scan targets on a routed database |
 | `make top-abstract top-place top-check` | the slice views, the top through placement, and its floorplan check |
 | `make top-cts top-route top-final`, `make top-clocks` | the top's clock trees, routing and GDS, and its clock arrival report |
-| `make top-eco` | the scripted ECO on the routed top (variant `eco`), Vt swaps only unless `TOP_ECO_REROUTE=1` |
+| `make top-eco` | the scripted ECO on the routed top (variant `eco`): Vt swaps, then every mode timed at both corners, hold buffers with an incremental route where a mode misses the floor, and every mode timed again (`runs/casper_jpu/eco_2.rst`); `make top-eco-table-faults` shows its mode table failing |
+| `make top-grt`, `make top-trunk` | the top's tree step and global route alone on the placement in the build (add `TOP_TRUNK=mirror` for the mirrored trunk), and the slice clock trunk's wiring report |
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, the slice's port budgets, the scan chain map of each level and a MANIFEST |

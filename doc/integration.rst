@@ -8,12 +8,13 @@ its west edge and the aggregation units on its east edge, and the chip has 16
 of them.
 
 The figures on this page come from release 1.0 (``make signoff`` on
-``3b84c2e``, ``runs/release_1.rst``). Unless a table names another run, a
-figure comes from the top's whole sign-off run in that build. The slice
-figures come from the slice's sign-off run in the same build, which repeated
-the figures of its signed-off ECO (``eco_1``). The slice is signed off. The
-top is not, because one scan input misses hold in ``shift`` and ``capture``
-at FF (section Port budgets). The macros have a typical view only, so every
+``3b84c2e``, ``runs/release_1.rst``) unless they name release 1.1
+(``runs/release_1_1.rst``). Release 1.1 has the same detailed route and adds
+three hold buffers at one scan input, so its pins, clocks, power and IR drop
+are those of release 1.0. Unless a table names another run, a figure comes
+from the top's whole sign-off run in that build. The slice figures come from
+the slice's sign-off run in the same build, which repeated the figures of its
+signed-off ECO (``eco_1``). The macros have a typical view only, so every
 figure that includes them is marked as an estimate.
 
 
@@ -249,14 +250,12 @@ each path from a reset port to its synchronizer is held to 1 ns, or 5 ns in
 the test modes, in which the tester drives the resets through the
 synchronizer bypass and must hold them steady around every strobe.
 
-In release 1.0 one scan input misses hold. In ``shift`` and ``capture`` at
-FF the path from ``scan_in[18]`` to the scan input of ``slice_reset_n[6]``,
-the first flop of chain 18, has a slack of -11.6 ps in sign-off and
--17.9 ps in flat timing. The flop stands by slice 6, and its clock arrives
-late (section Clocks). Every other endpoint meets hold in every mode, and
-setup in ``shift`` and ``capture`` keeps 3.87 ns at SS. Until the block is
-fixed, ``scan_in[18]`` meets hold at FF only with a minimum input delay of
-at least 17.9 ps instead of 0.
+In release 1.0 one scan input missed hold, the path from ``scan_in[18]`` to
+the scan input of ``slice_reset_n[6]`` in ``shift`` and ``capture`` at FF
+(-11.6 ps in sign-off, -17.9 ps in flat timing). Release 1.1 puts three hold
+buffers on it, and every endpoint meets hold in every mode, with +4.63 ps at
+FF in the top's sign-off and +2.2 ps in flat timing. Setup in ``shift`` and
+``capture`` keeps 3.87 ns at SS.
 
 
 Power and bumps
@@ -496,12 +495,11 @@ only when the top's SPEF is read first, and a second read of a slice's SPEF
 would count its parasitics twice. The script reads each file once, the top
 first.
 
-On the layouts of release 1.0 flat timing fails. In ``shift`` and
-``capture`` at FF one endpoint misses hold by 17.9 ps, the path from
-``scan_in[18]`` to ``slice_reset_n[6]`` that sign-off finds at -11.6 ps
-(section Port budgets). Every other slack is positive, and ``func`` and
-``mbist`` pass at both corners. Slack is in ps, and every figure is an
-estimate, since paths through a macro rest on its typical view.
+On the layouts of release 1.1 flat timing passes in every mode at both
+corners. Release 1.0 missed hold by 17.9 ps in ``shift`` and ``capture`` at
+FF, at the scan input that release 1.1 buffers (section Port budgets). Slack
+is in ps, and every figure is an estimate, since paths through a macro rest
+on its typical view.
 
 =======  ======  =======  ======  ===============  ==============  =========  =============
 mode     corner  setup    hold    crossing setup   crossing hold   slice_top  slice_partner
@@ -511,9 +509,9 @@ func     FF      +292.8   +2.2    +421.0           +12.6           +23.5      +2
 mbist    SS      +6.6     +10.6   +6.6             +33.4           -32.6      +14.5
 mbist    FF      +292.8   +2.2    +421.0           +12.6           +23.5      +23.3
 shift    SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
-shift    FF      +4267.6  -17.9   +4267.6          +12.5           +23.5      +23.3
+shift    FF      +4267.6  +2.2    +4267.6          +12.5           +23.5      +23.3
 capture  SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
-capture  FF      +4267.6  -17.9   +4267.6          +12.5           +23.5      +23.3
+capture  FF      +4267.6  +2.2    +4267.6          +12.5           +23.5      +23.3
 =======  ======  =======  ======  ===============  ==============  =========  =============
 
 Before the top is routed, ``make flat-dev`` times a top database

@@ -272,6 +272,28 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0 router markers, 0 beyond stock rules
      - 3,825 um2 (top)
    * - casper_jpu
+     - ECO in every mode with three hold buffers and an incremental route,
+       in the release 1.1 build on release 1.0's route (``eco_2``)
+     - GDS, every mode timed at SS and FF before and after
+     - +30.48 ps
+     - 0
+     - +4.63 ps in every mode (was -11.57 ps in shift and capture)
+     - 0
+     - 567 router markers, none on the changed nets
+     - 3,825.6 um2
+   * - both levels
+     - release 1.1, ``make signoff`` from an empty build, continued by hand
+       from ``top-eco`` on, and ``signoff run --release`` at both levels on
+       ``6eac8ca`` (``release_1_1``)
+     - GDS and sign-off of both levels, SIGNOFF RUN FAIL only on the
+       ``--record`` step's two stale pending rows; slice PASS, top PASS
+     - +12.97 ps slice, +30.48 ps top
+     - 0
+     - +3.55 ps slice, +4.63 ps top in every mode
+     - 0
+     - sign-off DRC clean
+     - 3,825.6 um2 (top)
+   * - casper_jpu
      - mirrored trunk, runs across a whole pitch, routed on M2 (``trunk_1``, first
        trial, from release 1.0's placement)
      - global route, spread 13.7 ps SS and 27.1 ps FF

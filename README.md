@@ -14,55 +14,56 @@ The picture shows the routed top of release 1.0 (161.62 x 969.72 um) with
 its power grid hidden: four slices north and four mirrored slices south of
 the center band, the 5 um channels between them, the clock nets in red and
 the pins by edge (ingress west, egress east, control and test south).
+Release 1.1 has the same route with three hold buffers more.
 `runs/casper_jpu/final_center.png` shows the center band and
 `runs/bank_slice/final.png` the slice (159.62 x 111.24 um).
 
 ## Status
 
-Release 1.0 is commit `3b84c2e`. `make signoff` rebuilt both levels from a
-clean checkout with an empty build folder, and `signoff run --release` ran at
-both levels (`runs/release_1.rst`). The release is not fully signed off:
+Release 1.1 is commit `6eac8ca`. `make signoff` rebuilt both levels from an
+empty build folder and an empty home folder, and `signoff run --release` ran
+at both levels (`runs/release_1_1.rst`, which also states how the clone was
+moved forward during the run and how the steps from the top's ECO on were
+run by hand after a fix to the ECO script):
 
 - `bank_slice` ends its release run in SIGNOFF PASS.
-- `casper_jpu` ends its release run in SIGNOFF FAIL on one endpoint. In
-  `shift` and `capture` at FF, `scan_in[18]` misses hold at
-  `slice_reset_n[6]` by 11.6 ps (flat timing 17.9 ps), because that flop's
-  clock arrives 135 ps after the port budget's reference and its input path
-  is already all RVT. No Vt swap clears it without breaking hold elsewhere,
-  so it needs a hold buffer and a reroute. Every other check passes,
-  including setup +30.5 ps at SS and hold +4.6 ps at FF in `func` and
-  `mbist`, DRC, LVS and IR drop. The run also failed its `record` check,
-  because the RTL change added eight excepted endpoints, and the figures
-  were then recorded.
-- The slice clock pins spread 30.2 ps at SS and 43.2 ps at FF against the
-  20 ps bound of doc/plan.rst (Budgets). Three attempts missed it (the
-  balance at the tree step, the ECO's Vt trim, and a trunk at double width
-  and spacing, which the router could not finish). The south spine's wire
-  capacitance, which the estimates do not see, is the cause.
+- `casper_jpu` ends its release run in SIGNOFF PASS. The scan input that
+  missed hold in release 1.0 (`scan_in[18]` to `slice_reset_n[6]`, -11.6 ps
+  in `shift` and `capture` at FF) now has three hold buffers from the top's
+  ECO, which times every sign-off mode at both corners
+  (`runs/casper_jpu/eco_2.rst`). Hold at FF is +4.63 ps in every mode and
+  setup at SS +30.48 ps.
+- Flat timing of both levels passes in every mode (+6.6 ps setup, +2.2 ps
+  hold), the IR split holds (at most 2.28% of 3%), the scan shift passes
+  through all 24 chains against the chain map, and the own target checks
+  pass.
+- Open: the slice clock pins spread 30.2 ps at SS and 43.2 ps at FF against
+  the 20 ps bound of doc/plan.rst (Budgets), listed in `signoff/pending`.
+  Two south spine nets run beside one signal each on the next M7 track
+  (13.5 and 13.7 fF of coupling), and the inner slices are padded with cell
+  delay, which scales differently from SS to FF than the outer slices'
+  wire. The fourth attempt, a mirrored trunk selected by `TOP_TRUNK=mirror`
+  (`runs/casper_jpu/trunk_1.rst`), spreads 12.5 ps at SS and 13.6 ps at FF
+  at global route, but it has not been routed in detail, extracted or
+  signed off, so the release builds the spine trunk.
 
-Each open item stands in `signoff/pending` with its figure and cause. Flat
-timing passes in `func` and `mbist` (+6.6 ps setup, +2.2 ps hold), the IR
-split holds (at most 2.28% of 3%), the scan shift passes through all 24
-chains against the chain map, and the own target checks pass.
-
-Closed in this release: the AXI4-Lite readies no longer accept a transfer
-while the core is in reset. The core's reset now follows the synchronizer by
-two more `clk` flops, so the readies, which are `ctl_clk` flops, fall first
-at either `ctl_clk` phase (`092a549`, a post-freeze RTL change with the row
-`axi_ready_reset_window` as its reason). The `resets` run checks every port
-at the exact edge of the interface specification, and `make sim-faults`
-shows it failing on the old reset.
+Also closed in this release: the bench run `mbist_resets` applies `rst_n`
+over a failing result, and `ctl_rst_n` alone, `rst_n` alone and both during
+a BIST run, each followed by a new run from the first cycle allowed; the
+`resets` run fails a port that reopens early as well as late; the router
+mutant of bank 29 is killed, and the two other top survivors are shown
+unobservable at the ports (doc/verification.rst). `make sim-faults` shows
+each of these checks failing on an RTL copy.
 
 The RTL is frozen at commit `8011d59`. Since then an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message: the gate of the stream readies by the synchronized reset
-(`38611a6`) and the delayed core reset (`092a549`).
+(`38611a6`) and the delayed core reset (`092a549`). Release 1.1 changes no
+RTL.
 
-Figures come from release 1.0 unless the table says otherwise. The later
-commits change only documents, pictures, run records, the recorded figures
-(`runs/signoff.csv`) and `signoff/pending`.
-Every figure through the macros, and power and IR drop, rest on the
-typical-only SRAM view, so they are estimates.
+Figures come from release 1.1 unless the table says otherwise. Every figure
+through the macros, and power and IR drop, rest on the typical-only SRAM
+view, so they are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -72,23 +73,23 @@ typical-only SRAM view, so they are estimates.
 | MBIST, all 64 macros | 3,000 cycles | 2,594 | bench `mbist`, RTL; gate-level run of the slice in its sign-off `gatesim` |
 | slice setup, SS, extracted | 1.0 ns clock, slack >= 0 | +12.97 ps | slice release run |
 | slice hold, FF, extracted | slack >= 0 | +3.55 ps | slice release run |
-| top setup, SS, extracted | slack >= 0 | +30.47 ps (ECO; -20.1 ps on the route) | top release run |
-| top hold, FF, extracted | slack >= 0 | +4.63 ps in func and mbist; -11.57 ps in shift and capture at one scan input (open) | top release run |
-| flat timing, both levels | met in every mode | +6.6 ps setup, +2.2 ps hold in func and mbist; -17.9 ps hold in shift and capture (open) | `make flat-timing` in the release run |
+| top setup, SS, extracted | slack >= 0 | +30.48 ps (ECO; -20.1 ps on the route) | top release run |
+| top hold, FF, extracted | slack >= 0 | +4.63 ps in every mode (release 1.0: -11.57 ps in shift and capture) | top release run |
+| flat timing, both levels | met in every mode | +6.6 ps setup, +2.2 ps hold in every mode | `make flat-timing` in the release run |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check-final` |
 | outline goals | 17,800 and 157,000 um2 | 17,756.1 and 156,726 um2 | both release runs |
 | channels between slices | at most 12 um | 5 um | `make top-check` |
-| SLVT share | at most 25% of cells | 6.1% (routed slice), 0.12% (top, 32 of 26,357) | `make slice-check-final`, `make top-check-final` |
+| SLVT share | at most 25% of cells | 6.1% (routed slice), 0.12% (top, 32 of 26,360) | `make slice-check-final`, `make top-check-final` |
 | scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top chains 614 at most, `ctl_clk` chain 146 | chain map of `make views`, `make dft-scan-top` |
 | top clock | slice pins within 20 ps, ctl_clk within 25 ps at the crossing registers, port registers within 50 ps | slice pins 30.2 ps SS and 43.2 ps FF (open), ctl_clk 3.7 ps SS and 4.2 ps FF, port registers 31.8 ps SS and 34.1 ps FF | `make top-clocks` in the release run |
 | slice IR drop, func and mbist | 1.0% | 0.436% and 0.458% (estimate) | slice release run, `make ir-mbist-slice` |
 | top IR drop and the 3% split | 2.0%, 3% per rail | 1.617% VDD, 1.828% VSS in func, 1.666% and 1.883% in mbist; with the slice at most 2.283% (estimate) | top release run, `make ir-mbist-top ir-split` |
 | power, workload | none stated | 340.8 mW top, 41.5 mW each slice (estimate) | both release runs |
 | slice cells | 22,000 planned | 22,782 placed, taps aside | `runs/bank_slice/place_1.rst` |
-| top cells | 17,000 planned | 20,564 synthesized, 26,357 after repair and the ECO | top release run |
+| top cells | 26,400 planned (doc/plan.rst, Top size) | 20,564 synthesized, 26,360 after repair and the ECO | top release run |
 | coverage | 90% lines and branches | 100% / 99.7% top (299 of 300, the `RANGE_ERRORS` saturation reached only by a white-box run), 100% slice | both release runs |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 top; 28 of 30, 20 of 20 slice | both release runs |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 top; 28 of 30, 20 of 20 slice | both release runs |
 
 ## Tools
 

@@ -344,6 +344,7 @@ module casper_jpu (
     wire [55:0]  write_tag;
     wire [7:0]   write_pass;
     wire [127:0] write_code;
+    wire         write_any;
 
     return_merge u_return_merge (
         .clk              (clk),
@@ -362,7 +363,8 @@ module casper_jpu (
         .write_valid      (write_valid),
         .write_tag        (write_tag),
         .write_pass       (write_pass),
-        .write_code       (write_code)
+        .write_code       (write_code),
+        .write_any        (write_any)
     );
 
     // Reorder buffer
@@ -391,6 +393,7 @@ module casper_jpu (
         .write_tag        (write_tag),
         .write_pass       (write_pass),
         .write_code       (write_code),
+        .write_any        (write_any),
         .output_select    (output_select),
         .retire           (retire_head),
         .head_done        (head_done),

@@ -17,6 +17,7 @@ module reorder_buffer #(
     output reg          empty,
 
     input  wire [7:0]   write_valid,
+    input  wire         write_any,
     input  wire [55:0]  write_tag,
     input  wire [7:0]   write_pass,
     input  wire [127:0] write_code,
@@ -95,7 +96,7 @@ module reorder_buffer #(
 
     clock_gate u_result_gate (
         .clk       (clk),
-        .enable    ((|write_valid) | !rst_n),
+        .enable    (write_any | !rst_n),
         .scan_en   (scan_en),
         .gated_clk (result_clk)
     );

@@ -20,7 +20,8 @@ module return_merge (
     output wire [7:0]   write_valid,
     output wire [55:0]  write_tag,
     output wire [7:0]   write_pass,
-    output wire [127:0] write_code
+    output wire [127:0] write_code,
+    output wire         write_any
 );
 
     // Number candidates 4d+i, with i = 0 and 1 from the north lanes and 2 and 3 from the south
@@ -158,6 +159,12 @@ module return_merge (
             assign write_code[16 * (2 * dim + 1) +: 16] = second_result[15:0];
         end
     endgenerate
+
+    // Flag any write from the candidates themselves
+    // Of any two valid candidates exactly one counts as ahead, so one of them
+    // has at most one ahead and takes a port. This equals the OR of write_valid
+    // without the age compares, which keeps them off the result gate's enable.
+    assign write_any = |candidate_valid;
 
     // Promise room for two results per bus and dimension next cycle
     wire [3:0] north_ready_next;

@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(RESULTS_DIR)/$stage.spef
-set mirror_trunk [expr {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"}]
+source $::env(TOP_FLOW)/trunk_kind.tcl
+set mirror_trunk [expr {[trunk_kind] eq "mirror"}]
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ($stage.spef)"

@@ -28,7 +28,8 @@ if {[dict size $slice_tap_drivers] != 8} {
 # Repair slew and capacitance on the mirrored trunk
 # That build skips the stock repair at global route (SKIP_INCREMENTAL_REPAIR),
 # so the design is repaired here and timed only after the balance below.
-if {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"} {
+source $::env(TOP_FLOW)/trunk_kind.tcl
+if {[trunk_kind] eq "mirror"} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement

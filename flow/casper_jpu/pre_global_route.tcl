@@ -4,8 +4,9 @@
 # The global router put that trunk's runs across the band and channels on M2
 # (46 ohm a micron, 3.7 times M7), and those slices reached their pins 60 to
 # 80 ps late.
+source $::env(TOP_FLOW)/trunk_kind.tcl
 set clock_layers M2-M7
-if {[info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) eq "mirror"} {
+if {[trunk_kind] eq "mirror"} {
   set clock_layers M4-M7
 }
 

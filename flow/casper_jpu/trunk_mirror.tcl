@@ -137,19 +137,30 @@ foreach half {north south} {
     set inst [lindex [lindex $slices $level] 0]
     set driver [trunk_stage $trunk_master clktap_[$inst getName] $feed $half [lindex $levels $level] $column $row]
     set tap_net [trunk_net clktap_[$inst getName]_net $driver]
-    [$inst findITerm clk] connect $tap_net
+
+    # Drive the pin from a buffer beside it
+    # The global router holds only nets that drive no register clock pin to
+    # the clock layers, and a slice's clk pin counts as one. Without this
+    # buffer the tap's 40 um run is a leaf net and took 37 um of M2 on one
+    # slice and none on its twin.
+    set pin_buffer [trunk_stage $trunk_master clkpin_[$inst getName] $tap_net $half [lindex $levels $level] \
+      [lindex [lindex $slices $level] 1] 1]
+    set pin_net [trunk_net clkpin_[$inst getName]_net $pin_buffer]
+    [$inst findITerm clk] connect $pin_net
+    lappend trunk_cells $pin_buffer
     lappend trunk_cells $driver
   }
 }
 
-# Keep the neighbours of the trunk's M4, M6 and M7 runs one track away
+# Keep the neighbours of the trunk's runs off the next track, and off the next two on M7
 # A signal on the next track nearly doubled the capacitance of two south
 # spine nets of release 1.0 (13.5 and 13.7 fF of coupling), and a doubled
 # width could not be routed clean against default vias, so the rule widens
-# spacing only.
-create_ndr -name clk_trunk_spacing -spacing {M4 0.048 M6 0.064 M7 0.064}
+# spacing only. About 140 signal nets cross each south slice on M7 against
+# 7 to 18 in the north, so M7 keeps two tracks clear to keep the twins alike.
+create_ndr -name clk_trunk_spacing -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.128}
 foreach net [$block getNets] {
-  if {[regexp {^clk(trunk|pad|tap)_} [$net getName]] && [$net getName] ne "clktrunk_root_net"} {
+  if {[regexp {^clk(trunk|pad|tap|pin)_} [$net getName]] && [$net getName] ne "clktrunk_root_net"} {
     assign_ndr -ndr clk_trunk_spacing -net [$net getName]
   }
 }
@@ -165,8 +176,8 @@ set axis [expr {([dict get $first_levels north] + [dict get $first_levels south]
 set worst 0.0
 foreach inst $trunk_cells {
   set name [$inst getName]
-  if {[regexp {^clktap_u_slice([0-3])$} $name -> index]} {
-    set twin [$block findInst clktap_u_slice[expr {7 - $index}]]
+  if {[regexp {^(clktap|clkpin)_u_slice([0-3])$} $name -> kind index]} {
+    set twin [$block findInst ${kind}_u_slice[expr {7 - $index}]]
   } elseif {[string match *_north_* $name]} {
     set twin [$block findInst [string map {_north_ _south_} $name]]
   } else {

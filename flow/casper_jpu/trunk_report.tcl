@@ -13,14 +13,14 @@ proc microns {value} {
 # Find the trunk nets
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^clk(trunk|tap|pad)_} [$net getName]]} {
+  if {[regexp {^clk(trunk|tap|pad|pin)_} [$net getName]]} {
     lappend trunk_nets $net
   }
 }
 set trunk_nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk_nets]
 puts "trunk: [llength $trunk_nets] nets"
 if {[llength $trunk_nets] == 0} {
-  error "trunk: no clktrunk_, clktap_ or clkpad_ nets"
+  error "trunk: no clktrunk_, clktap_, clkpad_ or clkpin_ nets"
 }
 
 # Return the routed length per layer and the via count per cut layer of a net

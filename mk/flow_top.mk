@@ -109,6 +109,14 @@ top-trunk:
 		openroad -exit -no_init -threads $(TOP_THREADS) flow/casper_jpu/trunk_report.tcl \
 		| grep -E "^(trunk|net|clk)"
 
+# Report the path into the result clock gate's enable on one stage
+GATE_STAGE ?= 4_cts
+.PHONY: top-gate-path
+top-gate-path:
+	set -o pipefail; $(TOP_ORFS) CORNERS=slow GATE_STAGE=$(GATE_STAGE) \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/gate_path.tcl RUN_LOG_NAME_STEM=gate_path_$(GATE_STAGE) run \
+		| sed -n '/^gate path:/p; /^Startpoint/,/slack/p'
+
 # Draw the signed-off top without its power grid, whole and around the center band
 top-image-final:
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(CURDIR)/$(call views_files,signoff/casper_jpu.toml,odb) \

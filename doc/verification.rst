@@ -61,7 +61,8 @@ which it begins with. The slice's list keeps ``mbist_fault``.
    * - ``loads``
      - record loads against lookups, test mode and the collars
    * - ``backpressure``
-     - random ``out_tready`` and return-bus congestion in every dimension
+     - random ``out_tready`` and return-bus congestion in every dimension,
+       then the stage fill below
    * - ``random``
      - random settings, loads and traffic
    * - ``protocol``
@@ -190,11 +191,12 @@ Latency is counted from the ``in_`` handshake to the ``out_`` handshake with
 White-box runs
 --------------
 
-Two checks need values that the ports do not show. The sign-off bench must
+Three checks need values that the ports do not show. The sign-off bench must
 not reach inside the design, because it also runs on netlists, so these
 checks are compiled only when ``BENCH_WHITEBOX`` is defined. ``make sim``
-builds the bench a second time with it and runs ``protocol`` and
-``range_preload`` in that build.
+builds the bench a second time with it and runs ``protocol``,
+``range_preload`` and ``backpressure`` (with the plusargs of the design
+file) in that build.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,61 @@ builds the bench a second time with it and runs ``protocol`` and
        file while the engine is idle. Out-of-range IDs then take it to
        0xFFFF_FFFF, further errors must hold it there, and a clear must
        restart it at 0. Every value is read through the register port.
+   * - ``backpressure``
+     - Counts the coverage point ``return_stage_full`` during the stage fill
+       and fails when it is 0.
+
+
+Stage fill
+~~~~~~~~~~
+
+The last part of ``backpressure`` fills the return stage next to the merge.
+For each dimension and each bus it enables that dimension alone and queues
+old lookups in the four banks of the other bus, far bank first, with two
+rows a beat. Fourteen beats of young lookups follow, row 0 to the near slice
+of this bus (3 or 4) and row 1 to the next (2 or 5). The young results reach
+the merge first, because their path is up to six stages shorter, but the
+merge takes the two oldest heads of its four lanes, so it keeps taking the
+other bus and refuses this one. The old backlog is played with 1 to 7 beats
+a bank in turn (``+fill_beats`` sets the largest), because each length lines
+the two buses up differently at the merge. Seven beats spend the 14 credits
+of a bank. Every beat is checked at ``out_`` as in the rest of the run. The
+stage fill adds 2,512 cycles to the run (10,951 in all with ``+seed=5``),
+which then takes 1.6 s in the build of ``make sim`` and 4.5 s in a build
+without C++ optimization. Its time on the netlists of the sign-off's
+``gatesim`` check has not been measured.
+
+The coverage point ``return_stage_full`` counts, for every slice and
+dimension, the cycles in which the return stage holds four entries
+(``held_valid[3]``) while its ``ret_out_ready`` is 0. The white-box build
+prints it as in this line of ``make sim``::
+
+   COVER return_stage_full hits=64 (slice 3: 32, slice 4: 32)
+
+The count covers the stage fill alone. The run prints the count before it as
+well, which is 4 with ``+seed=5`` (slices 2, 4 and 5). With
+``+fill_beats=1`` the stage fill reaches the state in no cycle, and the run
+fails with ``no return stage held four entries while refused, so the stage
+fill missed its aim``.
+
+The state needs two refused cycles in a row. A stage that kept ``n``
+entries in a cycle takes two results from its neighbour in the next cycle
+only when ``n`` is at most 2, and one from its bank only when ``n`` is at most
+1 or exactly 3. It can therefore hold at most four candidates in the next
+cycle, and when it sends, two of its held entries leave, so it keeps at most
+three. Four entries are kept only in a refused cycle, and the state is the
+next refused cycle. The merge refuses a bus while one of its lanes holds two
+results, and a full lane stays full in a refused cycle only when two older
+heads are taken from the other lanes. In the stage fill this happens with one
+result in north lane 0, two in north lane 1 and an older result on the south
+bus. The credits do not prevent it. The state needs four results of one
+dimension in the stage and three in the merge lanes, against 14 credits a
+bank and 40 rows of the reorder buffer.
+
+Egress backpressure alone does not reach the state. The merge writes two
+results per dimension into their reserved reorder-buffer rows in every
+cycle, so a low ``out_tready`` stops the router when the 20 pairs are in use
+and never holds the return buses.
 
 
 Mutants that survive
@@ -272,11 +329,18 @@ stage keeps three invariants that no input breaks:
        is the end of the north bus.
    * - ``slice_return_stage.v`` line 136, candidate 0 against candidate 3
        inverted (draw 2)
-     - A result is lost when a stage holds four entries and its downstream
-       refuses it for a second cycle. The merge refuses for at most two
-       cycles in a row in the ``protocol`` run, and no run was found that
-       brings a stage into this state, so this mutant is a known gap of the
-       bench.
+     - None. Candidate 0 is valid only while the stage does not send, and
+       candidate 3 only while it holds four entries, so both are valid only
+       in the state of the stage fill. There ``upstream_ready`` and
+       ``local_room`` are 0, nothing arrives and nothing leaves, and the
+       clock gate of the held entries stays shut, so the wrong slot order is
+       never stored. The stage fill of ``backpressure`` reaches the state in
+       64 cycles, and a copy of the RTL with the mutation passed it with the
+       same count. It is not in ``make sim-faults``, because no run can fail
+       on it. ``make sim-proof`` shows it equal to the stage instead (Return
+       stage proof, below). With ``scan_en`` at 1 the gate opens and the
+       mutant loses a result, so only a state loaded through scan could show
+       it.
 
 The top's own draw in release 1.0 (28 of 30, and 19 of 20 in control)
 leaves the three mutants in the next table, each as the mutants check names
@@ -331,6 +395,51 @@ therefore stays uncovered there, 297 of 298 branches, and is exercised by
 ``range_preload`` in ``make sim``.
 
 
+Return stage proof
+------------------
+
+``make sim-proof`` runs a bounded proof with SymbiYosys on
+``slice_return_stage`` against a copy with the mutation of line 136, made
+with ``sed``. The files are in ``tests/formal``. Both copies take the same
+inputs, which are free except for these assumptions:
+
+- ``scan_en`` is 0, and ``reset`` is 1 in the first cycle.
+- Inputs change only with the rising edge of ``clk``, as from a flop of the
+  neighbour. The clock gate's latch is modelled, so the proof runs two
+  solver steps a cycle (``multiclock``).
+- Every valid sequence number, at the inputs and in the held entries, lies
+  in a window of 20 pairs that may move, because at most 20 pairs are in
+  flight.
+- Only dimension 0 carries results, and only bit 0 of each code is free.
+  The four dimensions come from one generate loop, and no code bit steers the
+  stage.
+
+The proof checks the outputs of both copies, the valid held entries, the
+packing of ``held_valid``, that a stage holding four entries has both readies
+at 0, and that candidates 0 and 3 are never valid together in a cycle that
+opens the clock gate. The ``cover`` task must reach four entries with
+``ret_out_ready`` at 0 inside the bound, so that the proof is known to pass
+through the state. An unbounded proof did not finish (k-induction at depth 8
+in 10 minutes with every dimension free, PDR in 5 minutes with the
+assumptions above), so the proof is bounded. The last two rows of the table
+were run by hand on the same files, with the depth or the assumption changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Task
+     - Result
+   * - ``bmc``, depth 20 (10 cycles from reset)
+     - PASS in about 2 minutes
+   * - ``cover``, depth 20
+     - PASS, the state is reached in step 9
+   * - ``cover``, depth 6
+     - FAIL, the state is not reached in 3 cycles
+   * - ``bmc`` without the ``scan_en`` assumption
+     - FAIL in step 11, the held entries differ
+
+
 Checks of the checks
 --------------------
 
@@ -368,4 +477,8 @@ Each target passes only when the check fails.
        constraint file without a time unit
    * - ``model-fault-*``
      - one fault switch of the protocol models each
+   * - ``sim-proof-faults``
+     - a copy of the return stage with candidate 0 against candidate 2
+       inverted, which the proof of ``make sim-proof`` must fail (it fails
+       in step 9)
 

@@ -10,9 +10,11 @@ SIM_WAIVE   := -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-PINMISSING -Wno-LATC
 
 # The white-box build probes and preloads registers inside the design. The
 # sign-off bench must not reach inside, because it also runs on netlists, so
-# these runs stay out of the design file's bench list.
+# these runs stay out of the design file's bench list. backpressure is played
+# again here with its sign-off plusargs for its coverage point.
 SIM_WHITEBOX_BINARY := $(SIM_DIR)/whitebox/Vcasper_jpu_tb
-SIM_WHITEBOX_RUNS   := +test=protocol +test=range_preload
+SIM_BACKPRESSURE     = $(shell python3 -c "import json; print([p for p in json.load(open('designs/casper_jpu.json'))['bench']['plusargs'] if p.startswith('+test=backpressure')][0])")
+SIM_WHITEBOX_RUNS    = "+test=protocol" "+test=range_preload" "$(SIM_BACKPRESSURE)"
 
 .PHONY: sim sim-build sim-bench sim-whitebox sim-range-saturation sim-faults bench bench-top bench-slice
 
@@ -39,7 +41,7 @@ define sim_runs
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/$$name.log | tail -1); \
 		[ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
-		printf "%-24s %-22s %6.2f s  %s\n" "$$name" "$$verdict" "$$seconds" "$$(grep FIGURE $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
+		printf "%-24s %-22s %6.2f s  %s\n" "$$name" "$$verdict" "$$seconds" "$$(grep -E '^(FIGURE|COVER)' $(SIM_DIR)/$$name.log | tr '\n' ' ')"; \
 		case "$$verdict" in "BENCH PASS") ;; *) failed=1; grep -m 5 ERROR $(SIM_DIR)/$$name.log ;; esac; \
 	done; exit $$failed; }
 endef
@@ -128,6 +130,49 @@ sim-faults: $(SIM_FAULT_BINARY) $(SIM_REOPEN_BINARY) $(SIM_ROUTER_BINARY) $(SIM_
 	$(call sim_fault_run,$(SIM_RESULT_DIR),$(SIM_MBIST_RESETS),expected a pass)
 	@echo "sim-faults: mbist_resets failed on BIST results that survive rst_n"
 	@echo "SIM FAULTS PASS (each fault copy failed its run)"
+
+# Bounded proof on the return stage against a copy with the sed edit $(2),
+# which must leave $(3) in it, in the folder $(1). It plays the sby task $(4).
+SIM_PROOF_FILES := tests/formal/return_stage_miter.sv tests/formal/return_stage_probe.sv tests/formal/return_stage_mutant.sby \
+	rtl/slice_return_stage.v rtl/seq_older.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
+
+define sim_proof
+	rm -rf $(1)/return_stage_mutant_$(4)
+	mkdir -p $(1)
+	cp $(SIM_PROOF_FILES) $(1)/
+	sed 's/^module slice_return_stage (/module slice_return_stage_mutant (/; $(2)' rtl/slice_return_stage.v > $(1)/slice_return_stage_mutant.v
+	grep -qF '$(3)' $(1)/slice_return_stage_mutant.v
+	sed 's/^module return_stage_probe (/module return_stage_probe_mutant (/; s/^    slice_return_stage stage (/    slice_return_stage_mutant stage (/' \
+		tests/formal/return_stage_probe.sv > $(1)/return_stage_probe_mutant.sv
+	cd $(1) && sby -f return_stage_mutant.sby $(4) > $(4).log 2>&1 || true
+	grep -E "summary: (engine|  failed|counterexample)|Reached cover|Unreached cover|DONE" $(1)/$(4).log
+endef
+
+# The mutant that sign-off left at slice_return_stage.v line 136, candidate 0
+# against candidate 3 inverted, and a fault copy with candidate 2 instead
+SIM_PROOF_DIR      := $(SIM_DIR)/proof_line136
+SIM_PROOF_FAULT    := $(SIM_DIR)/proof_candidate2
+SIM_LINE136_SED    := s/assign ahead\[7\*j+i\] = !later_older;/assign ahead[7*j+i] = (i == 3 \&\& j == 0) ? later_older : !later_older;/
+SIM_LINE136_TEXT   := assign ahead[7*j+i] = (i == 3 && j == 0) ? later_older : !later_older;
+SIM_CANDIDATE2_SED := s/assign ahead\[7\*j+i\] = !later_older;/assign ahead[7*j+i] = (i == 2 \&\& j == 0) ? later_older : !later_older;/
+SIM_CANDIDATE2_TEXT := assign ahead[7*j+i] = (i == 2 && j == 0) ? later_older : !later_older;
+
+.PHONY: sim-proof sim-proof-faults
+
+sim-proof:
+	@echo "sim-proof: line 136 mutant against the return stage, 10 cycles from reset"
+	$(call sim_proof,$(SIM_PROOF_DIR),$(SIM_LINE136_SED),$(SIM_LINE136_TEXT),bmc)
+	grep -q "DONE (PASS" $(SIM_PROOF_DIR)/bmc.log
+	@echo "sim-proof: no difference at the outputs or in the held entries"
+	$(call sim_proof,$(SIM_PROOF_DIR),$(SIM_LINE136_SED),$(SIM_LINE136_TEXT),cover)
+	grep -q "DONE (PASS" $(SIM_PROOF_DIR)/cover.log
+	@echo "SIM PROOF PASS (the stage held four entries while refused inside the bound)"
+
+sim-proof-faults:
+	@echo "sim-proof-faults: candidate 0 against candidate 2 inverted"
+	$(call sim_proof,$(SIM_PROOF_FAULT),$(SIM_CANDIDATE2_SED),$(SIM_CANDIDATE2_TEXT),bmc)
+	grep -q "DONE (FAIL" $(SIM_PROOF_FAULT)/bmc.log
+	@echo "SIM PROOF FAULTS PASS (the proof failed on the candidate 2 copy)"
 
 # Run the sign-off bench check at both levels
 bench: bench-slice bench-top

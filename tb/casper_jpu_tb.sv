@@ -580,6 +580,36 @@ module casper_jpu_tb;
             merge_refused_run = 0;
         end
     end
+
+    // Return stages that hold four entries of a dimension while their downstream refuses them
+    logic [31:0] stage_full;
+    longint      stage_full_hits [8];
+
+    for (genvar d = 0; d < 4; d++) begin : g_stage_full
+        assign stage_full[d]      = dut.u_slice0.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice0.ret_out_ready[d];
+        assign stage_full[4 + d]  = dut.u_slice1.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice1.ret_out_ready[d];
+        assign stage_full[8 + d]  = dut.u_slice2.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice2.ret_out_ready[d];
+        assign stage_full[12 + d] = dut.u_slice3.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice3.ret_out_ready[d];
+        assign stage_full[16 + d] = dut.u_slice4.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice4.ret_out_ready[d];
+        assign stage_full[20 + d] = dut.u_slice5.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice5.ret_out_ready[d];
+        assign stage_full[24 + d] = dut.u_slice6.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice6.ret_out_ready[d];
+        assign stage_full[28 + d] = dut.u_slice7.u_return_stage.dimension[d].held_valid[3] & !dut.u_slice7.ret_out_ready[d];
+    end
+
+    initial begin
+        foreach (stage_full_hits[s]) begin
+            stage_full_hits[s] = 0;
+        end
+    end
+
+    // Count stage cycles, one for each dimension in that state
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int s = 0; s < 8; s++) begin
+                stage_full_hits[s] += $countones(stage_full[4 * s +: 4]);
+            end
+        end
+    end
 `endif
 
     // Name the current clk edge by its place in the resets
@@ -1690,6 +1720,7 @@ module casper_jpu_tb;
         join
         out_ready_percent = 100;
         check_return_congestion();
+        check_stage_fill();
     endtask
 
     // Crowd the return buses one dimension at a time. Row 0 goes to slices 0 to 2
@@ -1722,6 +1753,94 @@ module casper_jpu_tb;
         end
         csr_write(DIM_ENABLE, 32'hF);
     endtask
+
+    // Fill the stage next to the merge on one bus. The four banks of the other
+    // bus first get a backlog of old lookups, and young lookups then go to the
+    // two near banks of this bus. The young results reach the merge first, but
+    // the merge takes the older ones from the other bus and refuses this one.
+    // Backlogs of one to fill_beats beats a bank are played in turn, because
+    // each length lines the two buses up differently at the merge.
+    task automatic check_stage_fill();
+        int          fill_beats = 7;
+        int          old_slices [4];
+        int          young_slices [2];
+        logic [63:0] ids [2];
+        void'($value$plusargs("fill_beats=%d", fill_beats));
+        in_gap_percent = 0;
+`ifdef BENCH_WHITEBOX
+        $display("backpressure: %0d stage cycles with four entries refused before the stage fill (%0s)",
+                 stage_full_total(), stage_full_slices());
+        foreach (stage_full_hits[s]) begin
+            stage_full_hits[s] = 0;
+        end
+`endif
+        for (int d = 0; d < 4; d++) begin
+            for (int young_south = 0; young_south < 2; young_south++) begin
+                if (young_south) begin
+                    old_slices = '{0, 1, 2, 3};
+                    young_slices = '{4, 5};
+                end else begin
+                    old_slices = '{7, 6, 5, 4};
+                    young_slices = '{3, 2};
+                end
+                $display("backpressure: stage fill in dimension %0d, old lookups in slices %0d to %0d, young in slices %0d and %0d",
+                         d, old_slices[0], old_slices[3], young_slices[0], young_slices[1]);
+                csr_write(DIM_ENABLE, 32'h1 << d);
+                for (int beats = 1; beats <= fill_beats; beats++) begin
+
+                    // Queue the old lookups, far bank first
+                    for (int bank = 0; bank < 4; bank++) begin
+                        for (int i = 0; i < beats; i++) begin
+                            ids[0] = '0;
+                            ids[1] = '0;
+                            ids[0][16 * d +: 16] = 16'(pick_known(d, old_slices[bank]));
+                            ids[1][16 * d +: 16] = 16'(pick_known(d, old_slices[bank]));
+                            push_beat({ids[1], ids[0]}, 16'h0101, 0);
+                        end
+                    end
+
+                    // Follow with young lookups on the near banks
+                    for (int i = 0; i < 14; i++) begin
+                        ids[0] = '0;
+                        ids[1] = '0;
+                        ids[0][16 * d +: 16] = 16'(pick_known(d, young_slices[0]));
+                        ids[1][16 * d +: 16] = 16'(pick_known(d, young_slices[1]));
+                        push_beat({ids[1], ids[0]}, 16'h0101, i == 13);
+                    end
+                    drain(0);
+                end
+                drain();
+            end
+        end
+        csr_write(DIM_ENABLE, 32'hF);
+`ifdef BENCH_WHITEBOX
+        $display("COVER return_stage_full hits=%0d (%0s)", stage_full_total(), stage_full_slices());
+        if (stage_full_total() == 0) begin
+            error("no return stage held four entries while refused, so the stage fill missed its aim");
+        end
+`endif
+    endtask
+
+`ifdef BENCH_WHITEBOX
+    function automatic longint stage_full_total();
+        longint total = 0;
+        foreach (stage_full_hits[s]) begin
+            total += stage_full_hits[s];
+        end
+        return total;
+    endfunction
+
+    // List the slices that reached the state
+    function automatic string stage_full_slices();
+        string by_slice = "";
+        foreach (stage_full_hits[s]) begin
+            if (stage_full_hits[s] > 0) begin
+                by_slice = {by_slice, by_slice == "" ? "" : ", ", $sformatf("slice %0d: %0d", s, stage_full_hits[s])};
+            end
+        end
+        return by_slice;
+    endfunction
+`endif
 
     task automatic run_random();
         int          beats;

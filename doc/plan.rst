@@ -258,7 +258,7 @@ set to 14. The first flow synthesis at 16 gave 23,467 cells, and placement
 with scan flops 24,995, so every depth in the range lands above the planned
 22,000 and the smallest is the nearest. Placed at 14, the slice has 24,840
 cells, of which 2,058 are tap cells, so 22,782 cells of logic, flops,
-buffers and clock gates (runs/bank_slice/place_1.rst). The planned size of
+buffers and clock gates (run record Bank slice, first placements). The planned size of
 the slice is corrected to that figure. The part above the plan comes from
 the per-bank write register, a spare result entry per bank and the collar
 bypass registers, not from padding.
@@ -599,8 +599,8 @@ model is an assumption, stated again in the integration notes.
 Floorplan
 ---------
 
-The die is a 6:1 strip of 150 x 900 um, between the column-scan units on the
-west long edge and the aggregation units on the east long edge. Slices 0 to 3
+The die is a 6:1 strip of 161.62 x 969.72 um, between the column-scan units on
+the west long edge and the aggregation units on the east long edge. Slices 0 to 3
 stack north of a center band and slices 4 to 7 south of it. Slices 4 to 7 are
 mirrored about the x axis (MX), so a slice's center-facing edge is always its
 logical south edge. Slices 0 and 7 are the far slices.
@@ -616,20 +616,20 @@ logical south edge. Slices 0 and 7 are the far slices.
      - 1.2
      -
    * - slices
-     - 8 x 102.6
-     - 148 um wide, 1 um from the west and east edges
+     - 8 x 111.24
+     - 159.62 um wide, 1 um from the west and east edges
    * - channels
      - 6 x 5
      - repeaters, clock buffers, slice ID ties
    * - center band
-     - 40
+     - 40.6
      - router, reorder buffer and control, about 3,000 um2 of cells at about
-       50% density (estimate)
+       50% density (estimate), grown by 0.6 um to keep the strip at 6:1
    * - south band
      - 8
      - buffers of the south-edge pins
    * - total
-     - 900.0
+     - 969.72
      -
 
 Adjacent slices are 5 um apart, and every gap between two slices is at most
@@ -646,45 +646,49 @@ region and lies between slices 3 and 4, which abut it.
      - Orientation
    * - ``u_slice0``
      - 1.0
-     - 796.2
+     - 857.28
      - R0
    * - ``u_slice1``
      - 1.0
-     - 688.6
+     - 741.04
      - R0
    * - ``u_slice2``
      - 1.0
-     - 581.0
+     - 624.80
      - R0
    * - ``u_slice3``
      - 1.0
-     - 473.4
+     - 508.56
      - R0
    * - center band
      - 1.0
-     - 433.4
+     - 467.96
      -
    * - ``u_slice4``
      - 1.0
-     - 330.8
+     - 356.72
      - MX
    * - ``u_slice5``
      - 1.0
-     - 223.2
+     - 240.48
      - MX
    * - ``u_slice6``
      - 1.0
-     - 115.6
+     - 124.24
      - MX
    * - ``u_slice7``
      - 1.0
      - 8.0
      - MX
 
+Slices stand 116.24 um apart (slice pitch), and this pitch sets the lengths of
+the mirrored trunk's stages.
+
 Slice
 ~~~~~
 
-A slice is 148 x 102.6 um. Two rows of banks, each 42 um tall, hold two
+A slice was planned at 148 x 102.6 um and is placed at 159.62 x 111.24 um
+(run record Bank slice, first placements). In the planned layout, two rows of banks, each 42 um tall, hold two
 banks side by side. A bank places its two macros at the ends of its 40.5 um
 logic region with their pin edges facing it (MY on the west, R0 on the east),
 so a row is 4 x 16.72 + 2 x 40.5 = 147.9 um wide. The middle band between the

@@ -152,13 +152,14 @@ foreach half {north south} {
   }
 }
 
-# Keep the neighbours of the trunk's runs off the next track, and off the next two on M7
+# Keep the neighbours of the trunk's M4, M6 and M7 runs one track away
 # A signal on the next track nearly doubled the capacitance of two south
 # spine nets of release 1.0 (13.5 and 13.7 fF of coupling), and a doubled
 # width could not be routed clean against default vias, so the rule widens
-# spacing only. About 140 signal nets cross each south slice on M7 against
-# 7 to 18 in the north, so M7 keeps two tracks clear to keep the twins alike.
-create_ndr -name clk_trunk_spacing -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.128}
+# spacing only. A rule on M5 and two clear tracks on M7 sent eight vertical
+# stages to M5 with 70 to 86 um of detour at global route, and the slice pins
+# then arrived 60 to 150 ps later.
+create_ndr -name clk_trunk_spacing -spacing {M4 0.048 M6 0.064 M7 0.064}
 foreach net [$block getNets] {
   if {[regexp {^clk(trunk|pad|tap|pin)_} [$net getName]] && [$net getName] ne "clktrunk_root_net"} {
     assign_ndr -ndr clk_trunk_spacing -net [$net getName]

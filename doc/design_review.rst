@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it. Each finding below came with a concrete
 failing case. Every one was fixed in the plan, and the last column names the
 test or run that covers it. Rows R1 to R12 are from that review, and rows S1
-to S6 from a second review of the plan made once the RTL had started.
+to S6 from a second review of the plan made once the RTL had started. Rows T1
+to T8 are from a review of the mirrored slice clock trunk as a change to the
+architecture, made by a reviewer with no part in it from the requirements
+and the plan. Not every T row is closed: the fix column says what was built
+and what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +178,111 @@ to S6 from a second review of the plan made once the RTL had started.
      - bench run ``random`` (disabled dimensions with out-of-range IDs,
        ``RANGE_ERRORS`` checked)
 
+   * - T1
+     - The enable of ``u_reorder_buffer.u_result_gate`` was the OR of
+       ``write_valid``, which synthesis built behind the merge's age
+       compares. The gate heads 120 registers and is clocked about 197 ps
+       ahead of the top's registers, so a return hop leaves about 453 ps of
+       the top's 650 ps up to its enable, while the cone from
+       ``u_slice4/ret_out_result_tag[46]`` took 584 ps (-25.9 ps at global
+       route in ``func`` and ``mbist`` at SS, -115.9 ps if the slice used its
+       whole 250 ps).
+     - serious
+     - The enable is the OR of the 16 merge candidates' valid terms
+       (``write_any``). Of any two valid candidates exactly one counts as
+       ahead, so one has at most one ahead and takes a port, and the two
+       ORs are the same function. Budgets gives the lead of a clock gate
+       against its enable. The worst path into the enable now starts at a
+       merge register and passes seven cells (+30.6 ps at the tree step,
+       +12.7 ps at global route).
+     - ``make top-gate-path`` at each stage, sign-off setup in ``func`` and
+       ``mbist``, all bench runs
+   * - T2
+     - The top's registers are held 255 ps (a slow-corner figure) after the
+       mean slice pin. The trunk scales about 0.69 from SS to FF and the
+       register trees about 0.60, so at FF the slices' registers stand up to
+       about 46 ps after the top's (estimate). Hold at the request inputs of
+       slices 3 and 4, and at the scan inputs of slices 4 to 7, then loses
+       about 34 ps against the spine.
+     - serious
+     - Open. The clock report prints the offset of the slices' registers
+       from the top's at each corner (-20.2 to +59.7 ps at FF on the
+       mirrored build's global route), and the plan states the effect.
+       Holding the top's registers by a figure for each corner is not
+       built, so hold repair covers the hops.
+     - ``make top-clocks`` on the extracted ECO database, sign-off hold at
+       FF in every mode, ``make flat-timing``
+   * - T3
+     - The spread was met at global route only, and no balance runs after
+       it. On the spine the same steps went from 14.1 ps at global route to
+       58.2 ps at SS on extraction. One 41 um detour on an unshared M7 stage
+       adds about 13.8 ps at SS, which would take the mirrored trunk to about
+       26 ps.
+     - serious
+     - Every bound is judged on the extracted ECO database at both corners,
+       and the ECO's Vt trim of the tap drivers and delay buffers runs on
+       this trunk as on the spine. A global-route figure only tracks
+       progress.
+     - ``make top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco`` at both
+       corners, ``make top-trunk`` on the extracted database
+   * - T4
+     - The twins are not mirror images. At global route the north spine
+       nets carry 26 to 41 um of detour and the south ones 2 to 41 um, and
+       the wire of twin paths differs by up to 19.4 ps at SS (estimate).
+       About 140 signal nets cross each south slice on M7 against 7 to 18 in
+       the north, so coupling differs too. The spacing rule leaves out M5,
+       and the channels' M6 straps are not mirrored about the band.
+     - serious
+     - Partly fixed. A rule on M5 with two clear tracks on M7 was tried and
+       sent eight vertical stages to M5 with 70 to 86 um of detour (slice
+       pins 60 to 150 ps later), so the rule stays at one track on M4, M6
+       and M7. The twins' routed lengths, vias, capacitance and largest
+       neighbour are reported after detailed routing. Mirrored M6 straps
+       were not built.
+     - ``make top-trunk`` on the global route and on the extracted ECO
+       database
+   * - T5
+     - The global router holds only clock nets that drive no register clock
+       pin to the clock layers, and a slice's ``clk`` pin counts as one. The
+       taps' runs were therefore leaf nets on the signal layers (37 um of M2
+       to slice 1, none to its twin).
+     - minor
+     - A BUFx12 stands beside each slice's clock pin, so that the tap's run
+       is a trunk net on M4 to M7 and the leaf is a 2 um stub. At global
+       route every tap run lies on M4 (36.5 to 43.3 um).
+     - ``make top-trunk``
+   * - T6
+     - ``clk`` and ``ctl_clk`` share no clock path, so the 5% derate acts on
+       both whole insertion delays (about 35 ps at FF). A direct crossing
+       path at zero offset then needs hold buffers, and the lead and lag
+       that the integration notes allow at the ports are not timed.
+     - serious
+     - Open. The flow repairs hold on the crossing paths, and sign-off times
+       them with the two clocks' edges together. Timing ``ctl_clk`` with a
+       source latency of -10 to +10 ps in every mode is not built, so the
+       integration notes keep the allowance derived from the 25 ps bound.
+     - sign-off timing in ``func`` and ``mbist`` at both corners
+   * - T7
+     - ``TOP_TRUNK`` is read from the environment by the tree step, the
+       routing hooks and the clock report, and both trunks build into one
+       results folder. A report run without the setting reads the wrong
+       estimate and gives plausible figures.
+     - minor
+     - The routing hooks, the clock report and ``make top-gate-path`` tell
+       the trunk from the database (the ``clkpad_`` cells) and stop when
+       ``TOP_TRUNK`` names the other. The variant is still shared.
+     - ``make top-clocks`` on a mirrored database without the setting,
+       which must stop
+   * - T8
+     - The plan's floorplan gave a 150 x 900 um die and 148 x 102.6 um slices,
+       while the flow builds 161.62 x 969.72 um with 159.62 x 111.24 um
+       slices, so the trunk's pitch (116.24 um) did not follow from the
+       plan. The plan also cited run records by file name.
+     - minor
+     - The floorplan section gives the placed outline, the vertical budget
+       and the slice positions, and the plan cites run records by title.
+     - ``make top-check``
+
 The reviews also worked these cases and found that they held: the lone far
 row in 15 cycles, the 12-cycle credit loop inside 16 entries, six cycles of
 reorder-buffer slack, freedom from deadlock under egress backpressure and
@@ -181,3 +290,13 @@ full queues, requests that trail the reset pipeline into the slices, March C-
 in about 2,600 cycles, the chain lengths, the bus pin count on M5, the macro
 pin edges against their orientations, and the macro read and input paths at
 the slow corner.
+
+The trunk review found these cases to hold: the slice-to-slice hops inside
+the 100 ps channel share (at most about 93 ps with the derate below the last
+shared stage), setup at SS across the trunk in both directions, the runs
+across on M4 against one M7 pitch (12.3 against 12.4 ps of wire), the loads
+and via stacks of the stages (under 1 ps between twins), the columns and
+rows for the trunk cells in the 5 um channels, scan shift at 100 MHz (no
+chain crosses between slices or trunk branches, so no lockup latch is
+needed), and the ``mbist`` and ``capture`` modes, which add no case of their
+own.

@@ -766,6 +766,13 @@ Budgets
        the stage's compare and select lie behind the pin), 250 ps on
        ``ret_out_*`` and ``ret_in_ready`` (straight from flops), 100 ps for the
        channel
+   * - clock-gate enables
+     - timed to the gate's own clock, which leads the registers that it
+       gates by the depth of their subtree (about 200 ps for
+       ``u_reorder_buffer.u_result_gate``, 120 registers). An enable reached
+       from slice ports therefore has about 450 ps of the top's 650 ps, and
+       carries no age compare. The result gate's enable is the OR of the
+       merge candidates' valid terms (``write_any``).
    * - top ports
      - 400 ps input on ``in_`` and ``ld_``, 400 ps output on ``out_``, 1.1 ns on
        ``csr_*``, 5 ns on scan ports
@@ -822,7 +829,11 @@ Clock balance
 ~~~~~~~~~~~~~
 
 The top's clock is balanced to three bounds, which ``make top-clocks``
-checks at both corners on the extracted layout and fails on a miss.
+checks at both corners on the extracted ECO database and fails on a miss.
+A figure at global route only tracks progress, because detailed routing adds
+detours and coupling that no later balance sees. On the spine the slice pin
+spread grew from 14.1 ps at global route to 58.2 ps on extraction (run
+record Top clock balance and the rebuilt top, Third route).
 
 .. list-table::
    :header-rows: 1
@@ -850,9 +861,15 @@ SS. The 5% OCV derate acts on the two clock paths below their last shared
 buffer, the slice's own tree (177 to 286 ps at SS) and its tap and delay
 buffers, about 2 x 0.05 x 500 ps = 50 ps. That leaves 20 ps for the
 offset between the two slices' registers, which is the spread of their clock
-pins. The same bound serves a hop between a slice and the top's registers,
-since the top's registers are held the slices' own latency after the mean
-slice pin (``TOP_SLICE_LATENCY_PS``).
+pins. The same bound is meant to serve a hop between a slice and the top's
+registers, since the top's registers are held the slices' own latency after
+the mean slice pin (``TOP_SLICE_LATENCY_PS``, 255 ps). That figure is the
+slow corner's. The trunk and the register trees scale differently between
+the corners, so at FF the slices' registers stand up to about 60 ps after
+the top's (``make top-clocks`` prints the range at each corner), and the
+request hops into slices 3 and 4 need hold buffers that the slow-corner
+figure does not foresee. Holding the top's registers by a figure for each
+corner is not built.
 
 ``ctl_clk`` and ``clk`` meet at the register handshake and the response
 registers, in both directions. An offset between the two trees shortens one
@@ -882,16 +899,22 @@ BUFx12 stage in front of each slice and a tap per slice, and the inner
 slices get delay stages ahead of their taps, so that all eight see the same
 count. You select the mirrored trunk with ``TOP_TRUNK=mirror`` on the make
 command line (for example ``make top-grt TOP_TRUNK=mirror``). Give every
-later target on that build the same setting, because the ECO's routing and
-``make top-clocks`` read it too.
+later target on that build the same setting, because the routing hooks and
+``make top-clocks`` read it too. Both trunks build into the same results
+folder, so those scripts tell the trunk from the database (the ``clkpad_``
+cells) and stop when ``TOP_TRUNK`` names the other.
 
 Each half of the mirrored trunk is the mirror image of the other about the
 center band. A slice's clock pin stands on its center-facing edge, so the
 four pins of a half lie on four levels one slice pitch apart (116.24 um):
 the band for the inner slice and the three channels beyond it. Every slice
 pin is reached through the same cells and nearly the same wire: the root,
-three BUFx12 stages that each carry the wire delay of one pitch on M7, and a
-BUFx12 tap that drives about 40 um across its channel to the pin. Where a
+three BUFx12 stages that each carry the wire delay of one pitch on M7, a
+BUFx12 tap that drives about 40 um across its channel, and a BUFx12 beside
+the pin. The global router holds only clock nets that drive no register
+clock pin to the clock layers, and a slice's ``clk`` pin counts as one, so
+without the pin buffer the tap's run was a leaf net and took 37 um of M2 on
+one slice and none on its twin. Where a
 path must end on the level where a stage started, that stage runs across the
 band or its channel on M4 for 0.69 of a pitch (80.2 um), since M4 has 2.1
 times the resistance and capacitance product of M7 a micron.
@@ -922,11 +945,15 @@ between the M7 power straps (5.4 um apart), so that no two runs share a
 column and none starts under a strap. Because every path carries the same
 share of cell and wire delay, a balance made at SS holds at FF, where cells
 speed up and wires do not, and delay cells are added only for what routing
-leaves, ahead of the taps. Clock nets route on M4 to M7. The trunk nets
-carry a spacing-only rule of twice the default on M4, M6 and M7, so that no
-signal runs on the track next to them. The control and test nets of the
-south edge cross slices 4 to 7 on M7, and on the next track such a net added
-13.5 fF to a 14 fF spine net of release 1.0.
+leaves, ahead of the taps. Clock nets that drive clock buffers route on M4
+to M7, and leaf nets (the register trees' last level and the 2 um stubs from
+the pin buffers) on M2 to M7. The trunk nets carry a spacing-only rule of
+twice the default on M4, M6 and M7, so that no signal runs on the track next
+to them. The control and test nets of the south edge cross slices 4 to 7 on
+M7, and on the next track such a net added 13.5 fF to a 14 fF spine net of
+release 1.0. A wider rule, with M5 added and two clear tracks on M7, sent
+eight vertical stages to M5 with 70 to 86 um of detour at global route, and
+the slice pins arrived 60 to 150 ps later, so it is not used.
 
 The mirrored trunk met the 20 ps bound at global route, with the slice pins
 spread 12.5 ps at SS and 13.6 ps at FF (runs/casper_jpu/trunk_1.rst). It has

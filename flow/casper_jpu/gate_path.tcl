@@ -33,15 +33,7 @@ if {$path_end eq ""} {
   error "gate path: no path to $enable"
 }
 set slack [sta::time_sta_ui [$path_end slack]]
-set start [get_full_name [lindex [lreverse [[$path_end path] pins]] 0]]
-set levels 0
-foreach pin [[$path_end path] pins] {
-  if {[$pin is_driver] && ![$pin is_top_level_port]} {
-    incr levels
-  }
-}
-puts [format "gate path: %s, %s, %s, slack %.2f ps from %s, %d driving pins" \
-  $stage [trunk_kind] $parasitics $slack $start $levels]
+puts [format "gate path: %s, %s, %s, slack %.2f ps" $stage [trunk_kind] $parasitics $slack]
 report_checks -to [get_pins $enable] -path_delay max -corner slow -fields {fanout cap} -digits 1
 puts [format "gate path: %s worst setup %.2f ps, worst hold %.2f ps at the slow corner" $stage \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \

@@ -800,6 +800,7 @@ foreach net $reroute {
 puts "eco: rerouting [llength $reroute] nets"
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
+set lifted_rules [lift_kept_rules $reroute]
 # Stop ahead of the stubborn tiles iteration (the 7th). On the base it grew
 # past 29 GB and ran for half an hour without clearing the markers between
 # slice pins and straps, which no iteration after the 5th had moved.
@@ -808,6 +809,7 @@ detailed_route -output_drc $eco_drc -droute_end_iter 7 -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
+restore_rules $lifted_rules
 lassign [marker_nets $eco_drc] eco_markers remaining_nets
 puts "eco: router markers $base_markers in the base, $eco_markers now"
 summarize_markers $eco_drc

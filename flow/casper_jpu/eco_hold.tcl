@@ -205,11 +205,10 @@ foreach inst $::new_insts {
 progress "legalized [llength $::new_insts] new cells"
 
 # Route the changed nets again
-# The detailed router passes over the whole die even for a few nets, and on
-# the routed top its own check reads about 570 markers in wires that the
-# ECO leaves alone (release 1.0, which sign-off DRC passes) and that no later
-# iteration moves. One iteration routes the changed nets, and the ECO stops
-# on any marker that names one of them.
+# The detailed router passes over the whole die even for a few nets. One
+# iteration routes the changed nets, and the ECO stops on any marker that
+# names one of them. The clock root rules are lifted for the route, because
+# reloaded root wires read as markers against them (eco_procs.tcl).
 set reroute [lsort -unique $::touched_nets]
 foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -219,11 +218,13 @@ foreach net $reroute {
 puts "eco: rerouting [llength $reroute] nets: [join [lmap net $reroute {$net getName}] {, }]"
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
+set lifted_rules [lift_kept_rules $reroute]
 set eco_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
 detailed_route -output_drc $eco_drc -droute_end_iter 1 -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
+restore_rules $lifted_rules
 lassign [marker_nets $eco_drc] markers marker_net_names
 summarize_markers $eco_drc
 set changed_names [lmap net $reroute {$net getName}]

@@ -144,3 +144,29 @@ proc eco_liberty_files {files} {
     }
     return $result
 }
+
+# Lift the clock root rules of the nets that keep their wires, and return them
+# CTS gives each clock root a soft rule of double spacing (CTS_NDR_*), and
+# the router holds reloaded wires to it. The clock gate and root buffer pins
+# and their first vias sit 18 to 27 nm from the rails, which meets the 18 nm
+# LEF spacing, yet the routed slice read 935 such markers before a rip-up pass.
+# The trunk's own spacing rule stays, so that rerouted nets keep off its tracks.
+proc lift_kept_rules {reroute} {
+    set lifted {}
+    foreach net [$::block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [string match CTS_NDR* [$rule getName]] && [lsearch -exact $reroute $net] < 0} {
+            lappend lifted $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "eco: [expr {[llength $lifted] / 2}] nets keep their wires without their non-default rule"
+    return $lifted
+}
+
+# Give the nets back the rules that lift_kept_rules took
+proc restore_rules {lifted} {
+    foreach {net rule} $lifted {
+        $net setNonDefaultRule $rule
+    }
+}

@@ -554,7 +554,19 @@ if {!$::env(TOP_ECO_REROUTE)} {
     set hold_swaps [slow_down_hold $setup_margin 50]
     puts [format "eco: %d hold swaps, hold %+.2f ps at fast, setup %+.2f ps at slow" \
         $hold_swaps [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
-    set problems [report_figures swapped]
+    # Leave hold misses to the hold stage
+    # make top-eco buffers every endpoint under the floor in every mode at
+    # both corners next, and its mode table fails on any miss that is left.
+    # The mirrored trunk's base misses hold at SS (-12.25 ps) at return merge
+    # registers fed by slice ports, which no Vt swap can mend.
+    set problems {}
+    foreach problem [report_figures swapped] {
+        if {[string match "hold *" $problem]} {
+            puts "eco: $problem is left for the hold stage"
+        } else {
+            lappend problems $problem
+        }
+    }
     if {[llength $problems]} {
         error "eco: the swaps leave [join $problems {, }]"
     }

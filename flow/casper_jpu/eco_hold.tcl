@@ -205,10 +205,12 @@ foreach inst $::new_insts {
 progress "legalized [llength $::new_insts] new cells"
 
 # Route the changed nets again
-# The detailed router passes over the whole die even for a few nets. One
-# iteration routes the changed nets, and the ECO stops on any marker that
-# names one of them. The clock root rules are lifted for the route, because
-# reloaded root wires read as markers against them (eco_procs.tcl).
+# The detailed router passes over the whole die even for a few nets, and the
+# ECO stops on any marker that names a changed net or a new cell. The clock
+# root rules are lifted for the route, because reloaded root wires read as
+# markers against them (eco_procs.tcl). With them lifted the markers fall
+# pass by pass (187 and 26 after the first two on the mirrored trunk's 172
+# buffers), so the router runs until it ends at zero or at the ninth pass.
 set reroute [lsort -unique $::touched_nets]
 foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -220,7 +222,7 @@ global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set lifted_rules [lift_kept_rules $reroute]
 set eco_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
-detailed_route -output_drc $eco_drc -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $eco_drc -droute_end_iter 8 -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }

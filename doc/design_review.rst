@@ -206,10 +206,10 @@ and what stays open.
        about 34 ps against the spine.
      - serious
      - Open. The clock report prints the offset of the slices' registers
-       from the top's at each corner (-20.2 to +59.7 ps at FF on the
-       mirrored build's global route), and the plan states the effect.
-       Holding the top's registers by a figure for each corner is not
-       built, so hold repair covers the hops.
+       from the top's at each corner (-20.2 to +59.7 ps at FF at global
+       route, -38.8 to +46.7 ps on the mirrored build's ECO database), and
+       the plan states the effect. Holding the top's registers by a figure
+       for each corner is not built, so hold repair covers the hops.
      - ``make top-clocks`` on the extracted ECO database, sign-off hold at
        FF in every mode, ``make flat-timing``
    * - T3
@@ -222,7 +222,9 @@ and what stays open.
      - Every bound is judged on the extracted ECO database at both corners,
        and the ECO's Vt trim of the tap drivers and delay buffers runs on
        this trunk as on the spine. A global-route figure only tracks
-       progress.
+       progress. The spread grew as foreseen, from 15.9 ps at global route
+       to 25.3 ps at SS once routed, and the trim took it to 3.6 ps at SS
+       and 6.5 ps at FF.
      - ``make top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco`` at both
        corners, ``make top-trunk`` on the extracted database
    * - T4
@@ -237,8 +239,9 @@ and what stays open.
        sent eight vertical stages to M5 with 70 to 86 um of detour (slice
        pins 60 to 150 ps later), so the rule stays at one track on M4, M6
        and M7. The twins' routed lengths, vias, capacitance and largest
-       neighbour are reported after detailed routing. Mirrored M6 straps
-       were not built.
+       neighbour are reported after detailed routing. Routed, no M7 stage
+       couples more than 1.2 fF, but the twins still differ by up to 40 um
+       of detour and 4.3 fF. Mirrored M6 straps were not built.
      - ``make top-trunk`` on the global route and on the extracted ECO
        database
    * - T5

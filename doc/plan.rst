@@ -892,15 +892,15 @@ are padded only up to the latest outer one.
 Mirrored slice clock trunk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow builds one of two slice trunks, chosen by ``TOP_TRUNK`` in
-flow/casper_jpu/config.mk. The default, ``spine``, is the trunk that the
-release builds. It runs a spine from the center outward with one
-BUFx12 stage in front of each slice and a tap per slice, and the inner
-slices get delay stages ahead of their taps, so that all eight see the same
-count. You select the mirrored trunk with ``TOP_TRUNK=mirror`` on the make
-command line (for example ``make top-grt TOP_TRUNK=mirror``). Give every
-later target on that build the same setting, because the routing hooks and
-``make top-clocks`` read it too. Both trunks build into the same results
+The flow builds one of two slice trunks, chosen by ``TOP_TRUNK`` in the
+top's flow configuration. The default is the mirrored trunk described below.
+The spine, which releases 1.0 and 1.1 build, stays selectable. It runs from
+the center outward with one BUFx12 stage in front of each slice and a tap
+per slice, and the inner slices get delay stages ahead of their taps, so
+that all eight see the same count. You select it with ``TOP_TRUNK=spine`` on
+the make command line (for example ``make top-grt TOP_TRUNK=spine``). Give
+every later target on that build the same setting, because the routing hooks
+and ``make top-clocks`` read it too. Both trunks build into the same results
 folder, so those scripts tell the trunk from the database (the ``clkpad_``
 cells) and stop when ``TOP_TRUNK`` names the other.
 
@@ -955,19 +955,22 @@ release 1.0. A wider rule, with M5 added and two clear tracks on M7, sent
 eight vertical stages to M5 with 70 to 86 um of detour at global route, and
 the slice pins arrived 60 to 150 ps later, so it is not used.
 
-The mirrored trunk met the 20 ps bound at global route, with the slice pins
-spread 12.5 ps at SS and 13.6 ps at FF (runs/casper_jpu/trunk_1.rst). It has
-not been routed in detail, extracted or signed off. These items are open:
+The mirrored trunk was routed in detail, extracted, mended by the ECO and
+signed off (run record Mirrored trunk through detailed routing). The ECO's
+Vt trim of the tap drivers and delay buffers brings it inside every bound of
+``make top-clocks``: the slice pins spread 3.6 ps at SS and 6.5 ps at FF,
+``ctl_clk`` stands 1.2 and 7.8 ps from ``clk`` at the crossing registers, and
+the port registers lie within 40.7 and 26.8 ps of their mean. Routed, before
+the trim, the pins spread 25.3 ps at SS, because the router gave the north
+spine 29 to 40 um of detour and the south one 2 um. The spacing rule kept
+every M7 stage's coupling under 1.2 fF. These items are open:
 
-- the coupling after detailed routing, and whether the router can meet the
-  spacing rule,
-- the register trees' leaf nets, which route on M4 and above with this
-  trunk and were checked only at global route,
-- the north and south routes, which are not yet mirror images,
-- setup at the enable of the reorder buffer's result clock gate (-25.9 ps
-  at global route),
-- the ECO's Vt trim of the tap drivers and delay buffers, which was not
-  rerun.
+- the north and south routes, which are still not mirror images,
+- the top's registers, which stand 290 ps after the slice pins on the routed
+  base against the planned 255 ps, so that return paths from slice outputs
+  into merge registers needed 172 hold buffers in the ECO,
+- the offset of the slices' registers from the top's at FF (up to 46.7 ps
+  after them).
 
 The router's issue decision and the retire-and-compact step are the two
 hardest single-cycle paths in the top. The collar mux adds a gate to the

@@ -323,3 +323,32 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0
      -
      -
+   * - casper_jpu
+     - mirrored trunk with pin buffers and the new result gate enable, from
+       an empty build (``trunk_2``)
+     - global route, spread 15.9 ps SS and 9.1 ps FF
+     - +12.66 ps
+     -
+     - +9.25 ps
+     - 0
+     -
+     -
+   * - casper_jpu
+     - the same, routed and extracted (``trunk_2``)
+     - routed base, spread 25.3 ps SS and 11.8 ps FF
+     - +9.33 ps
+     -
+     - -12.25 ps at SS, -0.37 ps at FF
+     -
+     - 0 router markers
+     -
+   * - casper_jpu
+     - the same after the ECO's clock trim, Vt swaps and 172 hold buffers
+       (``trunk_2``)
+     - sign-off, spread 3.6 ps SS and 6.5 ps FF
+     - +32.32 ps
+     -
+     - +2.41 ps at SS, +2.67 ps at FF (under the ECO's 3 ps floor)
+     -
+     - 0 router markers
+     -

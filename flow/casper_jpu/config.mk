@@ -86,8 +86,9 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 
 # Slice clock trunk
-# spine is the release trunk, and mirror is the trunk of runs/casper_jpu/trunk_1.rst.
-export TOP_TRUNK ?= spine
+# mirror meets the clock bounds on the ECO database (runs/casper_jpu/trunk_2.rst),
+# and spine is the trunk of releases 1.0 and 1.1.
+export TOP_TRUNK ?= mirror
 ifeq ($(filter spine mirror,$(TOP_TRUNK)),)
 $(error TOP_TRUNK must be spine or mirror, not "$(TOP_TRUNK)")
 endif

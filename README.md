@@ -47,6 +47,38 @@ run by hand after a fix to the ECO script):
   at global route, but it has not been routed in detail, extracted or
   signed off, so the release builds the spine trunk.
 
+Work after release 1.1, not yet released (commits from `dc8dd5e` on):
+
+- The mirrored slice clock trunk is now the default (`TOP_TRUNK=spine`
+  selects the release trunk). Built from an empty build folder, routed,
+  mended by the top's ECO and signed off (`runs/casper_jpu/trunk_2.rst`),
+  it meets every bound of `make top-clocks` on the extracted ECO database:
+  the slice pins spread 3.6 ps at SS and 6.5 ps at FF, ctl_clk stands
+  1.2 and 7.8 ps from clk, and the port registers lie within 40.7 and
+  26.8 ps. `signoff run` on that top ended in SIGNOFF PASS. The top was
+  placed and routed on the slice views written from the slice's route and
+  signed off on those from the slice's ECO, and `make top-eco` failed its
+  own mode table on three endpoints at +2.41 to +2.87 ps of hold against
+  its 3 ps floor, so its last two steps were run by hand. Both are listed
+  in the run record, and the floor miss in `signoff/pending`.
+- The result clock gate's enable no longer passes the merge's age compares
+  (RTL change `dc8dd5e`, reason: the worst setup path of every top build,
+  row T1 of doc/design_review.rst), and its path now has +40.6 ps on the
+  ECO database (`make top-gate-path`).
+- The ECO reroutes lift CTS's soft clock root rule from the nets that keep
+  their wires, which the router's markers in untouched wiring all named
+  (`runs/eco_markers.rst`): the slice's ECO route fell from 36.0 to 8.9
+  minutes, and the top's converged to zero markers.
+- The bench reaches a return stage holding four entries while refused
+  (`backpressure`, coverage point `return_stage_full`), and `make sim-proof`
+  shows the surviving line-136 mutant equal to the stage in a 10-cycle
+  bounded proof.
+- The mirrored trunk was reviewed as an architecture change (rows T1 to T8
+  of doc/design_review.rst). T2, T6 and part of T4 stay open.
+- Open: release 1.2, an uninterrupted `make signoff` from an empty build on
+  one commit, has not been run, so the figures above come from one build
+  and not from the release flow.
+
 Also closed in this release: the bench run `mbist_resets` applies `rst_n`
 over a failing result, and `ctl_rst_n` alone, `rst_n` alone and both during
 a BIST run, each followed by a new run from the first cycle allowed; the
@@ -59,7 +91,8 @@ The RTL is frozen at commit `8011d59`. Since then an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message: the gate of the stream readies by the synchronized reset
 (`38611a6`) and the delayed core reset (`092a549`). Release 1.1 changes no
-RTL.
+RTL. After it, `dc8dd5e` drives the result clock gate's enable from the
+merge candidates' valid terms (review row T1).
 
 Figures come from release 1.1 unless the table says otherwise. Every figure
 through the macros, and power and IR drop, rest on the typical-only SRAM
@@ -82,7 +115,7 @@ view, so they are estimates.
 | channels between slices | at most 12 um | 5 um | `make top-check` |
 | SLVT share | at most 25% of cells | 6.1% (routed slice), 0.12% (top, 32 of 26,360) | `make slice-check-final`, `make top-check-final` |
 | scan chains | 24, none over 2,000 flops | 24; slice chains 1,734, top chains 614 at most, `ctl_clk` chain 146 | chain map of `make views`, `make dft-scan-top` |
-| top clock | slice pins within 20 ps, ctl_clk within 25 ps at the crossing registers, port registers within 50 ps | slice pins 30.2 ps SS and 43.2 ps FF (open), ctl_clk 3.7 ps SS and 4.2 ps FF, port registers 31.8 ps SS and 34.1 ps FF | `make top-clocks` in the release run |
+| top clock | slice pins within 20 ps, ctl_clk within 25 ps at the crossing registers, port registers within 50 ps | release 1.1: slice pins 30.2 ps SS and 43.2 ps FF (missed), ctl_clk 3.7 ps SS and 4.2 ps FF, port registers 31.8 ps SS and 34.1 ps FF; mirrored trunk after release 1.1: 3.6 and 6.5 ps, 1.2 and 7.8 ps, 40.7 and 26.8 ps | `make top-clocks` in the release run; `runs/casper_jpu/trunk_2.rst` |
 | slice IR drop, func and mbist | 1.0% | 0.436% and 0.458% (estimate) | slice release run, `make ir-mbist-slice` |
 | top IR drop and the 3% split | 2.0%, 3% per rail | 1.617% VDD, 1.828% VSS in func, 1.666% and 1.883% in mbist; with the slice at most 2.283% (estimate) | top release run, `make ir-mbist-top ir-split` |
 | power, workload | none stated | 340.8 mW top, 41.5 mW each slice (estimate) | both release runs |
@@ -95,7 +128,7 @@ view, so they are estimates.
 
 The project needs the installed tools and nothing else: OpenROAD-flow-scripts
 (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout,
-Python 3, rumur for `make model`, and the `signoff` command, which is the
+Python 3, rumur for `make model`, SymbiYosys for `make sim-proof`, and the `signoff` command, which is the
 project's sign-off. Only a `signoff` run that ends in SIGNOFF PASS counts as
 signed off.
 
@@ -120,6 +153,7 @@ signed off.
 | `make sim` | all bench runs in Verilator, with the figures |
 | `make bench` | `signoff --only lock,design,bench` at both levels |
 | `make model` | the Murphi models of the bus protocol (not in CI) |
+| `make sim-proof`, `make sim-proof-faults` | the bounded proof that the return stage's line-136 mutant equals the stage, and the proof failing on a copy with candidate 2 (SymbiYosys, not in CI) |
 | `make slice-place`, `make slice-check` | the partition through placement, and its floorplan check |
 | `make slice-cts slice-route slice-final` | the partition's clock tree, routing and GDS |
 | `make dft` | scan shift through every chain, collar capture and the four-state check |
@@ -129,6 +163,7 @@ signed off.
 | `make top-abstract top-place top-check` | the slice views, the top through placement, and its floorplan check |
 | `make top-cts top-route top-final`, `make top-clocks` | the top's clock trees, routing and GDS, and its clock arrival report |
 | `make top-eco` | the scripted ECO on the routed top (variant `eco`): Vt swaps, then every mode timed at both corners, hold buffers with an incremental route where a mode misses the floor, and every mode timed again (`runs/casper_jpu/eco_2.rst`); `make top-eco-table-faults` shows its mode table failing |
+| `make top-gate-path` | the path into the result clock gate's enable on one stage (`GATE_STAGE`) |
 | `make top-grt`, `make top-trunk` | the top's tree step and global route alone on the placement in the build (add `TOP_TRUNK=mirror` for the mirrored trunk), and the slice clock trunk's wiring report |
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |

@@ -188,6 +188,39 @@ it. The edge of ``ctl_clk`` at its port may therefore lead the ``clk`` edge
 by at most 20.8 ps and lag it by at most 28.7 ps. Aim for 0, because
 sign-off measured every slack with the edges together.
 
+The flow now builds the mirrored slice clock trunk by default. It is not yet
+in a release, and the figures below come from one build of it (run record
+Mirrored trunk through detailed routing), which meets every clock bound.
+Its insertion delays are about 50 ps longer at SS and 30 ps longer at FF
+than release 1.0's, so plan your tree for the figures of the release that
+you receive.
+
+.. list-table:: Late arrival from ``make top-clocks`` (ECO database of the mirrored trunk build)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` registers (4,294), range and mean
+     - 636.0 to 716.0, 671.3
+     - 377.5 to 436.9, 398.9
+   * - ``clk`` port registers (480), mean and most from it
+     - 651.8, 40.7
+     - 387.8, 26.8
+   * - ``ctl_clk`` registers (146), range and mean
+     - 684.5 to 692.2, 688.7
+     - 398.5 to 404.3, 401.5
+   * - ``ctl_clk`` port registers (96), mean and most from it
+     - 688.7, 4.2
+     - 401.5, 3.0
+   * - ``ctl_clk`` after ``clk`` at the crossing registers (means)
+     - -1.2
+     - -7.8
+
+With that build, the same rule gives a lead of at most 17.2 ps and a lag of
+at most 26.2 ps for the edge of ``ctl_clk`` at its port.
+
 
 Port budgets
 ------------

@@ -7,9 +7,8 @@ failing case. Every one was fixed in the plan, and the last column names the
 test or run that covers it. Rows R1 to R12 are from that review, and rows S1
 to S6 from a second review of the plan made once the RTL had started. Rows T1
 to T8 are from a review of the mirrored slice clock trunk as a change to the
-architecture, made by a reviewer with no part in it from the requirements
-and the plan. Not every T row is closed: the fix column says what was built
-and what stays open.
+architecture, worked from the requirements and the plan alone. Not every T
+row is closed, and the fix column says what was built and what stays open.
 
 .. list-table::
    :header-rows: 1

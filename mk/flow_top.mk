@@ -130,12 +130,16 @@ top-image-final:
 # The Vt swaps read the functional mode only, so every sign-off mode is then
 # timed at both corners, the endpoints under the hold floor get delay buffers
 # up to the hold target and an incremental route, and every mode is timed
-# again on the extraction.
+# again on the extraction. The reroute moves arrivals by a picosecond or two
+# at endpoints that it did not touch, so while an endpoint stands under the
+# floor after a round, another round starts from that round's tables, up to
+# TOP_ECO_HOLD_ROUNDS.
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_HOLD_TARGET ?= 10
 TOP_ECO_HOLD_FLOOR ?= 3
+TOP_ECO_HOLD_ROUNDS ?= 3
 TOP_ECO_REROUTE ?= 0
 TOP_ECO_VT = LVT RVT SLVT
 TOP_ECO_VARIANT ?= eco
@@ -166,18 +170,29 @@ endef
 top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
 top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco:
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv \
+		$(TOP_ECO_OBJECTS)/6_0_eco_hold*.spef $(TOP_ECO_LOGS)/6_0_eco_modes_*.log
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
 		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) \
 		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	mkdir -p $(TOP_ECO_OBJECTS)
 	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef)
-	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		TOP_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
-		ECO_SPEF=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef) \
-		ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_before_$(mode)_$(corner).tsv))" \
-		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
-	$(call top_eco_modes,after,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_OBJECTS)/6_0_eco_hold.spef)
+	spef=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef); tables=before; \
+	for round in $$(seq 1 $(TOP_ECO_HOLD_ROUNDS)); do \
+		$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+			TOP_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
+			ECO_HOLD_ROUND=$$round ECO_SPEF=$$spef \
+			ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_$${tables}_$(mode)_$(corner).tsv))" \
+			RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$$round run || exit 1; \
+		( $(call top_eco_modes,after,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_OBJECTS)/6_0_eco_hold.spef) ) || exit 1; \
+		if python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_OBJECTS) --hold-floor $(TOP_ECO_HOLD_FLOOR) \
+			--hold-target $(TOP_ECO_HOLD_TARGET) > $(TOP_ECO_LOGS)/6_0_eco_modes_$$round.log; then break; fi; \
+		echo "top-eco: hold round $$round leaves a miss: $$(tail -n 1 $(TOP_ECO_LOGS)/6_0_eco_modes_$$round.log)"; \
+		for table in $(TOP_ECO_OBJECTS)/eco_after_*.tsv; do \
+			cp $$table $$(echo $$table | sed "s/eco_after_/eco_round$${round}_/"); done; \
+		cp $(TOP_ECO_OBJECTS)/6_0_eco_hold.spef $(TOP_ECO_OBJECTS)/6_0_eco_hold_round$$round.spef; \
+		spef=$(abspath $(TOP_ECO_OBJECTS))/6_0_eco_hold_round$$round.spef; tables=round$$round; \
+	done
 	set -o pipefail; python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_OBJECTS) \
 		--hold-floor $(TOP_ECO_HOLD_FLOOR) --hold-target $(TOP_ECO_HOLD_TARGET) | tee $(TOP_ECO_LOGS)/6_0_eco_modes.log
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

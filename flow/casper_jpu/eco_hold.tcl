@@ -11,6 +11,18 @@ set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
 set buffer_master BUFx2_ASAP7_75t_R
 set buffer_limit 4
 
+# Name this round's cells and reports
+# The reroute of one round moves arrivals at endpoints that it did not
+# touch by a picosecond or two, so an endpoint just above the floor can end
+# under it. make top-eco then times every mode again and runs another round
+# from those tables on the rerouted database.
+set round $::env(ECO_HOLD_ROUND)
+if {![string is integer -strict $round] || $round < 1} {
+    error "eco: ECO_HOLD_ROUND is $round, not a round number"
+}
+set buffer_prefix [expr {$round == 1 ? "holdbuf_eco_" : "holdbuf_eco${round}_"}]
+set round_stem [expr {$round == 1 ? "6_0_eco_hold" : "6_0_eco_hold_$round"}]
+
 # Gather every mode's slack by endpoint
 # Each table holds one mode at one corner. An endpoint missing from a
 # table has more than that table's limit to spare there.
@@ -65,7 +77,7 @@ dict for {endpoint slack} $hold {
     }
 }
 set candidates [lsort -real -index 1 $candidates]
-puts [format "eco: %d endpoints under %.1f ps of hold in some mode" [llength $candidates] $hold_floor]
+puts [format "eco: round %d, %d endpoints under %.1f ps of hold in some mode" $round [llength $candidates] $hold_floor]
 foreach entry $candidates {
     lassign $entry endpoint slack
     set room [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 300.0}]
@@ -168,7 +180,7 @@ foreach entry $candidates {
                 $endpoint [expr {$recorded_setup - $added_setup}]]
             break
         }
-        set buffer [insert_named_buffer $buffer_master $pin [pin_location $pin] holdbuf_eco_$count]
+        set buffer [insert_named_buffer $buffer_master $pin [pin_location $pin] ${buffer_prefix}$count]
         incr count
         incr buffers
         lassign [pin_slacks $pin] now_hold now_setup
@@ -184,6 +196,11 @@ foreach entry $candidates {
         $endpoint $buffers $recorded_hold [expr {$recorded_hold + $added_hold}] $setup_change]
 }
 puts "eco: $count hold buffers"
+if {!$count} {
+    file copy -force $spef $::env(OBJECTS_DIR)/6_0_eco_hold.spef
+    progress "no endpoint had room for a hold buffer, $odb stands"
+    exit 0
+}
 progress "edited the netlist"
 
 # Legalize the new buffers alone
@@ -221,7 +238,7 @@ puts "eco: rerouting [llength $reroute] nets: [join [lmap net $reroute {$net get
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set lifted_rules [lift_kept_rules $reroute]
-set eco_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
+set eco_drc $::env(REPORTS_DIR)/${round_stem}_drc.rpt
 detailed_route -output_drc $eco_drc -droute_end_iter 8 -verbose 1
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
@@ -243,7 +260,7 @@ puts "eco: $markers router markers after the reroute, [llength $hits] of them on
 if {[llength $hits]} {
     error "eco: the reroute leaves markers on [join [lsort -unique $hits] {, }]"
 }
-write_db [file join $::env(OBJECTS_DIR) 6_0_eco_hold_routed.odb]
+write_db [file join $::env(OBJECTS_DIR) ${round_stem}_routed.odb]
 progress "routed"
 
 # Fill the rows and join the supplies
@@ -252,7 +269,7 @@ progress "routed"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_hold_antennas.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/${round_stem}_antennas.rpt
 
 # Write the database ahead of extraction
 # extract_parasitics drops the router's patches from the wires, so the

@@ -205,6 +205,37 @@ foreach side {setup hold} delay {max min} {
   puts "flat timing: $side paths across the slice boundary"
   set crossing($side) [lsort -real -index 0 [worst_paths $delay -through $boundary_pins]]
   emit slack $side crossing {*}[tally $crossing($side)]
+  set every($side) $paths
+}
+
+# Write the endpoint table of the top's ECO when one is asked for
+# It has the format of the ECO's own mode tables (eco_modes.tcl): the worst
+# slack over every endpoint of both levels, and each endpoint of the top
+# (registers and ports) within 300 ps of setup or 30 ps of hold, so that the
+# ECO mends what only the flat netlist shows. An endpoint inside a slice is
+# left out of the rows, because the top's ECO can't edit it, but it still
+# counts in the worst slack, which the ECO's table judges.
+if {[info exists ::env(FLAT_TABLE)] && $::env(FLAT_TABLE) ne ""} {
+  set table [open $::env(FLAT_TABLE) w]
+  puts $table [join [list check mode corner endpoint slack_ps] \t]
+  foreach side {setup hold} limit {300.0 30.0} {
+    set slacks [lmap path $every($side) {lindex $path 0}]
+    if {![llength $slacks]} {
+      error "no $side path to write to $::env(FLAT_TABLE)"
+    }
+    puts $table [join [list worst_$side $mode $corner - [format %.3f [tcl::mathfunc::min {*}$slacks]]] \t]
+    foreach path [lsort -real -index 0 $every($side)] {
+      lassign $path slack start finish
+      if {$slack >= $limit} {
+        break
+      }
+      if {[scope $finish] eq "top"} {
+        puts $table [join [list $side $mode $corner [get_full_name $finish] [format %.3f $slack]] \t]
+      }
+    }
+  }
+  close $table
+  puts "flat timing: wrote $::env(FLAT_TABLE)"
 }
 
 # List the worst crossing paths

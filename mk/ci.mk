@@ -14,7 +14,7 @@ ci: ci-cases
 	echo "ci: function checks exit $$function_status, flow checks exit $$flow_status"; \
 	test $$function_status -eq 0 -a $$flow_status -eq 0
 
-ci-cases: cases-check
+ci-cases: cases-check top-eco-table-faults
 
 # Run the bench, coverage and mutants at both levels
 ci-function:

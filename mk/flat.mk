@@ -45,7 +45,10 @@ FLAT_SEQ_LIBS = $(foreach vt,$(FLAT_VTS),$(foreach corner,SS FF,$(call flat_seq,
 flat_mode   = $(word 1,$(subst _, ,$(FLAT_RUN)))
 flat_corner = $(word 2,$(subst _, ,$(FLAT_RUN)))
 
-.PHONY: flat-timing flat-inputs flat-run flat-summary flat-dev flat-dev-netlist flat-faults
+.PHONY: flat-timing flat-inputs flat-run flat-libs flat-summary flat-dev flat-dev-netlist flat-faults
+
+# The cell views of every run, for callers that start runs one by one (make top-eco)
+flat-libs: $(FLAT_SEQ_LIBS)
 
 # Time every mode at both corners, FLAT_JOBS sessions at a time, and judge the reports
 flat-timing: flat-inputs $(FLAT_SEQ_LIBS)
@@ -79,7 +82,7 @@ flat-run:
 	@echo "flat timing: $(FLAT_RUN) started"
 	@mkdir -p $(FLAT_DIR)
 	@if FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_SDC=$(FLAT_SDC) \
-		FLAT_REPORT=$(FLAT_DIR)/$(FLAT_RUN).rpt FLAT_LIBERTY="$(call flat_liberty,$(FLAT_CORNER_$(flat_corner)))" \
+		FLAT_REPORT=$(FLAT_DIR)/$(FLAT_RUN).rpt FLAT_TABLE=$(FLAT_TABLE) FLAT_LIBERTY="$(call flat_liberty,$(FLAT_CORNER_$(flat_corner)))" \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(flat_corner)) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(flat_corner)) \
 		sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_DIR)/$(FLAT_RUN).log 2>&1; then \

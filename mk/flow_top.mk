@@ -134,9 +134,18 @@ top-image-final:
 # at endpoints that it did not touch, so while an endpoint stands under the
 # floor after a round, another round starts from that round's tables, up to
 # TOP_ECO_HOLD_ROUNDS.
+# Both levels are also timed flat (TOP_ECO_FLAT_MODES at both corners) on the
+# base, ahead of the hold stage and after each round, with the slice from its
+# sign-off. The slice views carry one arc for each output, which hides the
+# slice's early registers from hold at the top, and read flat the port
+# budgets refer to the mean of every register, the slices' included. The Vt
+# swaps then also speed up the endpoints that are thin flat
+# (TOP_ECO_FLAT_SETUP_MARGIN), the hold stage takes the flat tables with the
+# top's own, and the mode table judges both.
 TOP_ECO_BASE ?= base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 30
+TOP_ECO_FLAT_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_TARGET ?= 10
 TOP_ECO_HOLD_FLOOR ?= 3
 TOP_ECO_HOLD_ROUNDS ?= 3
@@ -147,6 +156,21 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_VARIANT)
 TOP_ECO_OBJECTS = $(TOP_BUILD)/objects/asap7/casper_jpu/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/casper_jpu/$(TOP_ECO_VARIANT)
 TOP_ECO_MODES = func mbist shift capture
+TOP_ECO_FLAT_MODES = func shift
+TOP_ECO_FLAT_DIR = $(TOP_ECO_OBJECTS)/flat
+TOP_ECO_BASE_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)
+
+# Time both levels flat in the flat modes at both corners: stage, top netlist, top parasitics
+# The slice comes from its sign-off (mk/flat.mk), as in make flat-timing. Each
+# run writes the stage's table of the top's endpoints (flow/flat_timing.tcl).
+define top_eco_flat
+	$(MAKE) --no-print-directory flat-libs FLAT_DIR=$(abspath $(TOP_ECO_FLAT_DIR))/$(1) && \
+	printf '%s\n' $(foreach mode,$(TOP_ECO_FLAT_MODES),$(mode)_slow $(mode)_fast) | \
+	xargs -P 4 -I {} $(MAKE) --no-print-directory flat-run FLAT_RUN={} FLAT_DIR=$(abspath $(TOP_ECO_FLAT_DIR))/$(1) \
+		FLAT_TOP_NETLIST=$(abspath $(2)) FLAT_TOP_SPEF_slow=$(abspath $(3)) FLAT_TOP_SPEF_fast=$(abspath $(3)) \
+		FLAT_TABLE=$(abspath $(TOP_ECO_OBJECTS))/eco_$(1)_flat_{}.tsv
+endef
+top_eco_flat_tables = $(foreach mode,$(TOP_ECO_FLAT_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_$(1)_flat_$(mode)_$(corner).tsv))
 
 # Time every mode at one corner in sessions side by side: stage, database, parasitics
 define top_eco_modes
@@ -170,21 +194,25 @@ endef
 top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
 top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco:
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv \
-		$(TOP_ECO_OBJECTS)/6_0_eco_hold*.spef $(TOP_ECO_LOGS)/6_0_eco_modes_*.log
-	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
-		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) \
-		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	rm -rf $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv \
+		$(TOP_ECO_OBJECTS)/6_0_eco_hold*.spef $(TOP_ECO_LOGS)/6_0_eco_modes_*.log $(TOP_ECO_FLAT_DIR)
 	mkdir -p $(TOP_ECO_OBJECTS)
-	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef)
+	$(call top_eco_flat,base,$(TOP_ECO_BASE_RESULTS)/6_final.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_FLAT_SETUP_MARGIN=$(TOP_ECO_FLAT_SETUP_MARGIN) \
+		TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_FLAT_TABLES="$(call top_eco_flat_tables,base)" \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
+	$(call top_eco_flat,before,$(TOP_ECO_RESULTS)/6_1_fill.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
 	spef=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef); tables=before; \
 	for round in $$(seq 1 $(TOP_ECO_HOLD_ROUNDS)); do \
 		$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			TOP_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
 			ECO_HOLD_ROUND=$$round ECO_SPEF=$$spef \
-			ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_$${tables}_$(mode)_$(corner).tsv))" \
+			ECO_TABLES="$(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(TOP_ECO_OBJECTS))/eco_$${tables}_$(mode)_$(corner).tsv)) $(call top_eco_flat_tables,$${tables})" \
 			RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$$round run || exit 1; \
 		( $(call top_eco_modes,after,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_OBJECTS)/6_0_eco_hold.spef) ) || exit 1; \
+		$(call top_eco_flat,after,$(TOP_ECO_RESULTS)/6_1_fill.v,$(TOP_ECO_OBJECTS)/6_0_eco_hold.spef) || exit 1; \
 		if python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_OBJECTS) --hold-floor $(TOP_ECO_HOLD_FLOOR) \
 			--hold-target $(TOP_ECO_HOLD_TARGET) > $(TOP_ECO_LOGS)/6_0_eco_modes_$$round.log; then break; fi; \
 		echo "top-eco: hold round $$round leaves a miss: $$(tail -n 1 $(TOP_ECO_LOGS)/6_0_eco_modes_$$round.log)"; \
@@ -203,13 +231,18 @@ top-eco:
 TOP_ECO_FAULTS = $(BUILD)/eco_table_faults
 top-eco-table-faults:
 	rm -rf $(TOP_ECO_FAULTS) && mkdir -p $(TOP_ECO_FAULTS)
-	for stage in before after; do for mode in $(TOP_ECO_MODES); do for corner in slow fast; do \
+	for stage in before after; do for mode in $(TOP_ECO_MODES) $(addprefix flat_,$(TOP_ECO_FLAT_MODES)); do \
+		for corner in slow fast; do \
 		printf 'check\tmode\tcorner\tendpoint\tslack_ps\nworst_setup\t%s\t%s\t-\t12.0\nworst_hold\t%s\t%s\t-\t6.0\n' \
-			$$mode $$corner $$mode $$corner > $(TOP_ECO_FAULTS)/eco_$${stage}_$${mode}_$$corner.tsv; \
+			$${mode#flat_} $$corner $${mode#flat_} $$corner > $(TOP_ECO_FAULTS)/eco_$${stage}_$${mode}_$$corner.tsv; \
 	done; done; done
 	python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
+	cp $(TOP_ECO_FAULTS)/eco_after_flat_func_slow.tsv $(TOP_ECO_FAULTS)/clean.tsv
+	sed -i 's/^worst_hold\(.*\)6.0$$/worst_hold\1-1.5/' $(TOP_ECO_FAULTS)/eco_after_flat_func_slow.tsv
+	! python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
+	cp $(TOP_ECO_FAULTS)/clean.tsv $(TOP_ECO_FAULTS)/eco_after_flat_func_slow.tsv
 	sed -i 's/^worst_hold\(.*\)6.0$$/worst_hold\1-1.5/' $(TOP_ECO_FAULTS)/eco_after_shift_fast.tsv
 	! python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
 	sed -i '/^worst_setup/d' $(TOP_ECO_FAULTS)/eco_after_shift_fast.tsv
 	! python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_FAULTS) --hold-floor 3 --hold-target 10
-	@echo "top-eco-table-faults: the table passes a clean run and fails on a hold miss and on a missing figure"
+	@echo "top-eco-table-faults: the table passes a clean run and fails on a flat hold miss, a hold miss and a missing figure"

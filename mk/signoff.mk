@@ -25,7 +25,9 @@ SIGNOFF_SIDE_THREADS := 4
 # $(MAKE), so that make -n signoff lists them without running any. Steps on one
 # recipe line run side by side, and every step that they need has ended on an
 # earlier line. The slice's sign-off ends before the top's, which reads each
-# slice's power from the newest whole slice run; the MBIST IR runs come after both.
+# slice's power from the newest whole slice run, and before the top's ECO,
+# which times both levels flat on the slice's signed-off netlist and
+# parasitics; the MBIST IR runs come after both.
 # The top's scan shift comes after the views, because it checks the chain map
 # that the views hold.
 signoff:

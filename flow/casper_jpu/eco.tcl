@@ -207,10 +207,29 @@ proc faster_twin {inst} {
     return [lindex $twin 0]
 }
 
-# Swap gates on the worst slow path to a faster Vt until it clears the margin
+# Swap the slowest gate with a faster twin on a slow path, and return 1 if one was swapped
 # The twins have the same footprint and pins, so no wire moves. The slowest
-# gate of the worst path goes first, so that paths that share a cone are
-# mended by the same swaps.
+# gate of the path goes first, so that paths that share a cone are mended by
+# the same swaps.
+proc swap_on_path {path_end slack} {
+    set endpoint [get_full_name [$path_end pin]]
+    foreach entry [gate_delays [$path_end path]] {
+        lassign $entry inst delay
+        set twin [faster_twin $inst]
+        if {$twin eq ""} {
+            continue
+        }
+        set old [[[sta::sta_to_db_inst $inst] getMaster] getName]
+        replace_cell $inst $twin
+        puts [format "eco:   %s %s -> %s (%.1f ps) on the path to %s, slack was %+.2f ps" \
+            [get_full_name $inst] $old [$twin name] $delay $endpoint $slack]
+        return 1
+    }
+    puts "eco:   no faster twin is left on the path to $endpoint"
+    return 0
+}
+
+# Swap gates on the worst slow path to a faster Vt until it clears the margin
 proc speed_up_setup {margin limit} {
     set count 0
     while {$count < $limit} {
@@ -219,28 +238,53 @@ proc speed_up_setup {margin limit} {
             break
         }
         set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-        set endpoint [get_full_name [$path_end pin]]
-        set swapped 0
-        foreach entry [gate_delays [$path_end path]] {
-            lassign $entry inst delay
-            set twin [faster_twin $inst]
-            if {$twin eq ""} {
-                continue
-            }
-            set old [[[sta::sta_to_db_inst $inst] getMaster] getName]
-            replace_cell $inst $twin
-            puts [format "eco:   %s %s -> %s (%.1f ps) on the path to %s, worst slack was %+.2f ps" \
-                [get_full_name $inst] $old [$twin name] $delay $endpoint $slack]
-            set swapped 1
-            incr count
+        if {![swap_on_path $path_end $slack]} {
             break
         }
-        if {!$swapped} {
-            puts "eco:   no faster twin is left on the path to $endpoint"
-            break
-        }
+        incr count
     }
     return $count
+}
+
+# Return the top's own slow setup slack at an endpoint, a pin or a port, and its worst path
+proc endpoint_setup {name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+        error "eco: no single pin or port is named $name"
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0]
+    if {$path_end eq ""} {
+        error "eco: $name has no setup path at the slow corner"
+    }
+    return [list [expr {[$path_end slack] * 1e12}] $path_end]
+}
+
+# Read the slow setup of the top's endpoints from the flat tables of the base
+# Each table (flow/flat_timing.tcl) holds one flat mode at one corner, with
+# every endpoint of the top within 300 ps of setup.
+proc flat_setup {tables} {
+    set slacks [dict create]
+    foreach table $tables {
+        set stream [open $table]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] check mode corner endpoint slack
+            if {![string is double -strict $slack]} {
+                error "eco: $table has an unparsed line: $line"
+            }
+            if {$check ne "setup" || $corner ne "slow"} {
+                continue
+            }
+            if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+                dict set slacks $endpoint $slack
+            }
+        }
+        close $stream
+    }
+    return $slacks
 }
 
 # Return the slower twin of a cell, or nothing for a clock cell or the slowest Vt
@@ -541,8 +585,44 @@ summarize_markers $base_drc
 # Rerouting around the edits moves arrivals by a few picoseconds, so the
 # worst path is swapped until it clears this margin (TOP_ECO_SETUP_MARGIN).
 set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
+set flat_margin [expr {double($::env(TOP_ECO_FLAT_SETUP_MARGIN))}]
+
+# Keep the gap between the top's own slack and the flat slack of each endpoint
+# that the flat netlist shows under its margin. Read flat, the port budgets
+# take their reference at the register nearest the mean of every register,
+# the slices' included, which the mirrored trunk clocks about 56 ps before
+# the top's own at SS, so an output port has less time there than at the top
+# alone (ld_tready: -14.4 ps flat, +33.2 ps at the top alone).
+set flat_thin [dict create]
+dict for {endpoint slack} [flat_setup $::env(ECO_FLAT_TABLES)] {
+    if {$slack < $flat_margin} {
+        set own [lindex [endpoint_setup $endpoint] 0]
+        dict set flat_thin $endpoint [expr {$own - $slack}]
+        puts [format "eco: %s setup %+.2f ps flat, %+.2f ps at the top alone" $endpoint $slack $own]
+    }
+}
+puts "eco: [dict size $flat_thin] endpoints under $flat_margin ps of setup flat"
+
 set swaps [speed_up_setup $setup_margin 200]
 puts [format "eco: %d Vt swaps, setup %+.2f ps at slow" $swaps [sta::worst_slack -max -corner slow]]
+
+# Speed up each endpoint that is thin flat until its flat estimate clears the margin
+# The estimate is the top's own slack less the gap kept above.
+set flat_swaps 0
+dict for {endpoint gap} $flat_thin {
+    while {$flat_swaps < 200} {
+        lassign [endpoint_setup $endpoint] own path_end
+        if {$own - $gap >= $flat_margin} {
+            puts [format "eco: %s setup %+.2f ps flat by estimate" $endpoint [expr {$own - $gap}]]
+            break
+        }
+        if {![swap_on_path $path_end [expr {$own - $gap}]]} {
+            break
+        }
+        incr flat_swaps
+    }
+}
+puts [format "eco: %d Vt swaps for flat setup" $flat_swaps]
 progress "swapped gates on the thin setup paths"
 
 # Mend the routed base by Vt swaps alone when no reroute is asked for
@@ -571,8 +651,9 @@ if {!$::env(TOP_ECO_REROUTE)} {
         error "eco: the swaps leave [join $problems {, }]"
     }
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_verilog $::env(RESULTS_DIR)/6_1_fill.v
     file copy -force $base_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb with swaps only"
+    progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb and its netlist with swaps only"
     exit 0
 }
 
@@ -839,6 +920,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.rpt
 # database is written first and moved into the results once the checks pass.
 set routed_db [file join $::env(OBJECTS_DIR) 6_0_eco.odb]
 write_db $routed_db
+write_verilog $::env(RESULTS_DIR)/6_1_fill.v
 progress "filled and wrote $routed_db"
 
 # Time the result on its own parasitics

@@ -24,10 +24,12 @@ set buffer_prefix [expr {$round == 1 ? "holdbuf_eco_" : "holdbuf_eco${round}_"}]
 set round_stem [expr {$round == 1 ? "6_0_eco_hold" : "6_0_eco_hold_$round"}]
 
 # Gather every mode's slack by endpoint
-# Each table holds one mode at one corner. An endpoint missing from a
-# table has more than that table's limit to spare there.
+# Each table holds one mode at one corner, of the top with the slice views
+# (eco_modes.tcl) or of both levels flat (flat_timing.tcl). An endpoint
+# missing from a table has more than that table's limit to spare there.
 set hold [dict create]
 set hold_mode [dict create]
+set hold_corner [dict create]
 set setup [dict create]
 set worst_hold [dict create]
 foreach table $::env(ECO_TABLES) {
@@ -46,6 +48,7 @@ foreach table $::env(ECO_TABLES) {
                 if {![dict exists $hold $endpoint] || $slack < [dict get $hold $endpoint]} {
                     dict set hold $endpoint $slack
                     dict set hold_mode $endpoint $mode
+                    dict set hold_corner $endpoint $corner
                 }
             }
             setup {
@@ -81,7 +84,8 @@ puts [format "eco: round %d, %d endpoints under %.1f ps of hold in some mode" $r
 foreach entry $candidates {
     lassign $entry endpoint slack
     set room [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 300.0}]
-    puts [format "eco:   %s hold %+.2f ps in %s, setup %s" $endpoint $slack [dict get $hold_mode $endpoint] \
+    puts [format "eco:   %s hold %+.2f ps in %s at %s, setup %s" $endpoint $slack [dict get $hold_mode $endpoint] \
+        [dict get $hold_corner $endpoint] \
         [expr {$room < 300.0 ? [format "%+.2f ps" $room] : "over 300 ps"}]]
 }
 if {![llength $candidates]} {
@@ -142,11 +146,11 @@ proc endpoint_pin {name} {
     return $pin
 }
 
-# Return a pin's hold slack at the fast corner and setup slack at the slow corner in ps
+# Return a pin's hold slack at a corner and setup slack at the slow corner in ps
 # A path end lives only until the next search, so each slack is read at once.
-proc pin_slacks {pin} {
+proc pin_slacks {pin hold_corner} {
     set slacks {}
-    foreach min_max {min max} corner {fast slow} {
+    foreach min_max {min max} corner [list $hold_corner slow] {
         set path_end [lindex [find_timing_paths -path_delay $min_max -corner $corner -to $pin -group_path_count 1] 0]
         if {$path_end eq ""} {
             error "eco: [get_full_name $pin] is not timed in this mode"
@@ -169,7 +173,8 @@ foreach entry $candidates {
         continue
     }
     set pin [endpoint_pin $endpoint]
-    lassign [pin_slacks $pin] start_hold start_setup
+    set corner [dict get $hold_corner $endpoint]
+    lassign [pin_slacks $pin $corner] start_hold start_setup
     set added_hold 0.0
     set added_setup 0.0
     set buffers 0
@@ -183,7 +188,7 @@ foreach entry $candidates {
         set buffer [insert_named_buffer $buffer_master $pin [pin_location $pin] ${buffer_prefix}$count]
         incr count
         incr buffers
-        lassign [pin_slacks $pin] now_hold now_setup
+        lassign [pin_slacks $pin $corner] now_hold now_setup
         set added_hold [expr {$now_hold - $start_hold}]
         set added_setup [expr {$start_setup - $now_setup}]
     }
@@ -282,5 +287,6 @@ progress "filled and wrote $routed_db"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_0_eco_hold.spef
+write_verilog $::env(RESULTS_DIR)/6_1_fill.v
 file rename -force $routed_db $odb
 progress "extracted and wrote $odb"

@@ -1,20 +1,34 @@
 #!/usr/bin/env python3
-"""Top ECO slack by mode and corner, before and after the hold repair."""
+"""Top ECO slack by mode and corner, before and after the hold repair.
+
+Each stage has a table for every mode of the top at both corners (eco_modes.tcl,
+the top with the slice views) and one for each flat mode at both corners
+(flat_timing.tcl, both levels' netlists), and every one of them is judged.
+"""
 
 import argparse
 import csv
 import sys
 
 MODES = ("func", "mbist", "shift", "capture")
+FLAT_MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+# (label, file prefix, modes): the top with the slice views, and both levels flat
+VIEWS = (("", "", MODES), ("flat ", "flat_", FLAT_MODES))
 
 
 def read_stage(folder, stage):
     worst = {}
     endpoints = {}
-    for mode in MODES:
+    for label, prefix, modes in VIEWS:
+        read_tables(folder, stage, label, prefix, modes, worst, endpoints)
+    return worst, endpoints
+
+
+def read_tables(folder, stage, label, prefix, modes, worst, endpoints):
+    for mode in modes:
         for corner in CORNERS:
-            path = f"{folder}/eco_{stage}_{mode}_{corner}.tsv"
+            path = f"{folder}/eco_{stage}_{prefix}{mode}_{corner}.tsv"
             try:
                 stream = open(path, newline="")
             except OSError as error:
@@ -32,16 +46,15 @@ def read_stage(folder, stage):
                 except ValueError:
                     sys.exit(f"eco table: {path} has an unparsed slack: {row}")
                 if check.startswith("worst_"):
-                    worst[(check[6:], mode, corner)] = value
+                    worst[(check[6:], label + mode, corner)] = value
                 elif check in ("setup", "hold"):
                     key = (check, endpoint)
                     endpoints[key] = min(value, endpoints.get(key, value))
                 else:
                     sys.exit(f"eco table: {path} has an unknown check: {row}")
             for check in ("setup", "hold"):
-                if (check, mode, corner) not in worst:
+                if (check, label + mode, corner) not in worst:
                     sys.exit(f"eco table: {path} gives no worst {check}")
-    return worst, endpoints
 
 
 def main():
@@ -55,13 +68,13 @@ def main():
     after, after_ends = read_stage(args.folder, "after")
 
     # Print every mode and corner
-    print(f"{'mode':8} {'corner':6} {'setup before':>13} {'setup after':>12} {'hold before':>12} {'hold after':>11}")
+    print(f"{'mode':13} {'corner':6} {'setup before':>13} {'setup after':>12} {'hold before':>12} {'hold after':>11}")
     problems = []
-    for mode in MODES:
+    for mode in [label + mode for label, _, modes in VIEWS for mode in modes]:
         for corner in CORNERS:
             figures = [before[("setup", mode, corner)], after[("setup", mode, corner)],
                        before[("hold", mode, corner)], after[("hold", mode, corner)]]
-            print(f"{mode:8} {corner:6} {figures[0]:+13.2f} {figures[1]:+12.2f} {figures[2]:+12.2f} {figures[3]:+11.2f}")
+            print(f"{mode:13} {corner:6} {figures[0]:+13.2f} {figures[1]:+12.2f} {figures[2]:+12.2f} {figures[3]:+11.2f}")
             if figures[1] < 0:
                 problems.append(f"setup {figures[1]:+.2f} ps in {mode} at {corner}")
             floor = args.hold_floor if corner == "fast" else 0.0

@@ -27,6 +27,13 @@ After the Vt swaps of ``eco.tcl``, the ECO runs three more steps:
   ``eco_modes_table.py`` prints the table below and fails on any negative
   setup, or hold under 0 ps at SS or 3 ps at FF. ``make top-eco-table-faults``
   shows it failing on a hold miss and on a table without a worst slack.
+- Since ``b11d0be`` the last two steps repeat in rounds. The reroute moves
+  arrivals at endpoints that it did not touch by a picosecond or two, and on
+  the mirrored trunk build three endpoints above the floor before the reroute
+  ended at +2.41, +2.67 and +2.87 ps after it (``trunk_2.rst``). While the
+  table still fails, ``make top-eco`` runs another round of ``eco_hold.tcl``
+  from that round's tables on the rerouted database, up to
+  ``TOP_ECO_HOLD_ROUNDS`` (3).
 
 The target is 10 ps rather than the floor because flat timing reads hold
 about 6 ps worse than the top alone near a slice. Endpoints already above the

@@ -208,7 +208,12 @@ if {!$count} {
 }
 progress "edited the netlist"
 
-# Legalize the new buffers alone
+# Legalize the new buffers alone, a site clear of their neighbours
+# A buffer that abuts a register can leave a pin of that register without an
+# access point, and the router stops with DRT-1231 when a later pass rips up
+# that pin's net to clear a marker (530 buffers beside the return merge's and
+# the reorder buffer's registers, in the third pass).
+set_placement_padding -instances [lmap inst $::new_insts {$inst getName}] -left 1 -right 1
 set locked {}
 foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_insts $inst] < 0} {
@@ -219,6 +224,9 @@ foreach inst [$::block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $::new_insts {
+    dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
 foreach inst $::new_insts {
@@ -244,7 +252,26 @@ global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set lifted_rules [lift_kept_rules $reroute]
 set eco_drc $::env(REPORTS_DIR)/${round_stem}_drc.rpt
-detailed_route -output_drc $eco_drc -droute_end_iter 8 -verbose 1
+
+# Route, and route again with a net whose pin the router found without an access point
+# That net's wire is destroyed too, so that the next route computes its
+# pins' access from the start.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $eco_drc -droute_end_iter 8 -verbose 1} message]} {
+        break
+    }
+    set net [access_point_net]
+    if {$attempt >= 3 || $net eq "NULL" || [lsearch -exact $reroute $net] >= 0} {
+        error "eco: the detailed route stopped ($message)"
+    }
+    puts "eco: route $attempt stopped on a pin of [$net getName], which is routed again with the others"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend reroute $net
+    restore_rules $lifted_rules
+    set lifted_rules [lift_kept_rules $reroute]
+}
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }

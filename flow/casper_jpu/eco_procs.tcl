@@ -170,3 +170,31 @@ proc restore_rules {lifted} {
         $net setNonDefaultRule $rule
     }
 }
+
+# Return the net whose pin the detailed router found without an access point, from the run's log
+# The router's message reaches the log through a pipe, so the log is read
+# again for a while until the message is there.
+proc access_point_net {} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    flush stdout
+    after 5000
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $found]} {
+        return NULL
+    }
+    set name [string map {\\ {}} [lindex $found end]]
+    set split [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    puts "eco: the router found no access point at $name"
+    return [$iterm getNet]
+}

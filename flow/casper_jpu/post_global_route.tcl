@@ -25,6 +25,31 @@ if {[dict size $slice_tap_drivers] != 8} {
   error "clock balance: expected eight slices"
 }
 
+# End an incremental global route, and stop on more than a few congested cells
+# An incremental route does not run the congestion iterations of the first
+# route. On the release flow's mirrored build the first balance round moved
+# two tie cells of u_slice0 by legalizing, and their nets, rerouted to pins
+# under the die's top edge, overflowed by one track in two cells of no
+# capacity (GRT-0116), so the stage stopped. A handful of such cells is left
+# to the detailed router, and more stop the stage.
+proc end_incremental_route {label} {
+  set report $::env(REPORTS_DIR)/congestion_grt_$label.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set cells 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set cells [regexp -all {violation type:} [read $stream]]
+    close $stream
+  }
+  if {$cells > 8} {
+    error "clock balance: the incremental route $label leaves $cells congested cells ($report)"
+  }
+  if {$cells} {
+    puts "clock balance: the incremental route $label leaves $cells congested cells for the detailed router ($report)"
+  }
+}
+
 # Repair slew and capacitance on the mirrored trunk
 # That build skips the stock repair at global route (SKIP_INCREMENTAL_REPAIR),
 # so the design is repaired here and timed only after the balance below.
@@ -33,7 +58,7 @@ if {[trunk_kind] eq "mirror"} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  end_incremental_route repair_design
 }
 
 # Add buffers only
@@ -45,7 +70,7 @@ set ::balance_can_resize 0
 set ::balance_estimate {estimate_parasitics -global_routing}
 set ::balance_commit {
   detailed_placement
-  global_route -end_incremental
+  end_incremental_route balance_$::balance_count
   global_route -start_incremental
 }
 lassign [crossing_registers] core_crossing control_crossing
@@ -55,7 +80,7 @@ global_route -start_incremental
 balance_slice_pins $slice_tap_drivers $delay_master
 balance_top_registers $core_pins $slice_latency $delay_master
 balance_control_clock $core_crossing $control_crossing $delay_master
-global_route -end_incremental
+end_incremental_route balance_end
 estimate_parasitics -global_routing
 puts "clock balance: [expr {$::balance_count}] delay buffers added after global route"
 
@@ -63,7 +88,7 @@ puts "clock balance: [expr {$::balance_count}] delay buffers added after global 
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+end_incremental_route repair_timing
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -25,28 +25,24 @@ if {[dict size $slice_tap_drivers] != 8} {
   error "clock balance: expected eight slices"
 }
 
-# End an incremental global route, and stop on more than a few congested cells
-# An incremental route does not run the congestion iterations of the first
-# route. On the release flow's mirrored build the first balance round moved
-# two tie cells of u_slice0 by legalizing, and their nets, rerouted to pins
-# under the die's top edge, overflowed by one track in two cells of no
-# capacity (GRT-0116), so the stage stopped. A handful of such cells is left
-# to the detailed router, and more stop the stage.
-proc end_incremental_route {label} {
-  set report $::env(REPORTS_DIR)/congestion_grt_$label.rpt
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set cells 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set cells [regexp -all {violation type:} [read $stream]]
-    close $stream
+# Legalize the balance's new delay buffers alone
+# Legalizing every cell after a round moved two tie cells of u_slice0 on the
+# release flow's mirrored build, and their nets, rerouted incrementally to
+# pins under the die's top edge, overflowed by one track in two cells of no
+# capacity (GRT-0116), which an incremental route can't mend. The cells that
+# were placed before the round stay where they are, so that only the nets of
+# the new buffers are routed again.
+proc legalize_new_buffers {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::balance_prefix* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {$cells > 8} {
-    error "clock balance: the incremental route $label leaves $cells congested cells ($report)"
-  }
-  if {$cells} {
-    puts "clock balance: the incremental route $label leaves $cells congested cells for the detailed router ($report)"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -58,7 +54,7 @@ if {[trunk_kind] eq "mirror"} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  end_incremental_route repair_design
+  global_route -end_incremental
 }
 
 # Add buffers only
@@ -69,8 +65,8 @@ set ::balance_can_remove 0
 set ::balance_can_resize 0
 set ::balance_estimate {estimate_parasitics -global_routing}
 set ::balance_commit {
-  detailed_placement
-  end_incremental_route balance_$::balance_count
+  legalize_new_buffers
+  global_route -end_incremental
   global_route -start_incremental
 }
 lassign [crossing_registers] core_crossing control_crossing
@@ -80,7 +76,7 @@ global_route -start_incremental
 balance_slice_pins $slice_tap_drivers $delay_master
 balance_top_registers $core_pins $slice_latency $delay_master
 balance_control_clock $core_crossing $control_crossing $delay_master
-end_incremental_route balance_end
+global_route -end_incremental
 estimate_parasitics -global_routing
 puts "clock balance: [expr {$::balance_count}] delay buffers added after global route"
 
@@ -88,7 +84,7 @@ puts "clock balance: [expr {$::balance_count}] delay buffers added after global 
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-end_incremental_route repair_timing
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -25,24 +25,16 @@ if {[dict size $slice_tap_drivers] != 8} {
   error "clock balance: expected eight slices"
 }
 
-# Legalize the balance's new delay buffers alone
-# Legalizing every cell after a round moved two tie cells of u_slice0 on the
-# release flow's mirrored build, and their nets, rerouted incrementally to
-# pins under the die's top edge, overflowed by one track in two cells of no
-# capacity (GRT-0116), which an incremental route can't mend. The cells that
-# were placed before the round stay where they are, so that only the nets of
-# the new buffers are routed again.
-proc legalize_new_buffers {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::balance_prefix* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# End an incremental global route, and route the whole die again if it stops on congestion
+# On the release flow's mirrored build the first balance round's incremental
+# route rerouted the nets of two tie cells of u_slice0 to pins under the
+# die's top edge, and they overflowed by one track in two cells of no
+# capacity (GRT-0116). An incremental route has no congestion iterations, so
+# the whole die is then routed again as the stage's first route was.
+proc end_incremental_route {} {
+  if {[catch {global_route -end_incremental} message]} {
+    puts "clock balance: the incremental route stopped ($message), so the whole die is routed again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 }
 
@@ -54,7 +46,7 @@ if {[trunk_kind] eq "mirror"} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  end_incremental_route
 }
 
 # Add buffers only
@@ -65,8 +57,8 @@ set ::balance_can_remove 0
 set ::balance_can_resize 0
 set ::balance_estimate {estimate_parasitics -global_routing}
 set ::balance_commit {
-  legalize_new_buffers
-  global_route -end_incremental
+  detailed_placement
+  end_incremental_route
   global_route -start_incremental
 }
 lassign [crossing_registers] core_crossing control_crossing
@@ -76,7 +68,7 @@ global_route -start_incremental
 balance_slice_pins $slice_tap_drivers $delay_master
 balance_top_registers $core_pins $slice_latency $delay_master
 balance_control_clock $core_crossing $control_crossing $delay_master
-global_route -end_incremental
+end_incremental_route
 estimate_parasitics -global_routing
 puts "clock balance: [expr {$::balance_count}] delay buffers added after global route"
 
@@ -84,7 +76,7 @@ puts "clock balance: [expr {$::balance_count}] delay buffers added after global 
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+end_incremental_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -208,9 +208,18 @@ row is closed, and the fix column says what was built and what stays open.
        from the top's at each corner (-20.2 to +59.7 ps at FF at global
        route, -38.8 to +46.7 ps on the mirrored build's ECO database), and
        the plan states the effect. Holding the top's registers by a figure
-       for each corner is not built, so hold repair covers the hops.
+       for each corner is not built, so hold repair covers the hops. On that
+       build the mean offset ran the other way at SS: read flat, the top's
+       registers stood 56 ps after the slices' (9 ps at FF), and
+       ``make flat-timing`` failed on hold from the slices' early return
+       registers (-15.8 ps at SS), on hold at the stream inputs (-18.1 ps)
+       and on setup at ``ld_tready`` (-14.4 ps), since read flat the port
+       budgets refer to the mean of every register. The top's ECO now times
+       both levels flat and mends those endpoints (run record Top ECO with
+       flat timing).
      - ``make top-clocks`` on the extracted ECO database, sign-off hold at
-       FF in every mode, ``make flat-timing``
+       FF in every mode, ``make flat-timing``, the flat rows of the top
+       ECO's mode table
    * - T3
      - The spread was met at global route only, and no balance runs after
        it. On the spine the same steps went from 14.1 ps at global route to

@@ -18,6 +18,10 @@ SIGNOFF_MAKE          := make --no-print-directory
 # thread count. Steps that run side by side share the 15 cores.
 SIGNOFF_TOP_THREADS  := 11
 SIGNOFF_SIDE_THREADS := 4
+# The top's ECO and the top's sign-off run alone or beside light steps, so
+# they take most of the cores: the ECO's reroutes pass over the whole die.
+SIGNOFF_ECO_THREADS  := 14
+SIGNOFF_TOP_SIGNOFF_THREADS := 12
 
 # Rebuild both levels to GDS, sign them off, then run the own checks and the views
 # Each step runs as long as the steps that build its inputs passed, so that one
@@ -46,11 +50,11 @@ signoff:
 		--out $(BUILD)/signoff_slice_eco; \
 	  $(SIGNOFF_ALL) step slice-check-final slice-eco -- $(SIGNOFF_MAKE) slice-check-final; } & \
 	wait
-	$(SIGNOFF_ALL) step top-eco top-final -- $(SIGNOFF_MAKE) top-eco
+	$(SIGNOFF_ALL) step top-eco top-final -- $(SIGNOFF_MAKE) top-eco TOP_ECO_THREADS=$(SIGNOFF_ECO_THREADS)
 	$(SIGNOFF_ALL) step top-bumps top-eco -- env TOP_BUMP_ODB=$(abspath $(SIGNOFF_TOP_ODB)) \
 		$(SIGNOFF_MAKE) top-bumps TOP_THREADS=$(SIGNOFF_THREADS)
 	$(SIGNOFF_ALL) step signoff-top top-eco top-bumps -- signoff run signoff/casper_jpu.toml \
-		-j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_top & \
+		-j $(SIGNOFF_TOP_SIGNOFF_THREADS) --out $(BUILD)/signoff_top & \
 	{ $(SIGNOFF_ALL) step top-check-final top-eco -- $(SIGNOFF_MAKE) top-check-final; \
 	  $(SIGNOFF_ALL) step top-clocks --pending top_clock_balance 'FAIL, [0-9]+ bounds? missed' top-eco -- $(SIGNOFF_MAKE) top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco; } & \
 	wait

@@ -241,13 +241,16 @@ progress "legalized [llength $::new_insts] new cells"
 # markers against them (eco_procs.tcl). With them lifted the markers fall
 # pass by pass (187 and 26 after the first two on the mirrored trunk's 172
 # buffers), so the router runs until it ends at zero or at the ninth pass.
-set reroute [lsort -unique $::touched_nets]
+set touched [lsort -unique $::touched_nets]
+set scan_nets [nearby_scan_nets $::new_insts 2.0]
+set reroute [lsort -unique [concat $touched $scan_nets]]
 foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: rerouting [llength $reroute] nets: [join [lmap net $reroute {$net getName}] {, }]"
+puts "eco: rerouting [llength $touched] changed nets: [join [lmap net $touched {$net getName}] {, }]"
+puts "eco: rerouting [llength $scan_nets] scan nets of the registers within 2 um of a new cell as well"
 global_route -end_incremental
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set lifted_rules [lift_kept_rules $reroute]

@@ -177,15 +177,19 @@ proc restore_rules {lifted} {
 proc access_point_net {} {
     set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     flush stdout
-    after 5000
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set found {}
+    for {set wait 0} {$wait < 12 && ![llength $found]} {incr wait} {
+        after 5000
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    }
     if {![llength $found]} {
         return NULL
     }
-    set name [string map {\\ {}} [lindex $found end]]
+    # The log gives the database's own name, brackets escaped as they are stored
+    set name [lindex $found end]
     set split [string last / $name]
     set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
@@ -197,4 +201,38 @@ proc access_point_net {} {
     }
     puts "eco: the router found no access point at $name"
     return [$iterm getNet]
+}
+
+# Return the scan nets of the registers near some new cells
+# A detailed route of a few nets on a routed die may rip up a neighbour's
+# net to clear a marker, and it stopped twice with DRT-1231 on the scan pin
+# of a register 1.2 um from a new hold buffer (u_return_merge.g_lane[8].tail[3]
+# /SI), whose net it had not been asked to route. The scan nets of the
+# registers within a margin of a new cell are routed from the start. A scan
+# input is often fed by a register's functional output, so these routes move
+# some functional arrivals too, and every mode is timed again afterwards.
+proc nearby_scan_nets {new_insts margin} {
+    set margin [expr {round($margin * $::dbu)}]
+    set boxes {}
+    foreach inst $new_insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set iterm [$inst findITerm SI]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend nets [$iterm getNet]
+                break
+            }
+        }
+    }
+    return [lsort -unique $nets]
 }

@@ -1,0 +1,101 @@
+Top ECO with flat timing
+========================
+
+``make flat-timing`` had not been run on the mirrored trunk's build
+(``trunk_2.rst``). Run on that build's signed-off top (the ECO database of
+2026-12-25, whose ``signoff run`` passed with +2.41 ps of hold at SS), it
+failed in every mode:
+
+::
+
+    mode     corner       setup    setup_tns        hold     hold_tns  cross_setup   cross_hold  slice_top slice_partner
+    func     slow         -14.4        -14.4       -18.1       -847.9         36.5        -15.8      -58.4         -37.6
+    func     fast         286.1          0.0        -5.2       -131.2        427.8         -2.7      -10.6          -7.0
+    shift    slow        3789.6          0.0       -18.1       -847.9       3789.6        -15.8      -58.4         -37.6
+    capture  fast        4183.6          0.0        -5.2       -131.2       4183.6         -2.7      -10.6          -7.0
+
+(``mbist`` reads as ``func``, and the other rows as the ones shown.) The hold
+misses at SS are 98 paths from a slice to the top and 57 from an input port;
+at FF, one from a slice and 70 from input ports. The setup miss is the
+output port ``ld_tready``.
+
+
+Causes
+------
+
+Both come from the clock arrivals that the flat netlist shows. Read flat, the
+slices' registers average 574 ps at SS and the top's 630 ps, 56 ps later; at
+FF the gap is 9 ps (369 against 375.5 ps). The top's registers stand 294 ps
+after the slice pins at SS against a slice latency of 238 ps, where the tree
+step balanced them to 255 ps (``TOP_SLICE_LATENCY_PS``), and the global-route
+balance ended 35 ps past that (``trunk_2.rst``). The register trees run
+through twelve ``BUFx4`` delay buffers (26 ps each at SS, 15 ps at FF), while
+the trunk to the slices is mostly M7 wire, so the two scale differently from
+SS to FF.
+
+- Hold from a slice. A slice view has one arc from ``clk`` to each output,
+  and it carries the slice's latest register behind that output. The return
+  stage's held entries sit behind a clock gate at 527 ps, 47 ps before the
+  slice's mean, and reach the return merge's tail registers through an
+  inverter and an output buffer. ``u_slice3`` ``held_entry[39]`` to
+  ``u_return_merge.g_lane[1].tail[15]`` reads +3.1 ps at SS with the views and
+  -15.8 ps flat.
+- The port budgets. The constraints take each budget's reference at the
+  register nearest the mean clock arrival (``at_mean_arrival``). At the top
+  alone the slices are blocks and only the top's registers count
+  (``u_router.g_bank[15].count[3]``, 669.5 ps at SS); read flat, every
+  register counts and the reference moves to a slice register at 621.8 ps.
+  Output budgets then end 48 ps earlier (``ld_tready``: +33.2 ps at the top
+  alone, -14.4 ps flat) and input data arrives 48 ps earlier at the top's
+  registers (the stream inputs ``u_load.out_data``, ``u_ingress.skid_data``
+  and ``u_ingress.out_data``: -39 ps of hold at SS flat on the base).
+
+Paths into the slices keep at least 25.2 ps of hold at FF flat, and slice to
+top setup keeps +36.5 ps at SS, so moving the top's registers earlier would
+trade the slice to top setup for the hold. The ECO mends the endpoints
+instead.
+
+
+Change
+------
+
+- ``flow/flat_timing.tcl`` writes, when ``FLAT_TABLE`` is given, a table in
+  the format of the ECO's own mode tables: the worst setup and hold over
+  every endpoint of both levels, and each endpoint of the top (registers and
+  ports) within 300 ps of setup or 30 ps of hold.
+- ``make top-eco`` times both levels flat in ``func`` and ``shift`` at both
+  corners on the base, ahead of the hold stage, and after each hold round,
+  with the slice from its sign-off and the top's netlist and parasitics of
+  that stage. ``eco.tcl`` and ``eco_hold.tcl`` write the netlist for it.
+- ``eco.tcl`` keeps, for each endpoint under 10 ps of setup flat
+  (``TOP_ECO_FLAT_SETUP_MARGIN``), the gap between its own slack and the flat
+  one, and swaps gates on its path until its own slack less that gap clears
+  the margin.
+- ``eco_hold.tcl`` reads the flat tables with the top's own, and measures each
+  buffer's effect at the corner of the endpoint's worst hold.
+- ``eco_modes_table.py`` judges the flat rows as well, and
+  ``make top-eco-table-faults`` (now in CI) fails on a flat hold miss.
+- The hold stage's reroute stopped after 54 minutes in its third pass with
+  DRT-1231 (``u_return_merge.g_lane[8].tail[3]/SI`` without an access point):
+  to clear a marker the router ripped up a neighbour's scan net whose pins
+  had no access points, since only the pins of the nets being routed get
+  them. The stage now reroutes the signal nets of every cell within 0.5 um of
+  a new buffer along with the changed nets, and if the router still stops on
+  such a pin it destroys that net's wire too and routes again (at most three
+  times).
+
+
+Result
+------
+
+On the base of the mirrored build (placed and routed by hand,
+``trunk_2.rst``):
+
+- Flat on the base: setup -19.07 ps at SS (``ld_tready``), hold -39.07 ps at
+  SS and -9.56 ps at FF; 412 of the top's endpoints under the 3 ps floor in
+  some flat mode, against 112 at the top alone.
+- The Vt swaps: 5 for the top's own setup, and 2 on the path to
+  ``ld_tready`` (flat estimate +30.35 ps); flat setup before the hold stage
+  +32.25 ps at SS.
+- The hold stage: 414 endpoints, 530 ``BUFx2`` buffers (298 endpoints with
+  one, 116 with two), every one estimated at +12 ps or more.

@@ -57,10 +57,26 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   1.2 and 7.8 ps from clk, and the port registers lie within 40.7 and
   26.8 ps. `signoff run` on that top ended in SIGNOFF PASS. The top was
   placed and routed on the slice views written from the slice's route and
-  signed off on those from the slice's ECO, and `make top-eco` failed its
-  own mode table on three endpoints at +2.41 to +2.87 ps of hold against
-  its 3 ps floor, so its last two steps were run by hand. Both are listed
-  in the run record, and the floor miss in `signoff/pending`.
+  signed off on those from the slice's ECO.
+- Open: `make flat-timing` fails on that build (`runs/casper_jpu/eco_3.rst`):
+  hold -18.1 ps at SS and -5.2 ps at FF, setup -14.4 ps at `ld_tready`.
+  Read flat, the top's registers stand 56 ps after the slices' at SS. The
+  slice views carry one arc for each output, which hides the slices' early
+  return registers from hold at the top, and read flat the port budgets
+  refer to the mean of every register, the slices' included. `make top-eco`
+  now times both levels flat on the base and after each hold round and
+  mends what only the flat netlist shows (414 endpoints and 530 hold
+  buffers on that build, with two Vt swaps for `ld_tready`), and its hold
+  stage runs in rounds until no endpoint stands under the 3 ps floor. The
+  hold stage's route of those 530 buffers has not yet ended: it stopped
+  twice with DRT-1231 on a scan pin that it had not been asked to route,
+  and the third attempt, with the scan nets near the new buffers routed
+  from the start, is recorded in `runs/casper_jpu/eco_3.rst`.
+- The release flow's top stopped at global route (GRT-0116) when a balance
+  round's incremental route overflowed by one track under the die's top
+  edge. The hook now routes the whole die again whenever an incremental
+  route stops, and the top then passed global route
+  (`runs/signoff_all_2.rst`).
 - The result clock gate's enable no longer passes the merge's age compares
   (RTL change `dc8dd5e`, reason: the worst setup path of every top build,
   row T1 of doc/design_review.rst), and its path now has +40.6 ps on the
@@ -74,10 +90,13 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   shows the surviving line-136 mutant equal to the stage in a 10-cycle
   bounded proof.
 - The mirrored trunk was reviewed as an architecture change (rows T1 to T8
-  of doc/design_review.rst). T2, T6 and part of T4 stay open.
+  of doc/design_review.rst). T2, T6 and part of T4 stay open; T2 now holds
+  the flat timing miss.
 - Open: release 1.2, an uninterrupted `make signoff` from an empty build on
-  one commit, has not been run, so the figures above come from one build
-  and not from the release flow.
+  one commit, has not passed. Two trials ran (`runs/signoff_all_2.rst`):
+  one was stopped when flat timing failed, and one failed at the top's
+  global route. The figures above come from the build by hand and not from
+  the release flow.
 
 Also closed in this release: the bench run `mbist_resets` applies `rst_n`
 over a failing result, and `ctl_rst_n` alone, `rst_n` alone and both during
@@ -108,7 +127,7 @@ view, so they are estimates.
 | slice hold, FF, extracted | slack >= 0 | +3.55 ps | slice release run |
 | top setup, SS, extracted | slack >= 0 | +30.48 ps (ECO; -20.1 ps on the route) | top release run |
 | top hold, FF, extracted | slack >= 0 | +4.63 ps in every mode (release 1.0: -11.57 ps in shift and capture) | top release run |
-| flat timing, both levels | met in every mode | +6.6 ps setup, +2.2 ps hold in every mode | `make flat-timing` in the release run |
+| flat timing, both levels | met in every mode | release 1.1: +6.6 ps setup, +2.2 ps hold in every mode; mirrored trunk after release 1.1: -14.4 ps setup, -18.1 ps hold at SS (missed, ECO change in test) | `make flat-timing` in the release run; `runs/casper_jpu/eco_3.rst` |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check-final` |
 | outline goals | 17,800 and 157,000 um2 | 17,756.1 and 156,726 um2 | both release runs |
@@ -162,17 +181,17 @@ signed off.
 | `make slice-check-final`, `make top-check-final` | the floorplan, utilization, SLVT and scan targets on a routed database |
 | `make top-abstract top-place top-check` | the slice views, the top through placement, and its floorplan check |
 | `make top-cts top-route top-final`, `make top-clocks` | the top's clock trees, routing and GDS, and its clock arrival report |
-| `make top-eco` | the scripted ECO on the routed top (variant `eco`): Vt swaps, then every mode timed at both corners, hold buffers with an incremental route where a mode misses the floor, and every mode timed again (`runs/casper_jpu/eco_2.rst`); `make top-eco-table-faults` shows its mode table failing |
+| `make top-eco` | the scripted ECO on the routed top (variant `eco`): both levels timed flat, Vt swaps, then every mode of the top and the flat modes timed at both corners, hold buffers with an incremental route where a mode misses the floor, in rounds, and every mode timed again (`runs/casper_jpu/eco_2.rst`, `eco_3.rst`); `make top-eco-table-faults` shows its mode table failing |
 | `make top-gate-path` | the path into the result clock gate's enable on one stage (`GATE_STAGE`) |
-| `make top-grt`, `make top-trunk` | the top's tree step and global route alone on the placement in the build (add `TOP_TRUNK=mirror` for the mirrored trunk), and the slice clock trunk's wiring report |
+| `make top-grt`, `make top-trunk` | the top's tree step and global route alone on the placement in the build (add `TOP_TRUNK=spine` for release 1.1's trunk), and the slice clock trunk's wiring report |
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, the slice's port budgets, the scan chain map of each level and a MANIFEST |
-| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, and writes `build/signoff_summary.txt` (about four and a half hours on 15 cores, not in CI) |
+| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, and writes `build/signoff_summary.txt` (four and a half hours on 15 cores in release 1.0; longer since the top's ECO times both levels flat, not in CI) |
 | `make top-image-final`, `make ir-maps` | the layout pictures and IR drop maps under `runs/` |
 | `make ci` | what `.ci/run` runs on every landing |
 
 The test command is `.ci/run`. It runs the bench, coverage and mutants at
 both levels through `signoff`, places the partition and the top, holds both to their
-floorplan and scan targets, and runs `signoff --early` on both placed
-databases.
+floorplan and scan targets, runs `signoff --early` on both placed
+databases, and shows the top ECO's mode table failing on bad tables.

@@ -352,3 +352,31 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      -
      - 0 router markers
      -
+   * - casper_jpu
+     - the same top, both levels flat (``eco_3``)
+     - ``make flat-timing``
+     - -14.4 ps (``ld_tready``)
+     - -14.4 ps
+     - -18.1 ps at SS, -5.2 ps at FF
+     -
+     -
+     -
+   * - casper_jpu
+     - the same base through the ECO with flat tables, first hold round: 530
+       buffers (``eco_3``)
+     - ECO, ORFS extraction
+     - +30.43 ps, +30.38 ps flat
+     -
+     - +1.39 ps SS, +3.41 ps FF; flat +0.86 ps SS, +2.88 ps FF
+     -
+     - 0 router markers
+     -
+   * - casper_jpu
+     - the same, second hold round: 20 buffers more (``eco_3``)
+     - ECO, ORFS extraction
+     - +28.99 ps, +28.94 ps flat
+     -
+     - +3.35 ps SS, +3.44 ps FF; flat +3.02 ps SS, +3.25 ps FF
+     -
+     - 0 router markers
+     -

@@ -54,3 +54,20 @@ legalized, did not keep those nets from being rerouted. The hook now routes
 the whole die again with the stage's own arguments whenever an incremental
 route stops (``post_global_route.tcl``), and the run's base was taken on from
 its tree step with that change.
+
+With that change the run's top was taken on from its tree step, in the same
+clone at ``1dcc594`` (``make top-final TOP_THREADS=11``):
+
+- Global route passed. The first balance round's incremental route stopped
+  as before and the whole die was routed again; the balance then added 34
+  delay buffers over its rounds and left the top's registers 261.5 ps after
+  the slice pins (255 ps planned), against 265 ps on the build by hand.
+- Detailed route ended at 0 markers after six passes (13,128, 2,539,
+  2,072, 128, 4, then 0) in 88.9 minutes on 11 threads, beside an 8-thread
+  ECO on the other build.
+- The finish report reads +13.62 ps of setup (ORFS parasitics, the slow
+  corner).
+
+The top's ECO, its sign-off and the steps after them were not run on this
+base.
+

@@ -75,14 +75,20 @@ Change
   buffer's effect at the corner of the endpoint's worst hold.
 - ``eco_modes_table.py`` judges the flat rows as well, and
   ``make top-eco-table-faults`` (now in CI) fails on a flat hold miss.
-- The hold stage's reroute stopped after 54 minutes in its third pass with
-  DRT-1231 (``u_return_merge.g_lane[8].tail[3]/SI`` without an access point):
-  to clear a marker the router ripped up a neighbour's scan net whose pins
-  had no access points, since only the pins of the nets being routed get
-  them. The stage now reroutes the signal nets of every cell within 0.5 um of
-  a new buffer along with the changed nets, and if the router still stops on
-  such a pin it destroys that net's wire too and routes again (at most three
-  times).
+- The hold stage's reroute of 530 buffers stopped after 54 minutes, in its
+  third pass, with DRT-1231 (``u_return_merge.g_lane[8].tail[3]/SI`` without
+  an access point). To clear a marker the router had ripped up that scan
+  net, which it had not been asked to route, and the register's pins had no
+  access points in the new surroundings. Rerouting the signal nets of every
+  cell within 0.5 um of a new buffer as well (4,210 nets) moved the stop to
+  another scan pin (``u_reorder_buffer.g_row[25].field0[2]/SI``), and a site
+  of padding around each new buffer left the first stop where it was (the
+  nearest buffer stands 1.2 um and two rows away from that register). The
+  stage now keeps the padding, routes the scan nets of the registers within
+  2 um of a new buffer (1,437 nets) with the changed nets from the start,
+  and, if the router still stops on such a pin, reads the pin from the log,
+  destroys that net's wire too and routes again, at most three times. That
+  retry has not been seen to run.
 
 
 Result
@@ -99,3 +105,71 @@ On the base of the mirrored build (placed and routed by hand,
   +32.25 ps at SS.
 - The hold stage: 414 endpoints, 530 ``BUFx2`` buffers (298 endpoints with
   one, 116 with two), every one estimated at +12 ps or more.
+- The first hold round, with the padding and the scan nets: 2,379 nets
+  routed, 1,503 router markers after the first pass, 43 after the third and
+  0 after the fourth, 41.9 minutes of detailed routing on 8 threads (beside
+  another 11-thread route), 45.2 minutes for the round. Its mode table::
+
+      mode          corner  setup before  setup after  hold before  hold after
+      func          slow          +32.30       +30.43       -12.25       +1.39
+      func          fast         +306.61      +304.74        +1.39       +3.41
+      mbist         slow          +32.30       +30.43       -12.25       +1.39
+      mbist         fast         +306.61      +304.74        +1.39       +3.41
+      shift         slow        +3919.08     +3916.23       -12.25       +1.39
+      shift         fast        +4291.55     +4291.23        +1.39       +3.41
+      capture       slow        +3919.08     +3916.23       -12.25       +1.39
+      capture       fast        +4291.55     +4291.23        +1.39       +3.41
+      flat func     slow          +32.25       +30.38       -39.07       +0.86
+      flat func     fast         +301.10      +298.72        -7.51       +2.88
+      flat shift    slow        +3788.55     +3789.25       -39.07       +0.86
+      flat shift    fast        +4183.12     +4183.31        -7.51       +2.88
+
+  Flat hold at FF stood at +2.88 ps, under the 3 ps floor, so a second round
+  started from these tables: 20 endpoints under the floor in some mode (17
+  return merge registers and one register file register at SS, from +0.86
+  to +2.98 ps, and two stream input registers at FF, +2.88 and +2.98 ps),
+  20 buffers, 40 changed nets and 361 scan nets.
+- The second round routed its 401 nets to 0 markers in 35.5 minutes of
+  detailed routing (38.5 minutes for the round), and ``make top-eco``'s
+  final table passed in every mode, flat included::
+
+      mode          corner  setup before  setup after  hold before  hold after
+      func          slow          +32.30       +28.99       -12.25       +3.35
+      func          fast         +306.61      +304.75        +1.39       +3.44
+      mbist         slow          +32.30       +28.99       -12.25       +3.35
+      mbist         fast         +306.61      +304.75        +1.39       +3.44
+      shift         slow        +3919.08     +3916.23       -12.25       +3.35
+      shift         fast        +4291.55     +4291.24        +1.39       +3.44
+      capture       slow        +3919.08     +3916.23       -12.25       +3.35
+      capture       fast        +4291.55     +4291.24        +1.39       +3.44
+      flat func     slow          +32.25       +28.94       -39.07       +3.02
+      flat func     fast         +301.10      +298.38        -7.51       +3.25
+      flat shift    slow        +3788.55     +3789.57       -39.07       +3.02
+      flat shift    fast        +4183.12     +4183.67        -7.51       +3.25
+      eco table: PASS, every mode and corner meets setup and hold
+
+  The worst endpoint of the base, ``u_return_merge.g_lane[14].tail[15]``,
+  went from -39.07 ps to +20.09 ps. The stage then wrote the final report
+  and the GDS. This is also the first run in which a second hold round ran
+  (``TOP_ECO_HOLD_ROUNDS``).
+
+
+Not run or not checked
+----------------------
+
+- These figures use the ORFS extraction of each ECO stage. ``signoff run``
+  and ``make flat-timing``, which read sign-off's own extraction, were not
+  run on this ECO database, and neither were ``make top-clocks``, the views
+  or the scan shift.
+- The ECO ran on the base of the build by hand, not on a base of the
+  release flow (``signoff_all_2.rst`` has one, routed at 0 markers, on which
+  the ECO was not run).
+- The input ports' hold misses flat come from the reference of the port
+  budgets alone. They were mended by buffers (156 endpoints) rather than by
+  timing the flat netlist against the top's own reference registers, so
+  these inputs now meet hold against either reference.
+- The retry after DRT-1231 has not run. Routing the nets of every cell near
+  a new buffer was tried once and dropped.
+- The top's registers still stand about 56 ps after the slices' at SS
+  (design review T2); moving them earlier would cost the slice to top setup
+  (+36.5 ps flat at SS).

@@ -65,18 +65,23 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   return registers from hold at the top, and read flat the port budgets
   refer to the mean of every register, the slices' included. `make top-eco`
   now times both levels flat on the base and after each hold round and
-  mends what only the flat netlist shows (414 endpoints and 530 hold
-  buffers on that build, with two Vt swaps for `ld_tready`), and its hold
-  stage runs in rounds until no endpoint stands under the 3 ps floor. The
-  hold stage's route of those 530 buffers has not yet ended: it stopped
-  twice with DRT-1231 on a scan pin that it had not been asked to route,
-  and the third attempt, with the scan nets near the new buffers routed
-  from the start, is recorded in `runs/casper_jpu/eco_3.rst`.
+  mends what only the flat netlist shows, and its hold stage runs in rounds
+  until no endpoint stands under the 3 ps floor. On that build's base it
+  gave 414 endpoints 530 hold buffers and `ld_tready` two Vt swaps, a
+  second round gave 20 more, and its table passed in every mode of the top
+  and flat: setup +28.99 ps and hold +3.35 ps at SS and +3.44 ps at FF at
+  the top alone, setup +28.94 ps and hold +3.02 ps at SS and +3.25 ps at FF
+  flat (ORFS extraction; `signoff run` and `make flat-timing` were not run
+  on it). The hold route stopped twice with DRT-1231 on a scan pin that it
+  had not been asked to route, and now routes the scan nets near the new
+  buffers from the start. The `top_eco_hold_floor` row left
+  `signoff/pending`, since the second round closes it.
 - The release flow's top stopped at global route (GRT-0116) when a balance
   round's incremental route overflowed by one track under the die's top
   edge. The hook now routes the whole die again whenever an incremental
-  route stops, and the top then passed global route
-  (`runs/signoff_all_2.rst`).
+  route stops, and the top then passed global route and ended detailed
+  route at 0 markers (`runs/signoff_all_2.rst`). The ECO was not run on
+  that base.
 - The result clock gate's enable no longer passes the merge's age compares
   (RTL change `dc8dd5e`, reason: the worst setup path of every top build,
   row T1 of doc/design_review.rst), and its path now has +40.6 ps on the
@@ -96,7 +101,8 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   one commit, has not passed. Two trials ran (`runs/signoff_all_2.rst`):
   one was stopped when flat timing failed, and one failed at the top's
   global route. The figures above come from the build by hand and not from
-  the release flow.
+  the release flow. With the ECO's flat runs and hold rounds a whole run is
+  expected to take about six hours.
 
 Also closed in this release: the bench run `mbist_resets` applies `rst_n`
 over a failing result, and `ctl_rst_n` alone, `rst_n` alone and both during
@@ -127,7 +133,7 @@ view, so they are estimates.
 | slice hold, FF, extracted | slack >= 0 | +3.55 ps | slice release run |
 | top setup, SS, extracted | slack >= 0 | +30.48 ps (ECO; -20.1 ps on the route) | top release run |
 | top hold, FF, extracted | slack >= 0 | +4.63 ps in every mode (release 1.0: -11.57 ps in shift and capture) | top release run |
-| flat timing, both levels | met in every mode | release 1.1: +6.6 ps setup, +2.2 ps hold in every mode; mirrored trunk after release 1.1: -14.4 ps setup, -18.1 ps hold at SS (missed, ECO change in test) | `make flat-timing` in the release run; `runs/casper_jpu/eco_3.rst` |
+| flat timing, both levels | met in every mode | release 1.1: +6.6 ps setup, +2.2 ps hold in every mode; mirrored trunk after release 1.1: -14.4 ps setup, -18.1 ps hold at SS (missed); the ECO with flat tables on that base: +28.94 ps setup, +3.02 ps hold (ORFS extraction, not signed off) | `make flat-timing` in the release run; `runs/casper_jpu/eco_3.rst` |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check-final` |
 | outline goals | 17,800 and 157,000 um2 | 17,756.1 and 156,726 um2 | both release runs |

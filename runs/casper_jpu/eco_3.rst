@@ -157,10 +157,22 @@ On the base of the mirrored build (placed and routed by hand,
 Not run or not checked
 ----------------------
 
-- These figures use the ORFS extraction of each ECO stage. ``signoff run``
-  and ``make flat-timing``, which read sign-off's own extraction, were not
-  run on this ECO database, and neither were ``make top-clocks``, the views
-  or the scan shift.
+- Sign-off's own timing group and flat timing on sign-off's extraction ran
+  on this ECO database, and nothing else of sign-off: ``signoff run
+  signoff/casper_jpu.toml --only timing`` ended in SIGNOFF PARTIAL with
+  every item passed (setup +28.99 ps, hold +3.35 ps), and ``make
+  flat-timing`` on its netlist and SPEF passed::
+
+      mode     corner       setup    setup_tns        hold     hold_tns  cross_setup   cross_hold  slice_top slice_partner
+      func     slow          28.9          0.0         3.0          0.0         36.5          3.0      -58.9         -38.3
+      func     fast         298.4          0.0         3.2          0.0        428.0          6.5      -10.8          -7.3
+      shift    slow        3789.6          0.0         3.0          0.0       3789.6          3.0      -58.9         -38.3
+      capture  fast        4183.7          0.0         3.2          0.0       4183.7          6.5      -10.8          -7.3
+      FLAT TIMING PASS
+
+  (``mbist`` reads as ``func``, and the other rows as the ones shown.)
+  DRC, LVS, IR, ``make top-clocks``, the views and the scan shift were not
+  run on it.
 - The ECO ran on the base of the build by hand, not on a base of the
   release flow (``signoff_all_2.rst`` has one, routed at 0 markers, on which
   the ECO was not run).

@@ -58,7 +58,7 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   26.8 ps. `signoff run` on that top ended in SIGNOFF PASS. The top was
   placed and routed on the slice views written from the slice's route and
   signed off on those from the slice's ECO.
-- Open: `make flat-timing` fails on that build (`runs/casper_jpu/eco_3.rst`):
+- `make flat-timing` failed on that build (`runs/casper_jpu/eco_3.rst`):
   hold -18.1 ps at SS and -5.2 ps at FF, setup -14.4 ps at `ld_tready`.
   Read flat, the top's registers stand 56 ps after the slices' at SS. The
   slice views carry one arc for each output, which hides the slices' early
@@ -71,8 +71,9 @@ Work after release 1.1, not yet released (commits from `dc8dd5e` on):
   second round gave 20 more, and its table passed in every mode of the top
   and flat: setup +28.99 ps and hold +3.35 ps at SS and +3.44 ps at FF at
   the top alone, setup +28.94 ps and hold +3.02 ps at SS and +3.25 ps at FF
-  flat (ORFS extraction; `signoff run` and `make flat-timing` were not run
-  on it). The hold route stopped twice with DRT-1231 on a scan pin that it
+  flat (ORFS extraction). On that ECO database sign-off's timing group
+  passed every item and `make flat-timing` passed in every mode (+28.9 ps
+  setup, +3.0 ps hold); the rest of sign-off was not run on it. The hold route stopped twice with DRT-1231 on a scan pin that it
   had not been asked to route, and now routes the scan nets near the new
   buffers from the start. The `top_eco_hold_floor` row left
   `signoff/pending`, since the second round closes it.
@@ -133,7 +134,7 @@ view, so they are estimates.
 | slice hold, FF, extracted | slack >= 0 | +3.55 ps | slice release run |
 | top setup, SS, extracted | slack >= 0 | +30.48 ps (ECO; -20.1 ps on the route) | top release run |
 | top hold, FF, extracted | slack >= 0 | +4.63 ps in every mode (release 1.0: -11.57 ps in shift and capture) | top release run |
-| flat timing, both levels | met in every mode | release 1.1: +6.6 ps setup, +2.2 ps hold in every mode; mirrored trunk after release 1.1: -14.4 ps setup, -18.1 ps hold at SS (missed); the ECO with flat tables on that base: +28.94 ps setup, +3.02 ps hold (ORFS extraction, not signed off) | `make flat-timing` in the release run; `runs/casper_jpu/eco_3.rst` |
+| flat timing, both levels | met in every mode | release 1.1: +6.6 ps setup, +2.2 ps hold in every mode; mirrored trunk after release 1.1: -14.4 ps setup, -18.1 ps hold at SS (missed); the ECO with flat tables on that base: +28.9 ps setup, +3.0 ps hold in every mode (sign-off's extraction; DRC, LVS and IR not run on it) | `make flat-timing` in the release run; `runs/casper_jpu/eco_3.rst` |
 | slice utilization | 53% | 53.0% routed | `make slice-check-final` |
 | aspect ratio | 6:1 | 161.62 x 969.72 um (6.00) | `make top-check-final` |
 | outline goals | 17,800 and 157,000 um2 | 17,756.1 and 156,726 um2 | both release runs |

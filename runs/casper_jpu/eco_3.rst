@@ -171,8 +171,11 @@ Not run or not checked
       FLAT TIMING PASS
 
   (``mbist`` reads as ``func``, and the other rows as the ones shown.)
-  DRC, LVS, IR, ``make top-clocks``, the views and the scan shift were not
-  run on it.
+  ``make top-clocks`` passed at both corners: the slice pins spread 3.6 ps
+  at SS and 6.4 ps at FF, ctl_clk stands 1.9 and 8.3 ps from clk, and the
+  port registers lie within 42.1 and 27.8 ps (within 1.4 ps of the figures
+  before these hold rounds). DRC, LVS,
+  IR, the views and the scan shift were not run on it.
 - The ECO ran on the base of the build by hand, not on a base of the
   release flow (``signoff_all_2.rst`` has one, routed at 0 markers, on which
   the ECO was not run).

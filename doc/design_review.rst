@@ -216,7 +216,11 @@ row is closed, and the fix column says what was built and what stays open.
        and on setup at ``ld_tready`` (-14.4 ps), since read flat the port
        budgets refer to the mean of every register. The top's ECO now times
        both levels flat and mends those endpoints (run record Top ECO with
-       flat timing).
+       flat timing). In release 1.2 the slices' registers stood -108.0 to
+       +7.7 ps from the top's at SS and -39.1 to +47.4 ps at FF, the ECO
+       buffered 287 endpoints that missed the floor in ``func`` at SS, and
+       ``make flat-timing`` passed with +1.2 ps of hold at SS (run record
+       Release 1.2).
      - ``make top-clocks`` on the extracted ECO database, sign-off hold at
        FF in every mode, ``make flat-timing``, the flat rows of the top
        ECO's mode table

@@ -7,15 +7,14 @@ eight placed copies of the hardened partition ``bank_slice`` and 64
 its west edge and the aggregation units on its east edge, and the chip has 16
 of them.
 
-The figures on this page come from release 1.0 (``make signoff`` on
-``3b84c2e``, ``runs/release_1.rst``) unless they name release 1.1
-(``runs/release_1_1.rst``). Release 1.1 has the same detailed route and adds
-three hold buffers at one scan input, so its pins, clocks, power and IR drop
-are those of release 1.0. Unless a table names another run, a figure comes
-from the top's whole sign-off run in that build. The slice figures come from
-the slice's sign-off run in the same build, which repeated the figures of its
-signed-off ECO (``eco_1``). The macros have a typical view only, so every
-figure that includes them is marked as an estimate.
+The figures on this page come from release 1.2 (``make signoff`` on
+``7f91302``, run record Release 1.2). Unless a table names another run, a
+figure comes from the top's whole sign-off run in that build, and the slice
+figures from the slice's sign-off run in the same build. Release 1.2 builds
+the mirrored slice clock trunk and was placed and routed anew, so its pin
+spans and clock arrivals differ from those of releases 1.0 and 1.1. The
+macros have a typical view only, so every figure that includes them is
+marked as an estimate.
 
 
 Outline and pins
@@ -45,7 +44,8 @@ Outline and pins
        ``VSS`` strap at x = 7.51 um and the first ``VDD`` strap at
        x = 12.51 um.
 
-The pin map below was read from the ECO database of release 1.0. A span
+The pin map below was read from the ECO database of release 1.2 (the
+centre of each pin shape). A span
 is measured along the edge, from the south end of the west and east edges
 and from the west end of the south edge. Every port is timed with a
 ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
@@ -54,54 +54,54 @@ and from the west end of the south edge. Every port is timed with a
 edge     port             dir     bits  layer  span (um)
 =======  ===============  ======  ====  =====  ==============
 west     ``clk``          in      1     M4     484.86
-west     ``in_tdata``     in      128   M4     468.01 to 508.52
-west     ``in_tkeep``     in      16    M4     482.60 to 508.14
-west     ``in_tlast``     in      1     M4     483.76
-west     ``in_tvalid``    in      1     M4     475.21
-west     ``in_tready``    out     1     M4     475.88
-west     ``ld_tdata``     in      64    M4     472.24 to 505.74
-west     ``ld_tuser``     in      14    M4     472.04 to 487.12
-west     ``ld_tvalid``    in      1     M4     475.50
-west     ``ld_tready``    out     1     M4     473.48
-east     ``out_tdata``    out     128   M4     476.17 to 508.52
-east     ``out_tkeep``    out     16    M4     481.64 to 485.10
-east     ``out_tlast``    out     1     M4     482.80
-east     ``out_tvalid``   out     1     M4     482.99
-east     ``out_tready``   in      1     M4     482.70
-south    ``ctl_clk``      in      1     M5     61.45
-south    ``rst_n``        in      1     M5     81.23
-south    ``ctl_rst_n``    in      1     M5     83.72
-south    ``csr_awaddr``   in      12    M5     0.97 to 77.58
-south    ``csr_awvalid``  in      1     M5     77.68
-south    ``csr_awready``  out     1     M5     78.16
-south    ``csr_wdata``    in      32    M5     61.74 to 69.52
-south    ``csr_wvalid``   in      1     M5     67.21
-south    ``csr_wready``   out     1     M5     78.64
-south    ``csr_bresp``    out     2     M5     10.96 to 87.56
-south    ``csr_bvalid``   out     1     M5     85.84
-south    ``csr_bready``   in      1     M5     86.12
-south    ``csr_araddr``   in      12    M5     0.78 to 80.65
-south    ``csr_arvalid``  in      1     M5     81.61
-south    ``csr_arready``  out     1     M5     80.94
-south    ``csr_rdata``    out     32    M5     90.83 to 113.87
-south    ``csr_rresp``    out     2     M5     11.53 to 90.44
-south    ``csr_rvalid``   out     1     M5     89.39
-south    ``csr_rready``   in      1     M5     89.10
-south    ``csr_irq``      out     1     M5     85.36
-south    ``scan_in``      in      24    M5     1.16 to 83.15
-south    ``scan_out``     out     24    M5     10.09 to 82.38
-south    ``scan_en``      in      1     M5     2.80
-south    ``test_mode``    in      1     M5     83.24
+west     ``in_tdata``     in      128   M4     469.26 to 507.76
+west     ``in_tkeep``     in      16    M4     482.32 to 508.52
+west     ``in_tlast``     in      1     M4     481.45
+west     ``in_tvalid``    in      1     M4     481.07
+west     ``in_tready``    out     1     M4     480.78
+west     ``ld_tdata``     in      64    M4     471.66 to 483.47
+west     ``ld_tuser``     in      14    M4     471.47 to 483.95
+west     ``ld_tvalid``    in      1     M4     473.96
+west     ``ld_tready``    out     1     M4     476.36
+east     ``out_tdata``    out     128   M4     479.63 to 508.52
+east     ``out_tkeep``    out     16    M4     501.61 to 504.11
+east     ``out_tlast``    out     1     M4     498.64
+east     ``out_tvalid``   out     1     M4     499.31
+east     ``out_tready``   in      1     M4     498.83
+south    ``ctl_clk``      in      1     M5     62.51
+south    ``rst_n``        in      1     M5     80.94
+south    ``ctl_rst_n``    in      1     M5     88.72
+south    ``csr_awaddr``   in      12    M5     0.97 to 83.34
+south    ``csr_awvalid``  in      1     M5     83.82
+south    ``csr_awready``  out     1     M5     82.57
+south    ``csr_wdata``    in      32    M5     62.70 to 72.20
+south    ``csr_wvalid``   in      1     M5     67.88
+south    ``csr_wready``   out     1     M5     81.90
+south    ``csr_bresp``    out     2     M5     9.42 to 89.96
+south    ``csr_bvalid``   out     1     M5     86.60
+south    ``csr_bready``   in      1     M5     86.99
+south    ``csr_araddr``   in      12    M5     0.78 to 81.32
+south    ``csr_arvalid``  in      1     M5     81.42
+south    ``csr_arready``  out     1     M5     82.00
+south    ``csr_rdata``    out     32    M5     91.21 to 113.68
+south    ``csr_rresp``    out     2     M5     11.05 to 91.12
+south    ``csr_rvalid``   out     1     M5     89.00
+south    ``csr_rready``   in      1     M5     89.29
+south    ``csr_irq``      out     1     M5     80.56
+south    ``scan_in``      in      24    M5     1.16 to 83.24
+south    ``scan_out``     out     24    M5     9.71 to 82.38
+south    ``scan_en``      in      1     M5     3.95
+south    ``test_mode``    in      1     M5     80.84
 =======  ===============  ======  ====  =====  ==============
 
-The stream ports and ``clk`` take 40.5 um of the west edge (468.01 to
-508.52 um) and the egress port 32.4 um of the east edge (476.17 to
+The stream ports and ``clk`` take 39.3 um of the west edge (469.26 to
+508.52 um) and the egress port 28.9 um of the east edge (479.63 to
 508.52 um), both inside the central third (323.24 to 646.48 um). Control
-and test take the west 113.9 um of the south edge. The north edge has no
+and test take the west 113.7 um of the south edge. The north edge has no
 signal pins. Only ``clk`` is fixed. The other pins are held to their
-regions and placed near the cells they connect to, so their spans moved when
-the top was rebuilt for release 1.0. The regions, layers and supply straps
-did not change.
+regions and placed near the cells they connect to, so their spans move
+whenever the top is placed anew, as in releases 1.0 and 1.2. The regions,
+layers and supply straps did not change.
 
 
 Clocks
@@ -119,7 +119,7 @@ registers of its clock, so these means are the reference for your side of
 every port. Sign-off takes each arrival midway between its early and late
 edge.
 
-.. list-table:: Insertion delay at the registers (top sign-off, release 1.0)
+.. list-table:: Insertion delay at the registers (top sign-off, release 1.2)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -129,35 +129,34 @@ edge.
      - ``ctl_clk``, mean (ps)
      - ``ctl_clk`` port registers, most from the mean (ps)
    * - SS
-     - 581.4
-     - 27.4
-     - 581.9
-     - 3.0
+     - 625.2
+     - 30.5
+     - 629.5
+     - 2.6
    * - TT
-     - 434.4
-     - 22.0
-     - 432.0
-     - 2.7
+     - 466.1
+     - 24.0
+     - 469.1
+     - 2.1
    * - FF
-     - 348.6
-     - 24.4
-     - 345.2
-     - 2.5
+     - 372.9
+     - 20.2
+     - 375.2
+     - 1.9
 
 These are the ``func`` and ``mbist`` figures, against bounds of 50 ps for
 ``clk`` and 100 ps for ``ctl_clk``. In ``shift`` and ``capture`` the scan
 ports are timed as well, which brings the ``clk`` port registers to 491.
-The farthest of them, ``slice_reset_n[6]`` by slice 6, is 102.5 ps from the
-mean at SS and 86.0 ps at FF, against a bound of 500 ps.
+The farthest of them, ``slice_reset_n[6]`` by slice 6, is 45.3 ps from the
+mean at SS and 42.3 ps at FF, against a bound of 500 ps.
 
 ``make top-clocks TOP_CLOCK_STAGE=6_final TOP_VARIANT=eco`` reports the late
-arrival on the flow's own extraction. On the ECO database of release 1.0 it
-gives the figures below. The target exits non-zero, because the spread of
-the eight slice clock pins (30.2 ps at SS, 43.2 ps at FF) misses the block's
-own 20 ps bound. That miss is an open item inside the block and needs
-nothing from you.
+arrival on the flow's own extraction. On the ECO database of release 1.2 it
+gives the figures below, and every bound of the block's own clock plan is
+met (the eight slice clock pins spread 6.0 ps at SS and 7.4 ps at FF
+against 20 ps).
 
-.. list-table:: Late arrival from ``make top-clocks`` (ECO database of release 1.0)
+.. list-table:: Late arrival from ``make top-clocks`` (ECO database of release 1.2)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -165,61 +164,32 @@ nothing from you.
      - SS (ps)
      - FF (ps)
    * - ``clk`` registers (4,294), range and mean
-     - 591.7 to 726.3, 619.9
-     - 350.8 to 460.9, 370.7
+     - 612.4 to 725.8, 665.9
+     - 367.0 to 453.2, 396.1
    * - ``clk`` port registers (480), mean and most from it
-     - 605.8, 31.8
-     - 362.8, 34.1
+     - 645.6, 20.1
+     - 383.6, 20.2
    * - ``ctl_clk`` registers (146), range and mean
-     - 614.6 to 620.8, 617.3
-     - 363.4 to 368.6, 365.7
+     - 665.2 to 670.5, 667.6
+     - 395.2 to 399.3, 397.3
    * - ``ctl_clk`` port registers (96), mean and most from it
-     - 617.1, 3.7
-     - 365.6, 3.0
+     - 667.7, 2.8
+     - 397.4, 2.2
    * - ``ctl_clk`` after ``clk`` at the crossing registers (means)
-     - -3.7
-     - -4.2
+     - -2.9
+     - +0.2
 
 An offset between the two clocks at the ports adds to the block's own offset
 at the crossing registers. The block is balanced to keep that offset within
 25 ps (plan, section Clock balance), which keeps a direct crossing
-path free of hold buffers, and it uses -3.7 ps at SS and -4.2 ps at FF of
+path free of hold buffers, and it uses -2.9 ps at SS and +0.2 ps at FF of
 it. The edge of ``ctl_clk`` at its port may therefore lead the ``clk`` edge
-by at most 20.8 ps and lag it by at most 28.7 ps. Aim for 0, because
+by at most 22.1 ps and lag it by at most 24.8 ps. Aim for 0, because
 sign-off measured every slack with the edges together.
 
-The flow now builds the mirrored slice clock trunk by default. It is not yet
-in a release, and the figures below come from one build of it (run record
-Mirrored trunk through detailed routing), which meets every clock bound.
-Its insertion delays are about 50 ps longer at SS and 30 ps longer at FF
-than release 1.0's, so plan your tree for the figures of the release that
-you receive.
-
-.. list-table:: Late arrival from ``make top-clocks`` (ECO database of the mirrored trunk build)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - SS (ps)
-     - FF (ps)
-   * - ``clk`` registers (4,294), range and mean
-     - 636.0 to 716.0, 671.3
-     - 377.5 to 436.9, 398.9
-   * - ``clk`` port registers (480), mean and most from it
-     - 651.8, 40.7
-     - 387.8, 26.8
-   * - ``ctl_clk`` registers (146), range and mean
-     - 684.5 to 692.2, 688.7
-     - 398.5 to 404.3, 401.5
-   * - ``ctl_clk`` port registers (96), mean and most from it
-     - 688.7, 4.2
-     - 401.5, 3.0
-   * - ``ctl_clk`` after ``clk`` at the crossing registers (means)
-     - -1.2
-     - -7.8
-
-With that build, the same rule gives a lead of at most 17.2 ps and a lag of
-at most 26.2 ps for the edge of ``ctl_clk`` at its port.
+The mean insertion delays of release 1.2 are 43.8 ps longer at SS and
+24.3 ps longer at FF than those of releases 1.0 and 1.1 (spine trunk), so plan
+your tree for the figures of the release that you receive.
 
 
 Port budgets
@@ -283,12 +253,11 @@ each path from a reset port to its synchronizer is held to 1 ns, or 5 ns in
 the test modes, in which the tester drives the resets through the
 synchronizer bypass and must hold them steady around every strobe.
 
-In release 1.0 one scan input missed hold, the path from ``scan_in[18]`` to
-the scan input of ``slice_reset_n[6]`` in ``shift`` and ``capture`` at FF
-(-11.6 ps in sign-off, -17.9 ps in flat timing). Release 1.1 puts three hold
-buffers on it, and every endpoint meets hold in every mode, with +4.63 ps at
-FF in the top's sign-off and +2.2 ps in flat timing. Setup in ``shift`` and
-``capture`` keeps 3.87 ns at SS.
+In release 1.2 every endpoint meets hold in every mode, with +3.77 ps at SS
+and +6.26 ps at FF in the top's sign-off, and +1.2 ps at SS and +3.5 ps at
+FF in flat timing. Setup in ``shift`` and ``capture`` keeps 3.92 ns at SS.
+(In release 1.0 one scan input, ``scan_in[18]`` to ``slice_reset_n[6]``,
+missed hold in ``shift`` and ``capture`` at FF; release 1.1 buffered it.)
 
 
 Power and bumps
@@ -304,15 +273,15 @@ Power and bumps
      - Top's own cells (mW)
      - One slice (mW)
    * - ``func``, bench workload of 2,647 ns (top and slice sign-off)
-     - 340.76
+     - 340.89
      - 332.27
-     - 8.49
+     - 8.62
      - 41.53
    * - ``mbist``, first BIST run from 60 to 2,560 ns (``make ir-mbist-top``
        and ``make ir-mbist-slice``)
-     - 346.22
+     - 346.39
      - 342.40
-     - 3.82
+     - 3.99
      - 42.78
 
 Each macro counts with what its typical view gives at the run's activity
@@ -345,7 +314,7 @@ to 3% in the top alone.
      - 16 um, fed at three points 6 um apart along each of the two M9
        straps of its rail under it, so 342 feed points for each rail
 
-.. list-table:: Worst static IR drop (estimates, ``make ir-split`` in release 1.0)
+.. list-table:: Worst static IR drop (estimates, ``make ir-split`` in release 1.2)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -388,10 +357,9 @@ Views
 were taken from with its verdict, and then the sha256, file and source of
 every view. Take the views only from a MANIFEST whose verdict is PASS.
 
-In release 1.0 the slice's MANIFEST gives ``build/signoff_slice_eco`` with
-verdict PASS. The top's gives ``build/signoff_top`` with verdict FAIL,
-because of the scan-input hold miss (section Port budgets), so its views
-are not signed off. Both name commit ``3b84c2e``.
+In release 1.2 the slice's MANIFEST gives ``build/signoff_slice_eco`` and
+the top's ``build/signoff_top``, both with verdict PASS, and both name
+commit ``7f91302``.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +446,7 @@ The variables below name other folders, for example
      - 3
      - sessions at a time, each on one thread
 
-In release 1.0 the eight sessions took 10.1 minutes, three at a time. Each
+In release 1.2 the eight sessions took 10.1 minutes, three at a time. Each
 writes ``MODE_CORNER.rpt``, the ten worst crossing setup and hold paths in
 full in ``MODE_CORNER.paths``, and its log. ``summary.txt`` holds one row per
 session and the verdict.
@@ -528,23 +496,25 @@ only when the top's SPEF is read first, and a second read of a slice's SPEF
 would count its parasitics twice. The script reads each file once, the top
 first.
 
-On the layouts of release 1.1 flat timing passes in every mode at both
-corners. Release 1.0 missed hold by 17.9 ps in ``shift`` and ``capture`` at
-FF, at the scan input that release 1.1 buffers (section Port budgets). Slack
-is in ps, and every figure is an estimate, since paths through a macro rest
-on its typical view.
+On the layouts of release 1.2 flat timing passes in every mode at both
+corners. Its least hold, +1.2 ps at SS, is the thinnest margin of the
+release: the top's ECO buffers the endpoints that only flat timing shows
+(mostly return-merge registers fed by the slices' early return registers)
+until hold stands at least 3 ps at FF and 0 at SS in every mode, flat
+included. Slack is in ps, and every figure is an
+estimate, since paths through a macro rest on its typical view.
 
 =======  ======  =======  ======  ===============  ==============  =========  =============
 mode     corner  setup    hold    crossing setup   crossing hold   slice_top  slice_partner
 =======  ======  =======  ======  ===============  ==============  =========  =============
-func     SS      +6.6     +10.6   +6.6             +33.4           -32.6      +14.4
-func     FF      +292.8   +2.2    +421.0           +12.6           +23.5      +23.3
-mbist    SS      +6.6     +10.6   +6.6             +33.4           -32.6      +14.5
-mbist    FF      +292.8   +2.2    +421.0           +12.6           +23.5      +23.3
-shift    SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
-shift    FF      +4267.6  +2.2    +4267.6          +12.5           +23.5      +23.3
-capture  SS      +3846.5  +10.6   +3846.5          +33.4           -32.6      +14.4
-capture  FF      +4267.6  +2.2    +4267.6          +12.5           +23.5      +23.3
+func     SS      +33.0    +1.2    +47.9            +1.2            -54.0      -40.4
+func     FF      +293.3   +3.5    +431.7           +7.2            -10.9      +4.6
+mbist    SS      +33.0    +1.2    +47.9            +1.2            -54.0      -40.4
+mbist    FF      +293.3   +3.5    +431.7           +7.2            -10.9      +4.6
+shift    SS      +3986.5  +1.2    +3986.5          +1.2            -54.0      -40.4
+shift    FF      +4282.4  +3.5    +4282.4          +7.2            -10.9      +4.6
+capture  SS      +3986.5  +1.2    +3986.5          +1.2            -54.0      -40.4
+capture  FF      +4282.4  +3.5    +4282.4          +7.2            -10.9      +4.6
 =======  ======  =======  ======  ===============  ==============  =========  =============
 
 Before the top is routed, ``make flat-dev`` times a top database

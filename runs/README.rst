@@ -380,3 +380,16 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      -
      - 0 router markers
      -
+   * - both levels
+     - release 1.2, one uninterrupted ``make signoff`` from an empty build on
+       ``7f91302``, and ``signoff run --release`` at both levels
+       (``release_1_2``)
+     - GDS and sign-off of both levels, SIGNOFF RUN PASS (21 of 21 steps,
+       ``top-clocks`` met: spread 6.0 ps SS, 7.4 ps FF); slice PASS, top PASS
+     - +13.93 ps slice, +32.96 ps top; flat +33.0 ps
+     - 0
+     - +3.36 ps slice; top +3.77 ps at SS, +6.26 ps at FF in every mode;
+       flat +1.2 ps at SS, +3.5 ps at FF
+     - 0
+     - sign-off DRC clean; 0 router markers after the top's ECO route
+     - 3,803.3 um2 (top)

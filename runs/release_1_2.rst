@@ -76,6 +76,12 @@ SS and +6.26 ps at FF, and 340.88 mW. The slice's release run
 passed ``record`` (18 of 18 figures) with +13.93 ps of setup at SS, +3.36 ps
 of hold at FF and 41.53 mW.
 
+After the release runs, ``signoff run --record`` ran at both levels on the
+same clone and build (``SIGNOFF PASS bank_slice: 28 passed`` and
+``SIGNOFF PASS casper_jpu: 29 passed``, ``record`` not applicable while
+recording), and ``runs/signoff.csv`` took the release's figures in place of
+release 1.1's. Every figure had been within the record's 2% before.
+
 
 The top's route and ECO
 -----------------------

@@ -254,7 +254,8 @@ Registers
 
 Addresses are byte addresses of 32-bit words. Bits [1:0] of the address are
 ignored. Bits not listed read 0 and ignore writes. Any address not in the
-table answers ``OKAY``, reads 0 and ignores writes. The AXI4-Lite port serves
+table answers ``OKAY``, reads 0 and ignores writes. The register added
+in release 1.3 (``SURVIVORS``) is listed after the main map. The AXI4-Lite port serves
 one transfer at a time, and a transfer waits for the one before it to
 respond.
 
@@ -381,8 +382,9 @@ RO (read only), WO (write only, reads 0), W1C (cleared by writing 1) and WC
 ``d`` and ``f`` run from 0 to 3, ``s`` and ``m`` from 0 to 7. The addresses
 of the per-dimension registers and of ``BIST_RESULT`` are listed in full in
 the next two tables. The register cases of the testbench are generated from these three
-tables, so a change to an address or a reset value here must be followed by
-``make cases``.
+tables and, for release 1.3, from the table of registers added in that release, so a
+change to an address or a reset value here must be followed by ``make cases`` (for the
+release 1.3 table, by a new ``eco/1/cases.patch``, which ``make eco1-cases-check`` checks).
 
 .. list-table:: Per-dimension register addresses
    :header-rows: 1
@@ -526,6 +528,49 @@ the value held in slice 0. ``STATUS`` bits have the following meaning.
 ``RANGE_ERRORS`` is cleared by a write of any value. ``IRQ_STATUS[0]`` is set
 when a run finishes and cleared by writing 1 to it. ``csr_irq`` follows
 ``IRQ_STATUS[0] & IRQ_ENABLE[0]`` within one ``ctl_clk`` cycle.
+
+Release 1.3 adds one register, given in a table of its own. Release 1.2
+reads 0 at this address and ignores writes to it.
+
+.. list-table:: Registers added in release 1.3
+   :header-rows: 1
+   :widths: 22 18 8 7 8 37
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x01C
+     - ``SURVIVORS``
+     - [31:0]
+     - WC
+     - 0
+     - survivors sent on ``out_``, saturating
+
+``SURVIVORS`` counts the survivors that have left the engine. Each ``out_``
+transfer (``out_tvalid`` and ``out_tready`` both 1 at a ``clk`` edge) adds
+the number of lanes whose ``out_tkeep`` byte is 8'hFF, which is 0, 1 or 2.
+A beat with ``out_tkeep`` at 0 adds nothing, and neither does a beat that
+is offered but not taken. The count stops at 0xFFFF_FFFF, as
+``RANGE_ERRORS`` does, and a transfer that would pass it leaves it there.
+
+``SURVIVORS`` is cleared by a write of any value and by ``rst_n``. A write
+does not drain the engine. After ``rst_n`` the register reads 0, and a
+transfer taken at E4 or earlier is not counted. A ``ctl_rst_n`` alone leaves
+it unchanged. A transfer is counted within two
+``clk`` cycles of its edge, so a read returns the survivors of every
+transfer that ended before the read was accepted, and may or may not include
+those that ended while the read was in progress.
+
+Inside the core a clear takes effect in one ``clk`` cycle. When the clear
+and a count fall in the same cycle, the clear applies to the count held so
+far and the lanes of that cycle's transfer are added to the cleared value,
+so the register then reads 1 or 2, not 0. At the ports, every transfer that
+ended before the write was accepted is cleared, and every transfer after
+``csr_bvalid`` rises is counted. A transfer in between may or may not be
+counted.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -746,6 +791,10 @@ Where requests meet
    * - ``RANGE_ERRORS`` clear while IDs are counted
      - The out-of-range IDs of a beat issued in the cycle of the clear may
        be counted or not. Later beats are counted.
+   * - ``SURVIVORS`` clear while survivors leave
+     - Transfers that ended before the write was accepted are cleared, and
+       transfers after ``csr_bvalid`` are counted. A transfer in between
+       may be counted or not (release 1.3).
    * - ``IRQ_STATUS`` clear as a run finishes
      - The set wins, and the bit stays 1.
    * - BIST against traffic

@@ -67,10 +67,35 @@ which it begins with. The slice's list keeps ``mbist_fault``.
      - random settings, loads and traffic
    * - ``protocol``
      - the fault cases of the protocol model, below
+   * - ``survivors``
+     - ``SURVIVORS`` of release 1.3 against the model after sustained traffic
+       with ``out_tready`` toggling, reads while beats wait on ``out_``, clears
+       while survivors leave, and each reset alone and both together in
+       mid-traffic with a read in the first cycle after the reset (ECO 1
+       only, below)
 
 ``range_saturation`` counts ``RANGE_ERRORS`` to its top through the ports. It
 needs about 537 million beats, so it is not in the list and is run by
 ``make sim-range-saturation``.
+
+ECO 1 of release 1.3 adds ``SURVIVORS``, and its bench, model and cases are
+patches in ``eco/1`` that ``make eco1-source`` applies to a copy. The ECO has
+its own design file, ``designs/casper_jpu_eco1.json``, which names the patched
+copy and points the bench at its cases through the define ``CASES_DIR``.
+Sign-off takes at most twelve runs, so that list has ``survivors`` in place
+of ``mbist_fault_all``. ``make eco1-sim`` runs the ECO's list, then
+``mbist_fault_all`` and the white-box runs in the white-box build, and
+``make eco1-cases-check`` compares the patched cases with those that the
+patched generator writes. In the copy the ``registers`` case also reads
+``SURVIVORS`` after reset and after traffic, because the patched generator
+reads the table of release 1.3 as well.
+
+The monitor checks every read of ``SURVIVORS`` in every run. The value must
+include every survivor lane taken at ``out_`` after the last clear's
+``csr_bvalid`` and before the read's address handshake, and no lane taken
+before the clear was accepted or from the read's response on. A ``rst_n``
+restarts the count at R0. ``ctl_rst_n`` alone changes nothing, so the read
+in the first cycle after it must include the lanes taken during the reset.
 
 
 The register reads are generated from the tables of the interface
@@ -191,12 +216,12 @@ Latency is counted from the ``in_`` handshake to the ``out_`` handshake with
 White-box runs
 --------------
 
-Three checks need values that the ports do not show. The sign-off bench must
+Some checks need values that the ports do not show. The sign-off bench must
 not reach inside the design, because it also runs on netlists, so these
 checks are compiled only when ``BENCH_WHITEBOX`` is defined. ``make sim``
 builds the bench a second time with it and runs ``protocol``,
 ``range_preload`` and ``backpressure`` (with the plusargs of the design
-file) in that build.
+file) in that build. ``make eco1-sim`` adds ``survivors_preload``.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +243,14 @@ file) in that build.
    * - ``backpressure``
      - Counts the coverage point ``return_stage_full`` during the stage fill
        and fails when it is 0.
+   * - ``survivors_preload``
+     - Writes 0xFFFF_FFF0 and later 0xFFFF_FFFD into ``survivor_count`` of
+       the register file while the engine is idle, with every dimension
+       disabled so that every row survives. Two-lane and one-lane beats take
+       it to 0xFFFF_FFFF, beats that would pass the top must leave it there,
+       and a clear must restart it at 0. A clear written while two lanes
+       leave in every cycle must then take the count straight to 2, the lanes
+       of its own cycle, and never to 0.
 
 
 Stage fill
@@ -392,7 +425,9 @@ Sign-off's coverage runs the main bench only, because the white-box probes
 do not compile against the mutated flat netlist of the mutants check. The
 saturating branch of ``RANGE_ERRORS`` (``register_file.v``, line 427)
 therefore stays uncovered there, 297 of 298 branches, and is exercised by
-``range_preload`` in ``make sim``.
+``range_preload`` in ``make sim``. No run of the ECO's design file can reach
+the saturation of ``SURVIVORS`` either, which ``survivors_preload`` exercises
+in ``make eco1-sim``.
 
 
 Return stage proof
@@ -481,4 +516,13 @@ Each target passes only when the check fails.
      - a copy of the return stage with candidate 0 against candidate 2
        inverted, which the proof of ``make sim-proof`` must fail (it fails
        in step 9)
+   * - ``eco1-sim-faults``
+     - seven copies of the patched RTL, each failing ``survivors`` or
+       ``survivors_preload``: a count that wraps, a clear that does nothing,
+       a clear that drops the lanes of its own cycle, a count that ``rst_n``
+       keeps, one that stops during ``ctl_rst_n``, one that adds beats
+       offered but not taken, and one that misses lane 1. Also two interface
+       copies that the patched generator must refuse (a wrong ``SURVIVORS``
+       reset and no table of release 1.3), and the cases of the release 1.2
+       generator, which differ from the patched ones
 

@@ -109,9 +109,9 @@ Clocks
 
 ``clk`` enters on the west edge and ``ctl_clk`` on the south edge. You must
 deliver ``ctl_clk`` at half the frequency of ``clk``, from the same source,
-rising with every other rising edge of ``clk`` and phase-aligned with it at
+rising with every other rising edge of ``clk`` and within 20 ps of it at
 the two ports. The block has no synchronizer between the two clocks, and
-sign-off times them together with their edges coincident at the ports.
+sign-off times every path between them with that phase (release 1.3).
 
 Your clock tree must balance the block's clock pins against the insertion
 delays below. Each port budget counts from the mean clock arrival at all the
@@ -179,13 +179,20 @@ against 20 ps).
      - -2.9
      - +0.2
 
-An offset between the two clocks at the ports adds to the block's own offset
-at the crossing registers. The block is balanced to keep that offset within
-25 ps (plan, section Clock balance), which keeps a direct crossing
-path free of hold buffers, and it uses -2.9 ps at SS and +0.2 ps at FF of
-it. The edge of ``ctl_clk`` at its port may therefore lead the ``clk`` edge
-by at most 22.1 ps and lag it by at most 24.8 ps. Aim for 0, because
-sign-off measured every slack with the edges together.
+The edge of ``ctl_clk`` at its port may lead or lag the ``clk`` edge by up
+to 20 ps. From release 1.3 on, this allowance is timed in every mode
+(``func``, ``mbist``, ``shift`` and ``capture``) at both corners, by sign-off
+and by flat timing of both levels. Every path between the two clocks, in
+both directions, is charged an inter-clock uncertainty of 50 ps for setup
+and 28 ps for hold, which is the specification's 30 ps and 8 ps plus the
+20 ps phase (``flow/casper_jpu/eco1_phase.sdc``). The block's own offset
+between the clocks at the crossing registers comes from the propagated
+clocks and does not use up any of the 20 ps. A larger offset at the ports
+is not timed, so aim for 0.
+
+Release 1.2 timed every crossing with the edges together and derived a lead
+of 22.1 ps and a lag of 24.8 ps from the 25 ps balance bound. That allowance
+was not timed, and it is withdrawn.
 
 The mean insertion delays of release 1.2 are 43.8 ps longer at SS and
 24.3 ps longer at FF than those of releases 1.0 and 1.1 (spine trunk), so plan

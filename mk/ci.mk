@@ -16,10 +16,12 @@ ci: ci-cases
 
 ci-cases: cases-check top-eco-table-faults
 
-# Run the bench, coverage and mutants at both levels
+# Run the bench, coverage and mutants at both levels, and the ECO's bench on its patched copy
 ci-function:
 	signoff run signoff/casper_jpu.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function_top
 	signoff run signoff/bank_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function_slice
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/casper_jpu_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_eco1
 
 # Place the partition, hold it to its floorplan and judge its constraints
 ci-slice:

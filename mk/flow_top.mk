@@ -158,6 +158,8 @@ TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/casper_jpu/$(TOP_ECO_VARIANT)
 TOP_ECO_MODES = func mbist shift capture
 TOP_ECO_FLAT_MODES = func shift
 TOP_ECO_FLAT_DIR = $(TOP_ECO_OBJECTS)/flat
+# Flat sessions side by side, about 10 GB each
+TOP_ECO_FLAT_JOBS ?= 4
 TOP_ECO_BASE_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)
 
 # Time both levels flat in the flat modes at both corners: stage, top netlist, top parasitics
@@ -166,7 +168,7 @@ TOP_ECO_BASE_RESULTS = $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)
 define top_eco_flat
 	$(MAKE) --no-print-directory flat-libs FLAT_DIR=$(abspath $(TOP_ECO_FLAT_DIR))/$(1) && \
 	printf '%s\n' $(foreach mode,$(TOP_ECO_FLAT_MODES),$(mode)_slow $(mode)_fast) | \
-	xargs -P 4 -I {} $(MAKE) --no-print-directory flat-run FLAT_RUN={} FLAT_DIR=$(abspath $(TOP_ECO_FLAT_DIR))/$(1) \
+	xargs -P $(TOP_ECO_FLAT_JOBS) -I {} $(MAKE) --no-print-directory flat-run FLAT_RUN={} FLAT_DIR=$(abspath $(TOP_ECO_FLAT_DIR))/$(1) \
 		FLAT_TOP_NETLIST=$(abspath $(2)) FLAT_TOP_SPEF_slow=$(abspath $(3)) FLAT_TOP_SPEF_fast=$(abspath $(3)) \
 		FLAT_TABLE=$(abspath $(TOP_ECO_OBJECTS))/eco_$(1)_flat_{}.tsv
 endef
@@ -190,22 +192,13 @@ define top_eco_modes
 	exit $${failed:-0}
 endef
 
-.PHONY: top-eco top-eco-table-faults
-top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
-top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
-top-eco:
-	rm -rf $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv \
-		$(TOP_ECO_OBJECTS)/6_0_eco_hold*.spef $(TOP_ECO_LOGS)/6_0_eco_modes_*.log $(TOP_ECO_FLAT_DIR)
-	mkdir -p $(TOP_ECO_OBJECTS)
-	$(call top_eco_flat,base,$(TOP_ECO_BASE_RESULTS)/6_final.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
-	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
-		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_FLAT_SETUP_MARGIN=$(TOP_ECO_FLAT_SETUP_MARGIN) \
-		TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_FLAT_TABLES="$(call top_eco_flat_tables,base)" \
-		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
-	$(call top_eco_flat,before,$(TOP_ECO_RESULTS)/6_1_fill.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
-	spef=$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef); tables=before; \
-	for round in $$(seq 1 $(TOP_ECO_HOLD_ROUNDS)); do \
+# Mend hold in rounds: parasitics of the tables 'before', number of the first round
+# Each round buffers the endpoints under the floor, reroutes and extracts,
+# and times every mode and both levels flat again. The rounds end once the
+# mode table passes.
+define top_eco_hold_rounds
+	spef=$(1); tables=before; \
+	for round in $$(seq $(2) $$(($(2) + $(TOP_ECO_HOLD_ROUNDS) - 1))); do \
 		$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			TOP_ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) \
 			ECO_HOLD_ROUND=$$round ECO_SPEF=$$spef \
@@ -221,6 +214,23 @@ top-eco:
 		cp $(TOP_ECO_OBJECTS)/6_0_eco_hold.spef $(TOP_ECO_OBJECTS)/6_0_eco_hold_round$$round.spef; \
 		spef=$(abspath $(TOP_ECO_OBJECTS))/6_0_eco_hold_round$$round.spef; tables=round$$round; \
 	done
+endef
+
+.PHONY: top-eco top-eco-table-faults
+top-eco: override TOP_VARIANT = $(TOP_ECO_VARIANT)
+top-eco: override TOP_THREADS = $(TOP_ECO_THREADS)
+top-eco:
+	rm -rf $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_OBJECTS)/eco_*.tsv \
+		$(TOP_ECO_OBJECTS)/6_0_eco_hold*.spef $(TOP_ECO_LOGS)/6_0_eco_modes_*.log $(TOP_ECO_FLAT_DIR)
+	mkdir -p $(TOP_ECO_OBJECTS)
+	$(call top_eco_flat,base,$(TOP_ECO_BASE_RESULTS)/6_final.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" TOP_ECO_BASE=$(TOP_ECO_BASE) \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_FLAT_SETUP_MARGIN=$(TOP_ECO_FLAT_SETUP_MARGIN) \
+		TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_FLAT_TABLES="$(call top_eco_flat_tables,base)" \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(call top_eco_modes,before,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
+	$(call top_eco_flat,before,$(TOP_ECO_RESULTS)/6_1_fill.v,$(TOP_ECO_BASE_RESULTS)/6_final.spef)
+	$(call top_eco_hold_rounds,$(abspath $(TOP_BUILD)/results/asap7/casper_jpu/$(TOP_ECO_BASE)/6_final.spef),1)
 	set -o pipefail; python3 flow/casper_jpu/eco_modes_table.py $(TOP_ECO_OBJECTS) \
 		--hold-floor $(TOP_ECO_HOLD_FLOOR) --hold-target $(TOP_ECO_HOLD_TARGET) | tee $(TOP_ECO_LOGS)/6_0_eco_modes.log
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

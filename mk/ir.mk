@@ -4,6 +4,7 @@ IR_SLICE       ?= $(BUILD)/signoff_slice_eco
 IR_TOP         ?= $(BUILD)/signoff_top
 IR_SLICE_MBIST ?= $(BUILD)/signoff_slice_mbist
 IR_TOP_MBIST   ?= $(BUILD)/signoff_top_mbist
+IR_TOP_MBIST_CONFIG ?= signoff/casper_jpu_mbist.toml
 IR_THREADS     ?= 3
 
 .PHONY: ir-mbist-slice ir-mbist-top ir-split ir-maps
@@ -16,7 +17,7 @@ ir-mbist-slice:
 	signoff run signoff/bank_slice_mbist.toml --only power,ir -j $(IR_THREADS) --out $(IR_SLICE_MBIST)
 
 ir-mbist-top:
-	signoff run signoff/casper_jpu_mbist.toml --only power,ir -j $(IR_THREADS) --out $(IR_TOP_MBIST)
+	signoff run $(IR_TOP_MBIST_CONFIG) --only power,ir -j $(IR_THREADS) --out $(IR_TOP_MBIST)
 
 # Add each rail's slice and top drops in func and mbist against 3%
 ir-split:

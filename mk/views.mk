@@ -34,7 +34,8 @@ VIEWS_TOP_SIGNOFF   ?= $(BUILD)/signoff_top
 VIEWS_SLICE_FLOW_SPEF ?= $(basename $(VIEWS_SLICE_ODB)).spef
 VIEWS_TOP_FLOW_SPEF   ?= $(basename $(VIEWS_TOP_ODB)).spef
 VIEWS_SLICE_SDC := flow/bank_slice/constraints.sdc $(foreach mode,$(VIEWS_MODES),flow/bank_slice/mode_$(mode).sdc)
-VIEWS_TOP_SDC   := flow/casper_jpu/constraints.sdc
+VIEWS_TOP_CONSTRAINTS ?= flow/casper_jpu/constraints.sdc
+VIEWS_TOP_SDC   := $(VIEWS_TOP_CONSTRAINTS)
 views_signoff_files = $(addprefix $(1)/,report.json layout/final.odb layout/final.v layout/final.pg.v \
 	parasitics/SS.spef parasitics/FF.spef)
 VIEWS_SLICE_INPUTS = $(VIEWS_SLICE_ODB) $(VIEWS_SLICE_GDS) $(VIEWS_SLICE_FLOW_SPEF) $(VIEWS_SLICE_SDC) \
@@ -234,7 +235,7 @@ views-top:
 		echo "views: casper_jpu abstract, $$corner corner"; \
 		env -u SIGNOFF_MODE VIEWS_ROOT=$(CURDIR) VIEWS_ODB=$(copy)/layout/$(notdir $(VIEWS_TOP_ODB)) \
 			VIEWS_SPEF=$(copy)/layout/$(basename $(notdir $(VIEWS_TOP_ODB))).spef \
-			VIEWS_CONSTRAINTS=$(CURDIR)/flow/casper_jpu/constraints.sdc VIEWS_LEVEL_DIR=$(abspath $(level)) \
+			VIEWS_CONSTRAINTS=$(CURDIR)/$(VIEWS_TOP_CONSTRAINTS) VIEWS_LEVEL_DIR=$(abspath $(level)) \
 			$(VIEWS_TOP_ORFS) CORNERS=$$corner TYP_LIB_FILES='$(VIEWS_TYP_LIBS_top)' \
 			RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=abstract_$${corner}_session run \
 			> $(VIEWS_TOP_WORK)/abstract_$$corner.log 2>&1 \
@@ -243,7 +244,7 @@ views-top:
 	done
 	@echo "casper_jpu.lef flow/views_abstract.tcl on $(VIEWS_TOP_ODB)" >> $(sources)
 
-	$(call views_sdc,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_WORK),$(level),casper_jpu,$(copy)/signoff,flow/casper_jpu/constraints.sdc,$(sources),$(VIEWS_TOP_SIGNOFF))
+	$(call views_sdc,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_WORK),$(level),casper_jpu,$(copy)/signoff,$(VIEWS_TOP_CONSTRAINTS),$(sources),$(VIEWS_TOP_SIGNOFF))
 # Map the scan chains through the slice chains of this hand-off
 	python3 tests/dft/chain_map.py --level top --odb $(copy)/layout/$(notdir $(VIEWS_TOP_ODB)) \
 		--source $(VIEWS_TOP_ODB) --slice-map $(VIEWS_DIR)/bank_slice/bank_slice_scan_chains.tsv \

@@ -54,6 +54,9 @@ ECO1_SDC    := flow/casper_jpu/eco1_constraints.sdc
 ECO1_FIRST_ROUND := 11
 # Two flat sessions at a time, so that the ECO can run beside the release's own sign-off
 ECO1_FLAT_JOBS ?= 2
+# Cell functions for the netlist comparison, from the slow corner's views of every Vt
+ECO1_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO OA SIMPLE INVBUF,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib*)))
 ECO1_WITH_SDC = TOP_SDC=$(CURDIR)/$(ECO1_SDC) FLAT_SDC=$(ECO1_SDC)
 eco1_tables = $(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(ECO1_OBJECTS))/eco_$(1)_$(mode)_$(corner).tsv)) \
 	$(foreach mode,$(TOP_ECO_FLAT_MODES),$(foreach corner,slow fast,$(abspath $(ECO1_OBJECTS))/eco_$(1)_flat_$(mode)_$(corner).tsv))
@@ -76,7 +79,8 @@ eco1-func-steps:
 		$(ECO1_LOGS)/6_0_eco*
 	mkdir -p $(ECO1_RECORD)
 	python3 flow/casper_jpu/eco1_patch.py --reference $(ECO1_RESULTS)/1_2_yosys.v --database $(ECO1_START)/6_final.v \
-		--macro-lef $(TOP_SLICE_VIEWS)/bank_slice.lef --edits $(ECO1_RECORD)/edits.tcl --summary $(ECO1_RECORD)/summary.json
+		--macro-lef $(TOP_SLICE_VIEWS)/bank_slice.lef $(addprefix --liberty ,$(ECO1_LIBERTY)) \
+		--edits $(ECO1_RECORD)/edits.tcl --summary $(ECO1_RECORD)/summary.json
 	$(call top_eco_modes,start,$(ECO1_START)/6_final.odb,$(ECO1_START)/6_final.spef)
 	$(call top_eco_flat,start,$(ECO1_START)/6_final.v,$(ECO1_START)/6_final.spef)
 	$(ECO1_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" ECO1_START_DIR=$(abspath $(ECO1_START)) \
@@ -167,3 +171,9 @@ eco1-scan:
 
 eco1-check-final:
 	$(MAKE) --no-print-directory top-check-final TOP_FINAL_ODB=$(ECO1_FINAL_ODB)
+
+# Draw the ECO's new cells on its routed top
+.PHONY: eco1-image
+eco1-image:
+	QT_QPA_PLATFORM=offscreen ECO1_IMAGE_ODB=$(CURDIR)/$(ECO1_FINAL_ODB) ECO1_IMAGE_ADDED=$(CURDIR)/$(ECO1_RECORD)/added.txt \
+		ECO1_IMAGE=$(CURDIR)/runs/casper_jpu/eco_func_1.png openroad -gui -exit -no_init -threads 2 flow/casper_jpu/eco1_image.tcl

@@ -42,11 +42,16 @@ set start_insts [llength [$::block getInsts]]
 set start_nets [llength [$::block getNets]]
 progress "read $start_dir/6_final.odb: $start_insts cells, $start_nets nets"
 
-# Index the cells by their names without escapes
+# Index the cells and nets by their names without escapes
 set ::by_name [dict create]
 foreach inst [$::block getInsts] {
     dict set ::by_name [string map {\\ {}} [$inst getName]] $inst
 }
+set ::net_by_name [dict create]
+foreach net [$::block getNets] {
+    dict set ::net_by_name [string map {\\ {}} [$net getName]] $net
+}
+set ::start_names [dict keys $::by_name]
 
 # Take the fillers out and start tracking changed nets
 remove_fillers
@@ -59,6 +64,7 @@ set ::old_nets {}
 set ::new_nets [dict create]
 set ::clock_of [dict create]
 set ::clock_peers [dict create]
+set ::matched {}
 
 # Return a database cell by its plain name
 proc find_cell {name} {
@@ -112,6 +118,16 @@ proc source_net {kind args} {
         port {
             return [port_net [lindex $args 0]]
         }
+        match {
+            set candidates {}
+            foreach name [lindex $args 0] {
+                if {![dict exists $::net_by_name $name]} {
+                    error "eco1: the database has no net $name"
+                }
+                lappend candidates [dict get $::net_by_name $name]
+            }
+            return [lindex $candidates 0]
+        }
     }
     error "eco1: unknown source $kind"
 }
@@ -142,7 +158,11 @@ proc eco1_cell {name master kind} {
 proc eco1_connect {name pin kind args} {
     set net [source_net $kind {*}$args]
     [[find_cell $name] findITerm $pin] connect $net
-    lappend ::touched_nets [$net getName]
+    if {$kind eq "match"} {
+        lappend ::matched [list [find_cell $name] $pin [lindex $args 0]]
+    } else {
+        lappend ::touched_nets [$net getName]
+    }
 }
 
 proc eco1_clock {name clock} {
@@ -166,6 +186,8 @@ proc eco1_rewire {name pin kind args} {
 # Buffer the endpoints that the phase allowance takes under the hold floor
 # The new logic's own paths are timed once routed, with every other path.
 source $::env(TOP_FLOW)/eco1_hold.tcl
+set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
+set repair_margin 10.0
 set hold_count [eco1_hold_buffers $::env(ECO1_HOLD_TABLES) [expr {double($::env(TOP_ECO_HOLD_FLOOR))}] \
     [expr {double($::env(TOP_ECO_HOLD_TARGET))}] [expr {double($::env(TOP_ECO_SETUP_MARGIN))}] BUFx2_ASAP7_75t_R 4]
 set hold_insts $::new_insts
@@ -343,6 +365,38 @@ foreach inst $::new_insts {
 }
 progress [format "legalized %d new cells, at most %.1f um from their targets" [llength $::new_insts] $moved]
 
+# Move each load on a database net to the nearest net of the same function
+# These are the outputs of one buffer tree, so a new load joins the branch
+# nearest to it instead of the driver's own net.
+set moves 0
+foreach entry $::matched {
+    lassign $entry inst pin names
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach name $names {
+        set net [dict get $::net_by_name $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x1 y1
+                set length [expr {abs($x - $x1) + abs($y - $y1)}]
+                if {$best eq "NULL" || $length < $best_distance} {
+                    set best $net
+                    set best_distance $length
+                }
+            }
+        }
+    }
+    set iterm [$inst findITerm $pin]
+    if {$best ne "NULL" && $best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moves
+    }
+    lappend ::touched_nets [[$iterm getNet] getName]
+}
+progress "moved $moves of [llength $::matched] loads on database nets to a nearer net of the same function"
+
 # Clock each new register from the leaf of its nearest peer
 # A peer is a frozen register that the reference clocks from the same net,
 # so the new register joins a leaf net of the same tree and gate.
@@ -426,6 +480,61 @@ if {[llength $::new_registers]} {
     puts "eco1: chain order ahead of [string map {\\ {}} [$anchor getName]]: [join $order {, }]"
     progress "stitched [llength $order] new registers ahead of [string map {\\ {}} [$anchor getName]]"
 }
+
+# Size the new cells on placement parasitics, with every frozen cell and net held
+# The new nets get placement estimates and the frozen ones keep the start's
+# extracted parasitics, which are read again over the estimates. The repair
+# can change only the new logic and its own nets, so it stays on the paths
+# that the ECO touched. The new cells that it resizes or adds
+# are legalized again, the frozen ones locked.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $start_dir/6_final.spef
+}
+set held {}
+foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::new_insts $inst] < 0 && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set new_net_names [dict keys $::new_nets]
+foreach net [$::block getNets] {
+    if {[lsearch -exact $new_net_names [$net getName]] < 0 && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_design
+repair_timing -setup -setup_margin $repair_margin
+foreach object $held {
+    $object setDoNotTouch 0
+}
+foreach inst [$::block getInsts] {
+    if {![dict exists $::by_name [string map {\\ {}} [$inst getName]]] && [lsearch -exact $::new_insts $inst] < 0} {
+        lappend ::new_insts $inst
+    }
+}
+set locked {}
+foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_insts $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $::new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend ::touched_nets [[$iterm getNet] getName]
+        }
+    }
+}
+progress "repaired the new logic: [llength $::new_insts] new cells in all"
 
 # Route the changed nets again
 # As in the hold ECO, the clock root rules are lifted while the router runs,

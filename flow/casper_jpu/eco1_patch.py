@@ -195,11 +195,186 @@ def index_netlist(cells, ports, buses, macro_directions, macro_buses, macros):
     return drivers, loads, pins_of
 
 
+# Read each standard cell's output functions from Liberty
+def read_functions(paths):
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as stream:
+            for line in stream:
+                match = re.match(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'^\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions[(cell, pin)] = match.group(1)
+    if not functions:
+        raise NetlistError("no cell function in %s" % " ".join(paths))
+    return functions
+
+
+# Evaluate a Liberty function over bit masks of its inputs
+def evaluate(function, values, full):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()01]", function)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return full & ~primary()
+        if token == "(":
+            value = expression()
+            if take() != ")":
+                raise NetlistError("cannot read function %s" % function)
+            return value
+        if token == "1":
+            return full
+        if token == "0":
+            return 0
+        if token not in values:
+            raise NetlistError("function %s reads %s, which is not connected" % (function, token))
+        return values[token]
+
+    def product():
+        value = primary()
+        while peek() == "*" or (peek() not in (None, "+", "^", ")")):
+            if peek() == "*":
+                take()
+            value &= primary()
+        return value
+
+    def expression():
+        value = product()
+        while peek() in ("+", "^"):
+            if take() == "+":
+                value |= product()
+            else:
+                value ^= product()
+        return value
+
+    result = expression()
+    if peek() is not None:
+        raise NetlistError("cannot read function %s" % function)
+    return result
+
+
+MASKS = [0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0,
+         0xFF00FF00FF00FF00, 0xFFFF0000FFFF0000, 0xFFFFFFFF00000000]
+FULL = (1 << 64) - 1
+MAX_LEAVES = 6
+
+
+class Netlist:
+    """One netlist with its drivers, leaves and net functions over their leaves."""
+
+    def __init__(self, cells, ports, buses, macro_directions, macro_buses, macros, functions):
+        self.cells = cells
+        self.macros = macros
+        self.macro_directions = macro_directions
+        self.functions = functions
+        self.drivers, self.loads, self.pins_of = index_netlist(cells, ports, buses, macro_directions, macro_buses, macros)
+        self.leaf_cache = {}
+
+    def is_logic(self, name):
+        return cell_kind(self.cells[name]["master"], self.macros) == "logic"
+
+    def inputs(self, name, driven_pin):
+        master = self.cells[name]["master"]
+        return {pin: bit for pin, bit in self.pins_of[name].items()
+                if pin != driven_pin and not is_output(master, pin, self.macro_directions) and bit}
+
+    def leaf_key(self, net):
+        driver = self.drivers.get(net)
+        if driver is None:
+            return ("port", net)
+        return ("pin", base_name(driver[0]), driver[1])
+
+    # Return the leaves of a net: register, macro and port outputs
+    def leaves(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.leaf_cache:
+                stack.pop()
+                continue
+            if re.match(r"^\d+'[bh]", current):
+                self.leaf_cache[current] = frozenset()
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None or not self.is_logic(driver[0]):
+                self.leaf_cache[current] = frozenset([self.leaf_key(current)])
+                stack.pop()
+                continue
+            pending = [bit for bit in self.inputs(driver[0], driver[1]).values() if bit not in self.leaf_cache]
+            if pending:
+                stack.extend(pending)
+                continue
+            result = set()
+            for bit in self.inputs(driver[0], driver[1]).values():
+                result |= self.leaf_cache[bit]
+            self.leaf_cache[current] = frozenset(result)
+            stack.pop()
+        return self.leaf_cache[net]
+
+    # Return a net's truth table over its sorted leaves, or None past MAX_LEAVES
+    def truth(self, net):
+        leaves = sorted(self.leaves(net))
+        if len(leaves) > MAX_LEAVES:
+            return None
+        masks = {leaf: MASKS[index] for index, leaf in enumerate(leaves)}
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            constant = re.match(r"^\d+'[bh](\w)$", current)
+            if constant:
+                memo[current] = FULL if constant.group(1) == "1" else 0
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None or not self.is_logic(driver[0]):
+                memo[current] = masks[self.leaf_key(current)]
+                stack.pop()
+                continue
+            inputs = self.inputs(driver[0], driver[1])
+            pending = [bit for bit in inputs.values() if bit not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            function = self.functions.get((self.cells[driver[0]]["master"], driver[1]))
+            if function is None:
+                raise NetlistError("no function for %s pin %s" % (self.cells[driver[0]]["master"], driver[1]))
+            memo[current] = evaluate(function, {pin: memo[bit] for pin, bit in inputs.items()}, FULL)
+            stack.pop()
+        width = 1 << len(leaves)
+        return (tuple(leaves), memo[net] & ((1 << width) - 1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the cells and connections that carry a resynthesized netlist's change into a database")
     parser.add_argument("--reference", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--database", required=True, help="netlist written from the database that is changed")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro, for its pin directions")
+    parser.add_argument("--liberty", action="append", default=[], help="Liberty of the standard cells, for their functions")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cells and nets")
     parser.add_argument("--edits", required=True, help="Tcl file of edits to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
@@ -214,10 +389,29 @@ def main():
         macro_buses.update(buses)
     macros = {macro for macro, _ in macro_directions}
     reference, reference_ports, reference_buses = read_netlist(arguments.reference)
-    database, database_ports, _ = read_netlist(arguments.database)
+    database, database_ports, database_buses = read_netlist(arguments.database)
     progress("reference %s: %d cells, database %s: %d cells" % (
         arguments.reference, len(reference), arguments.database, len(database)))
-    drivers, loads, pins_of = index_netlist(reference, reference_ports, reference_buses, macro_directions, macro_buses, macros)
+    functions = read_functions(arguments.liberty)
+    ref = Netlist(reference, reference_ports, reference_buses, macro_directions, macro_buses, macros, functions)
+    db = Netlist(database, database_ports, database_buses, macro_directions, macro_buses, macros, functions)
+    drivers, loads, pins_of = ref.drivers, ref.loads, ref.pins_of
+
+    # Index the database's nets by their function over at most six leaves
+    # A net of the reference whose function the database already has is not
+    # copied: its loads join the nearest database net with that function once
+    # the new cells are placed. Clock nets, port nets and the nets behind hold
+    # buffers are left out, so that no new load lands on them.
+    functions_of = defaultdict(list)
+    for net, driver in db.drivers.items():
+        if net in database_ports or "holdbuf" in driver[0] or db.cells[driver[0]]["master"].startswith("ICG"):
+            continue
+        if len(db.leaves(net)) > MAX_LEAVES:
+            continue
+        if any(leaf[0] == "port" and leaf[1] in ("clk", "ctl_clk") for leaf in db.leaves(net)):
+            continue
+        functions_of[db.truth(net)].append(net)
+    progress("%d database nets indexed by function" % sum(len(nets) for nets in functions_of.values()))
 
     # Match the registers and macros by name
     database_by_base = defaultdict(list)
@@ -250,36 +444,11 @@ def main():
            not reference[name]["master"].startswith("DFFHQN") for name in new_registers):
         raise NetlistError("a new register is not a DFFHQN flop, which the ECO cannot make a scan flop")
 
-    # Find each net's leaves: register, macro and port outputs
-    leaves_of = {}
-
-    def leaves(net):
-        if net in leaves_of:
-            return leaves_of[net]
-        stack = [(net, False)]
-        while stack:
-            current, expanded = stack.pop()
-            if current in leaves_of:
-                continue
-            driver = drivers.get(current)
-            if driver is None or cell_kind(reference[driver[0]]["master"], macros) != "logic":
-                leaves_of[current] = frozenset([driver if driver else ("port", current)])
-                continue
-            inputs = [bit for pin, bit in pins_of[driver[0]].items()
-                      if pin != driver[1] and not is_output(reference[driver[0]]["master"], pin, macro_directions)
-                      and bit and not re.match(r"^\d+'[bh]", bit)]
-            if expanded:
-                result = set()
-                for bit in inputs:
-                    result |= leaves_of[bit]
-                leaves_of[current] = frozenset(result)
-            else:
-                stack.append((current, True))
-                stack.extend((bit, False) for bit in inputs if bit not in leaves_of)
-        return leaves_of[net]
+    leaves = ref.leaves
 
     # Pick the registers whose next state reads a new register
     new_set = set(new_registers)
+    new_keys = {("pin", base_name(name), "QN") for name in new_registers}
     progress("%d registers without an RTL name in each netlist" % len(unnamed))
     data_pins = lambda name: [bit for pin, bit in pins_of[name].items()
                               if not is_output(reference[name]["master"], pin, macro_directions)
@@ -289,7 +458,7 @@ def main():
         if name in new_set:
             continue
         for bit in data_pins(name):
-            if any(leaf[0] in new_set for leaf in leaves(bit)):
+            if any(leaf in new_keys for leaf in leaves(bit)):
                 changed.append(name)
                 break
     progress("%d existing registers or macros read a new register: %s" % (len(changed), ", ".join(changed[:6])))
@@ -297,15 +466,32 @@ def main():
         if not reference[name]["master"].startswith("DFF"):
             raise NetlistError("%s reads a new register, and the ECO rewires only flops" % name)
 
-    # Collect the logic of every cone to copy
+    # Collect the logic of every cone to copy, down to nets that the database already has
+    anchors = {}
+
+    def anchor(net):
+        if re.match(r"^\d+'[bh]", net) or any(leaf in new_keys for leaf in leaves(net)):
+            return None
+        if len(leaves(net)) > MAX_LEAVES:
+            return None
+        return functions_of.get(ref.truth(net))
+
     targets = new_registers + changed
     cone = []
     seen = set()
     stack = [bit for name in targets for bit in data_pins(name)]
     while stack:
         net = stack.pop()
+        if net in anchors:
+            continue
         driver = drivers.get(net)
-        if driver is None or cell_kind(reference[driver[0]]["master"], macros) != "logic" or driver[0] in seen:
+        if driver is not None and driver[0] in seen:
+            continue
+        candidates = anchor(net)
+        if candidates:
+            anchors[net] = candidates
+            continue
+        if driver is None or cell_kind(reference[driver[0]]["master"], macros) != "logic":
             continue
         seen.add(driver[0])
         cone.append(driver[0])
@@ -313,7 +499,7 @@ def main():
                      if not is_output(reference[driver[0]]["master"], pin, macro_directions) and bit
                      and not re.match(r"^\d+'[bh]", bit))
     cone.sort()
-    progress("%d logic cells in the cones to copy" % len(cone))
+    progress("%d logic cells in the cones to copy, which read %d nets that the database has" % (len(cone), len(anchors)))
 
     # Name the new cells and the nets that they drive
     new_cells = {}
@@ -345,6 +531,8 @@ def main():
     def source_of(bit):
         if bit in new_nets:
             return "net %s" % new_nets[bit]
+        if bit in anchors:
+            return "match {%s}" % " ".join("{%s}" % net for net in anchors[bit])
         if re.match(r"^\d+'[bh]", bit):
             raise NetlistError("constant %s reaches a copied cell" % bit)
         driver = drivers.get(bit)
@@ -393,6 +581,7 @@ def main():
         "new_registers": new_registers,
         "changed_registers": sorted(changed),
         "logic_cells": len(cone),
+        "database_nets_read": len(anchors),
         "new_nets": len(new_nets),
         "masters": dict(sorted(masters.items())),
     }

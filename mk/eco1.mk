@@ -61,7 +61,7 @@ ECO1_WITH_SDC = TOP_SDC=$(CURDIR)/$(ECO1_SDC) FLAT_SDC=$(ECO1_SDC)
 eco1_tables = $(foreach mode,$(TOP_ECO_MODES),$(foreach corner,slow fast,$(abspath $(ECO1_OBJECTS))/eco_$(1)_$(mode)_$(corner).tsv)) \
 	$(foreach mode,$(TOP_ECO_FLAT_MODES),$(foreach corner,slow fast,$(abspath $(ECO1_OBJECTS))/eco_$(1)_flat_$(mode)_$(corner).tsv))
 
-.PHONY: eco1-func eco1-func-steps eco1-repair eco1-repair-steps eco1-final
+.PHONY: eco1-func eco1-func-steps eco1-setup eco1-setup-steps eco1-repair eco1-repair-steps eco1-final
 eco1-func:
 	$(MAKE) --no-print-directory eco1-func-steps $(ECO1_WITH_SDC)
 
@@ -89,14 +89,27 @@ eco1-func-steps:
 		TOP_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco1_func.tcl RUN_LOG_NAME_STEM=6_0_eco1_func run
 
+# Repair setup of the new logic on the routed result, and route its changes
+# The synthesized cones come in at the sizes that synthesis chose without
+# wires, so the new logic is sized again on the extraction, with every
+# frozen cell and net held.
+eco1-setup:
+	$(MAKE) --no-print-directory eco1-setup-steps $(ECO1_WITH_SDC)
+
+eco1-setup-steps: override TOP_VARIANT = $(ECO1_VARIANT)
+eco1-setup-steps:
+	test "$(TOP_SDC)" = "$(CURDIR)/$(ECO1_SDC)"
+	$(ECO1_ORFS) ASAP7_USE_VT="$(TOP_ECO_VT)" ECO1_RECORD=$(abspath $(ECO1_RECORD)) \
+		RUN_SCRIPT=$(CURDIR)/flow/casper_jpu/eco1_setup.tcl RUN_LOG_NAME_STEM=6_0_eco1_setup run
+
 # Time every mode of the routed result, and mend hold by rounds only where it misses
 # With no miss, the tables of the result stand as both stages of the mode table.
 eco1-repair-steps:
 	test "$(TOP_SDC)" = "$(CURDIR)/$(ECO1_SDC)" -a "$(FLAT_SDC)" = "$(ECO1_SDC)"
 	rm -rf $(ECO1_OBJECTS)/eco_before_*.tsv $(ECO1_OBJECTS)/eco_after_*.tsv $(ECO1_OBJECTS)/eco_round*.tsv \
 		$(ECO1_OBJECTS)/6_0_eco_hold*.spef $(ECO1_LOGS)/6_0_eco_modes*.log $(TOP_ECO_FLAT_DIR)/before $(TOP_ECO_FLAT_DIR)/after
-	$(call top_eco_modes,before,$(ECO1_RESULTS)/6_1_fill.odb,$(ECO1_OBJECTS)/6_0_eco1_func.spef)
-	$(call top_eco_flat,before,$(ECO1_RESULTS)/6_1_fill.v,$(ECO1_OBJECTS)/6_0_eco1_func.spef)
+	$(call top_eco_modes,before,$(ECO1_RESULTS)/6_1_fill.odb,$(ECO1_OBJECTS)/6_0_eco1_setup.spef)
+	$(call top_eco_flat,before,$(ECO1_RESULTS)/6_1_fill.v,$(ECO1_OBJECTS)/6_0_eco1_setup.spef)
 	for table in $(ECO1_OBJECTS)/eco_before_*.tsv; do cp $$table $${table/eco_before_/eco_after_}; done
 	if python3 flow/casper_jpu/eco_modes_table.py $(ECO1_OBJECTS) --hold-floor $(TOP_ECO_HOLD_FLOOR) \
 		--hold-target $(TOP_ECO_HOLD_TARGET) > $(ECO1_LOGS)/6_0_eco_modes_route.log; then \
@@ -104,7 +117,7 @@ eco1-repair-steps:
 	else \
 		tail -n 1 $(ECO1_LOGS)/6_0_eco_modes_route.log; \
 		rm -f $(ECO1_OBJECTS)/eco_after_*.tsv; \
-		$(call top_eco_hold_rounds,$(abspath $(ECO1_OBJECTS))/6_0_eco1_func.spef,$(ECO1_FIRST_ROUND)); \
+		$(call top_eco_hold_rounds,$(abspath $(ECO1_OBJECTS))/6_0_eco1_setup.spef,$(ECO1_FIRST_ROUND)); \
 	fi
 	set -o pipefail; python3 flow/casper_jpu/eco_modes_table.py $(ECO1_OBJECTS) \
 		--hold-floor $(TOP_ECO_HOLD_FLOOR) --hold-target $(TOP_ECO_HOLD_TARGET) | tee $(ECO1_LOGS)/6_0_eco_modes.log
@@ -134,6 +147,7 @@ eco1:
 	$(MAKE) --no-print-directory eco1-source
 	$(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory eco1-func
+	$(MAKE) --no-print-directory eco1-setup
 	$(MAKE) --no-print-directory eco1-repair
 	$(MAKE) --no-print-directory eco1-final
 	$(MAKE) --no-print-directory eco1-frozen-check

@@ -185,9 +185,8 @@ proc eco1_rewire {name pin kind args} {
 
 # Buffer the endpoints that the phase allowance takes under the hold floor
 # The new logic's own paths are timed once routed, with every other path.
-source $::env(TOP_FLOW)/eco1_hold.tcl
+source $::env(TOP_FLOW)/eco1_procs.tcl
 set setup_margin [expr {double($::env(TOP_ECO_SETUP_MARGIN))}]
-set repair_margin 10.0
 set hold_count [eco1_hold_buffers $::env(ECO1_HOLD_TABLES) [expr {double($::env(TOP_ECO_HOLD_FLOOR))}] \
     [expr {double($::env(TOP_ECO_HOLD_TARGET))}] [expr {double($::env(TOP_ECO_SETUP_MARGIN))}] BUFx2_ASAP7_75t_R 4]
 set hold_insts $::new_insts
@@ -481,52 +480,7 @@ if {[llength $::new_registers]} {
     progress "stitched [llength $order] new registers ahead of [string map {\\ {}} [$anchor getName]]"
 }
 
-# Size the new cells on placement parasitics, with every frozen cell and net held
-# The new nets get placement estimates and the frozen ones keep the start's
-# extracted parasitics, which are read again over the estimates. The repair
-# can change only the new logic and its own nets, so it stays on the paths
-# that the ECO touched. The new cells that it resizes or adds
-# are legalized again, the frozen ones locked.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $start_dir/6_final.spef
-}
-set held {}
-foreach inst [$::block getInsts] {
-    if {[lsearch -exact $::new_insts $inst] < 0 && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-set new_net_names [dict keys $::new_nets]
-foreach net [$::block getNets] {
-    if {[lsearch -exact $new_net_names [$net getName]] < 0 && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-repair_design
-repair_timing -setup -setup_margin $repair_margin
-foreach object $held {
-    $object setDoNotTouch 0
-}
-foreach inst [$::block getInsts] {
-    if {![dict exists $::by_name [string map {\\ {}} [$inst getName]]] && [lsearch -exact $::new_insts $inst] < 0} {
-        lappend ::new_insts $inst
-    }
-}
-set locked {}
-foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_insts $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Take every net of a new cell into the route
 foreach inst $::new_insts {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -534,14 +488,11 @@ foreach inst $::new_insts {
         }
     }
 }
-progress "repaired the new logic: [llength $::new_insts] new cells in all"
 
 # Route the changed nets again
-# As in the hold ECO, the clock root rules are lifted while the router runs,
-# and a net whose pin the router found without an access point is routed
-# again with the others. The scan nets of the registers within 1 um of a new
-# cell are routed too. The hold ECO takes 2 um, which here added 662 nets to
-# the 459 changed ones, in the register file's dense rows.
+# The scan nets of the registers within 1 um of a new cell are routed too.
+# The hold ECO takes 2 um, which here added 662 nets to the 459 changed ones,
+# in the register file's dense rows.
 set reroute {}
 foreach name [lsort -unique $::touched_nets] {
     set net [$::block findNet $name]
@@ -551,61 +502,15 @@ foreach name [lsort -unique $::touched_nets] {
 }
 set scan_nets [nearby_scan_nets $::new_insts 1.0]
 set reroute [lsort -unique [concat $reroute $scan_nets]]
-foreach net $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 set stream [open $record/rerouted.txt w]
 puts $stream [join [lsort [lmap net $reroute {string map {\\ {}} [$net getName]}]] \n]
 close $stream
 progress "rerouting [llength $reroute] nets, [llength $scan_nets] of them scan nets near a new cell (listed in $record/rerouted.txt)"
-global_route -end_incremental
-source $::env(PRE_DETAIL_ROUTE_TCL)
-set lifted_rules [lift_kept_rules $reroute]
-set eco_drc $::env(REPORTS_DIR)/6_0_eco1_func_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_drc -droute_end_iter 8 -verbose 1} message]} {
-        break
-    }
-    set net [access_point_net]
-    if {$attempt >= 3 || $net eq "NULL" || [lsearch -exact $reroute $net] >= 0} {
-        error "eco1: the detailed route stopped ($message)"
-    }
-    puts "eco1: route $attempt stopped on a pin of [$net getName], which is routed again with the others"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend reroute $net
-    restore_rules $lifted_rules
-    set lifted_rules [lift_kept_rules $reroute]
-}
-if {![design_is_routed]} {
-    error "eco1: nets are left unrouted"
-}
-restore_rules $lifted_rules
-lassign [marker_nets $eco_drc] markers marker_net_names
-summarize_markers $eco_drc
-puts "eco1: $markers router markers after the reroute"
-if {$markers} {
-    error "eco1: the reroute leaves $markers markers ([join $marker_net_names {, }])"
-}
+eco1_route $reroute $::env(REPORTS_DIR)/6_0_eco1_func_drc.rpt
 progress "routed"
 
-# Fill the rows and join the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco1_func_antennas.rpt
-
-# Write the database, then extract it for the timing of every mode
-# extract_parasitics drops the router's patches from the wires, so the
-# database is written first.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_verilog $::env(RESULTS_DIR)/6_1_fill.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_0_eco1_func.spef
+# Fill, write and extract
+eco1_finish 6_0_eco1_func
 set stream [open $record/added.txt w]
 foreach inst [lsort [lmap inst $::new_insts {string map {\\ {}} [$inst getName]}]] {
     puts $stream $inst

@@ -1,4 +1,4 @@
-# Casper-JPU top ECO 1 hold buffers ahead of the route
+# Casper-JPU top ECO 1 procedures
 
 # Return the worst hold and setup of every endpoint over the tables, and the mode and corner of its hold
 # Each table holds one mode at one corner, of the top or of both levels flat,
@@ -105,4 +105,60 @@ proc eco1_hold_buffers {tables floor target setup_margin master limit} {
             $endpoint $buffers $recorded [expr {$recorded + $added_hold}] $mode $corner [format "%.2f ps" $added_setup]]
     }
     return $count
+}
+
+# Route the given nets again, to zero markers
+# As in the hold ECO, the clock root rules are lifted while the router runs,
+# and a net whose pin the router found without an access point is routed
+# again with the others.
+proc eco1_route {reroute report} {
+    foreach net $reroute {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+    set lifted_rules [lift_kept_rules $reroute]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]} {
+            break
+        }
+        set net [access_point_net]
+        if {$attempt >= 3 || $net eq "NULL" || [lsearch -exact $reroute $net] >= 0} {
+            error "eco1: the detailed route stopped ($message)"
+        }
+        puts "eco1: route $attempt stopped on a pin of [$net getName], which is routed again with the others"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend reroute $net
+        restore_rules $lifted_rules
+        set lifted_rules [lift_kept_rules $reroute]
+    }
+    if {![design_is_routed]} {
+        error "eco1: nets are left unrouted"
+    }
+    restore_rules $lifted_rules
+    lassign [marker_nets $report] markers marker_net_names
+    summarize_markers $report
+    puts "eco1: $markers router markers after the reroute"
+    if {$markers} {
+        error "eco1: the reroute leaves $markers markers ([join $marker_net_names {, }])"
+    }
+}
+
+# Fill the rows, join the supplies, write the database and its netlist, and extract
+# extract_parasitics drops the router's patches from the wires, so the
+# database is written first.
+proc eco1_finish {stem} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.rpt
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_verilog $::env(RESULTS_DIR)/6_1_fill.v
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/${stem}.spef
 }

@@ -158,6 +158,125 @@ start a run again by itself is checked by ``mbist``, which reads ``STATUS``
 ten times after its reset with no write in between.
 
 
+BIST on the netlists
+--------------------
+
+``make netlist-bist`` runs the BIST through the netlists of both levels,
+which no sign-off run does, because the top's gate simulation reads the slice
+as RTL. It builds one Verilator model of the top's final netlist
+(``NETLIST_BIST_TOP``) with the slice's final netlist (``NETLIST_BIST_SLICE``)
+in all eight places, the macro model ``tb/models/fakeram_256x64.v``, the
+kit's standard-cell models, the testbench and a monitor on the ``csr_`` port.
+It then plays ``mbist`` and ``mbist_fault_all`` at 1.0 ns with their plusargs
+from ``designs/casper_jpu.json``. ``NETLIST_BIST_TOP`` defaults to the ECO 1
+top. For the ECO's patched bench, set ``NETLIST_BIST_BENCH`` and
+``NETLIST_BIST_CASES`` to the copy in ``build/eco1/src``, and keep the design
+file, because the ECO's list has no ``mbist_fault_all``.
+
+The kit has Verilog models of the RVT cells only, so the L and SL cells are
+mapped onto the RVT models of the same function, and tap, fill and decap
+cells are dropped. The kit's ICG model is used. Every flop and latch output
+is delayed by 50 ps, because Verilator changes a UDP flop's output in the
+time step of its clock edge and the bench would sample it after the edge.
+
+``tests/bist/check_bist.py`` reads the monitor's log as the bench reads the
+port. A run lasts from the address handshake of its first ``BIST_START``
+write to the ``STATUS`` read with ``BIST_BUSY`` at 0, and its results are the
+64 ``BIST_RESULT(s,m)`` reads that follow. The check prints every macro with
+its first failing address and table row, decoded as in the interface
+specification (section Memory BIST), and fails unless all of these hold:
+
+- The bench passes, and the monitor measured a 1.0 ns clock.
+- The first run of each test, which starts from an idle engine, takes at
+  most 3,000 cycles, and no run takes fewer than 2,560 (March C- makes 10
+  operations on each of 256 addresses).
+- In ``mbist`` every macro passes.
+- In ``mbist_fault_all`` every macro that the macro model reports armed
+  fails at the fault's address (200), and the run after the fault has gone
+  (cycle 4,000) finds no failure.
+- ``STATUS.BIST_FAIL`` agrees with the results, and every line of the log
+  that names the monitor or the macro model can be read.
+
+The run is zero-delay, so it does not judge at-speed timing. That is left to
+sign-off's setup and hold checks in mode ``mbist`` at both corners and to the
+flat timing of both levels.
+
+.. list-table:: Netlist BIST of release 1.2 (run of 26 December 2026 on
+   ``build/casper_jpu/results/asap7/casper_jpu/eco/6_final.v`` and
+   ``build/bank_slice/results/asap7/bank_slice/eco/6_final.v``)
+   :header-rows: 1
+   :widths: 22 14 28 36
+
+   * - Run
+     - Cycles
+     - Results
+     - Time
+   * - build
+     -
+     -
+     - 1,529 s on 4 threads
+   * - ``mbist``
+     - 2,594
+     - 64 of 64 pass
+     - 277 s
+   * - ``mbist_fault_all``
+     - 2,594, 2,594
+     - 64 of 64 fail at address 200, then 64 of 64 pass
+     - 281 s
+
+Timed run
+~~~~~~~~~
+
+Verilator ignores specify blocks and has no ``$sdf_annotate``, so a run with
+delays needs Icarus. Icarus cannot compile ``tb/casper_jpu_tb.sv`` (unpacked
+structs at line 168, ``foreach`` over two indices at line 1381), so
+``make netlist-bist-sdf`` uses a small bench of its own,
+``tests/bist/bist_timed_tb.v``. It resets the engine, starts one run, polls
+``STATUS`` and reads the 64 results, and the same check reads its log.
+OpenSTA writes the slow corner's delays of both levels in mode ``mbist`` from
+the routed netlists and their SPEF (``NETLIST_BIST_TOP_SPEF`` and
+``NETLIST_BIST_SLICE_SPEF``), and Icarus annotates the late values. The run
+must pass at 1.0 ns, and the same run at 0.5 ns must fail, which shows that
+the delays are applied.
+
+The kit's models have a specify block in every cell, with zero delays that
+SDF can replace, but Icarus takes only part of the file. You should read the
+timed run as cell delays with the clock tree, without the rest below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Left out
+     - Reason
+   * - wire delays (INTERCONNECT)
+     - With ``-ginterconnect`` and the cells in place, Icarus read about 1 MB
+       of the 274 MB file a minute and could not place 1,135 wire delays
+       that cross a slice port. It was not tried with the submodules below.
+   * - conditional delays (COND)
+     - Icarus rejects the ``~`` and ``&`` that OpenSTA writes in a condition.
+       The unconditional delay of each arc is kept.
+   * - timing checks
+     - Icarus runs no ``$setuphold``. A late signal shows only as a wrong
+       value.
+   * - macro access time (218 ps)
+     - ``tb/models/fakeram_256x64.v`` has no specify block.
+
+Icarus also splits an SDF path at every dot and slash, escaped or not, and
+reads the values in the cells' unit (ns) whatever the ``TIMESCALE``. It finds
+each cell by a linear search of its scope, and with 28,000 cells in a slice
+it had read 10 MB of the 56 MB of cell delays after 10 minutes, slowing down.
+``tests/bist/icarus_sdf.py`` therefore gives the escaped names plain ones,
+writes the values in ns and puts the cells into submodules of 256. The kit's ``DFFASRHQNx1`` model has an ``ifnone`` on an
+edge path, which Icarus refuses, so that line is dropped from a copy. No
+netlist uses the cell.
+
+On the netlists of release 1.2 named above (run of 26 December 2026), all 64
+macros passed in 2,594 cycles at 1.0 ns, in 351 s of simulation and 12 min
+45 s for the whole target. At 0.5 ns the ``BIST_START`` write got no
+response, and the check failed.
+
+
 Protocol cases
 --------------
 
@@ -505,6 +624,10 @@ Each target passes only when the check fails.
        swapped (the top's shift must fail)
    * - ``flat-faults``
      - a missing SPEF and a broken slice netlist
+   * - ``netlist-bist-faults``
+     - a slice netlist for ``u_slice3`` alone with address bit 7 of macro 5
+       tied to 0, which ``netlist-bist`` must report as the only failing
+       macro, at address 128
    * - ``checks-faults``
      - a slice with every cell swapped to SLVT
    * - ``views-faults``

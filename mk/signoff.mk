@@ -84,6 +84,7 @@ signoff:
 	$(SIGNOFF_ALL) step eco1-flat-timing signoff-eco1 -- $(SIGNOFF_MAKE) eco1-flat-timing FLAT_JOBS=2 & \
 	{ $(SIGNOFF_ALL) step eco1-views signoff-eco1 views -- $(SIGNOFF_MAKE) eco1-views; \
 	  $(SIGNOFF_ALL) step eco1-scan eco1-views -- $(SIGNOFF_MAKE) eco1-scan; } & \
-	$(SIGNOFF_ALL) step netlist-bist signoff-eco1 -- $(SIGNOFF_MAKE) netlist-bist & \
+	$(SIGNOFF_ALL) step netlist-bist eco1 -- $(SIGNOFF_MAKE) netlist-bist \
+		NETLIST_BIST_BENCH=$(ECO1_SRC)/tb/casper_jpu_tb.sv NETLIST_BIST_CASES=$(ECO1_SRC)/tests/cases & \
 	wait
 	$(SIGNOFF_ALL) end $(SIGNOFF_SUMMARY)

@@ -364,13 +364,13 @@ foreach inst $::new_insts {
 }
 progress [format "legalized %d new cells, at most %.1f um from their targets" [llength $::new_insts] $moved]
 
-# Move each load on a database net to the nearest net of the same function
-# These are the outputs of one buffer tree, so a new load joins the branch
-# nearest to it instead of the driver's own net.
-set moves 0
-foreach entry $::matched {
-    lassign $entry inst pin names
-    lassign [$inst getLocation] x y
+# Join the new loads on database nets to the nearest net of the same function
+# These are the outputs of one buffer tree. A function with four or more
+# new loads gets a buffer of its own at their mean, fed from the tree's
+# nearest net, so that the frozen tree takes one load more and its own
+# paths keep their timing. The core reset's tree took 33 loads directly in
+# a trial, and ld_tready lost 38 ps of flat setup.
+proc nearest_net {names x y} {
     set best NULL
     set best_distance 0
     foreach name $names {
@@ -386,15 +386,79 @@ foreach entry $::matched {
             }
         }
     }
-    set iterm [$inst findITerm $pin]
-    if {$best ne "NULL" && $best ne [$iterm getNet]} {
-        $iterm disconnect
-        $iterm connect $best
-        incr moves
+    if {$best eq "NULL"} {
+        error "eco1: no driven net among $names"
     }
-    lappend ::touched_nets [[$iterm getNet] getName]
+    return $best
 }
-progress "moved $moves of [llength $::matched] loads on database nets to a nearer net of the same function"
+
+set groups [dict create]
+foreach entry $::matched {
+    lassign $entry inst pin names
+    dict lappend groups $names [list $inst $pin]
+}
+set fanout_buffers {}
+dict for {names loads} $groups {
+    if {[llength $loads] < 4} {
+        foreach load $loads {
+            lassign $load inst pin
+            set iterm [$inst findITerm $pin]
+            set net [nearest_net $names {*}[$inst getLocation]]
+            $iterm disconnect
+            $iterm connect $net
+            lappend ::touched_nets [$net getName]
+        }
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [[lindex $load 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set index [llength $fanout_buffers]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco1_fanout_$index]
+    set output [odb::dbNet_create $::block eco1_n_fanout_$index]
+    set source [nearest_net $names $x $y]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+        lassign $load inst pin
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend fanout_buffers $buffer
+    lappend ::new_insts $buffer
+    lappend ::touched_nets [$source getName] [$output getName]
+}
+
+# Legalize the fanout buffers alone
+if {[llength $fanout_buffers]} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fanout_buffers $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $fanout_buffers {
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $fanout_buffers {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
+progress "joined [llength $::matched] loads to database nets, with [llength $fanout_buffers] fanout buffers"
 
 # Clock each new register from the leaf of its nearest peer
 # A peer is a frozen register that the reference clocks from the same net,

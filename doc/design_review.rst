@@ -272,11 +272,17 @@ row is closed, and the fix column says what was built and what stays open.
        path at zero offset then needs hold buffers, and the lead and lag
        that the integration notes allow at the ports are not timed.
      - serious
-     - Open. The flow repairs hold on the crossing paths, and sign-off times
-       them with the two clocks' edges together. Timing ``ctl_clk`` with a
-       source latency of -10 to +10 ps in every mode is not built, so the
-       integration notes keep the allowance derived from the 25 ps bound.
-     - sign-off timing in ``func`` and ``mbist`` at both corners
+     - Release 1.2: open, every crossing timed with the two clocks' edges
+       together. ECO 1 (release 1.3) times a phase of up to 20 ps either way
+       at the ports in every mode at both corners, flat too, by an
+       inter-clock uncertainty of 50 ps for setup and 28 ps for hold
+       (``flow/casper_jpu/eco1_phase.sdc``), and the integration notes state
+       that allowance. On release 1.2 it left 8 ``csr_rdata`` endpoints up
+       to 3.76 ps short of hold at FF; ECO 1 buffers them
+       (``runs/casper_jpu/eco_func_1.rst``). The row closes with ECO 1's
+       sign-off run.
+     - ``make eco1-crossings``, and sign-off of ``casper_jpu_eco1`` in every
+       mode at both corners
    * - T7
      - ``TOP_TRUNK`` is read from the environment by the tree step, the
        routing hooks and the clock report, and both trunks build into one

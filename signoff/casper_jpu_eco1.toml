@@ -34,3 +34,26 @@ sdc = ["flow/casper_jpu/constraints.sdc", "flow/casper_jpu/eco1_phase.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/casper_jpu/constraints.sdc", "flow/casper_jpu/eco1_phase.sdc"]
+
+# ECO 1's own targets: no frozen cell moved or resized, the new and the
+# replaced cells of the change, and at most 4% of the top's 30,341 nets
+# routed again (runs/casper_jpu/eco_func_1.rst)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1213

@@ -11,8 +11,9 @@ HEADER = """# ECO 1's [frozen] table, written by flow/casper_jpu/eco1_frozen.py 
 """
 
 REASON = ("ECO 1 replaces the logic of the read data registers' old cones, which eco1_func.tcl "
-          "removes once nothing reads it (%d cells), and refills the rows where its new cells and "
-          "hold buffers were placed, so the fillers of those gaps (%d) are replaced by others.")
+          "removes once nothing reads it (%d cells). The rows where its new cells and hold buffers "
+          "were placed are refilled, and %d fill and decap cells of those gaps are removed or take "
+          "another width in place, which the placement check does not count.")
 
 
 def read_components(path):
@@ -48,13 +49,17 @@ def main():
     # Compare the two layouts cell by cell
     start = read_components(arguments.start)
     final = read_components(arguments.final)
+    # Fill and decap cells are named FILLER_ROW_SITE by the filler placer, so a
+    # refilled gap can keep a name with another master at the same place.
     removed = sorted(name for name in start if name not in final)
-    moved = sorted(name for name in start if name in final and start[name] != final[name])
+    changed = sorted(name for name in start if name in final and start[name] != final[name])
     added = [name for name in final if name not in start]
-    fillers = [name for name in removed if start[name][0].startswith("FILLER")]
-    logic = [name for name in removed if name not in fillers]
-    print("eco1 frozen: %d start cells, %d removed (%d logic, %d fillers), %d changed in place or master, %d added" % (
-        len(start), len(removed), len(logic), len(fillers), len(moved), len(added)))
+    is_fill = lambda name: name.startswith("FILLER_")
+    logic = [name for name in removed if not is_fill(name)]
+    fillers = sorted([name for name in removed if is_fill(name)] + [name for name in changed if is_fill(name)])
+    moved = [name for name in changed if not is_fill(name) or start[name][1] != final[name][1]]
+    print("eco1 frozen: %d start cells, %d logic cells removed, %d fill cells removed or refilled, %d moved, %d added" % (
+        len(start), len(logic), len(fillers), len(moved), len(added)))
     if moved:
         sys.exit("eco1 frozen: start cells moved or changed master, such as %s" % ", ".join(moved[:5]))
 
@@ -65,7 +70,7 @@ def main():
         stream.write('keep = ["ports", "pins", "pin_order", "outline", "placement"]\n')
         stream.write('reason = "%s"\n' % (REASON % (len(logic), len(fillers))))
         stream.write("except = [\n")
-        for name in logic + fillers:
+        for name in logic:
             stream.write('  "%s",\n' % name)
         stream.write("]\n")
     print("eco1 frozen: wrote %s" % arguments.out)

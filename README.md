@@ -19,7 +19,16 @@ the pins by edge (ingress west, egress east, control and test south).
 
 ## Status
 
-Release 1.2 is commit `7f91302`. One `make signoff` on a fresh clone of
+Release 1.3 is being built: ECO 1 on the frozen release 1.2 top adds the
+`SURVIVORS` register (0x01C, doc/interface.rst) and times a phase of up to
+20 ps either way between `ctl_clk` and `clk` at their ports
+(`flow/casper_jpu/eco1_phase.sdc`). `make eco1` carries it into the routed
+release 1.2 top as a script on that database, and
+`signoff/casper_jpu_eco1.toml` signs it off with the locked top limits, a
+[frozen] table and its own goals (`runs/casper_jpu/eco_func_1.rst`, the
+record of the ECO 1 figures below). ECO1_STATUS
+
+Release 1.2 is commit `7f91302`, the frozen base of ECO 1. One `make signoff` on a fresh clone of
 that commit, with an empty build folder and an empty home folder, ended in
 SIGNOFF RUN PASS with all 21 steps passed (3 h 46 min, nothing in the clone
 changed while it ran), and `signoff run --release` then ran at both levels
@@ -177,11 +186,15 @@ signed off.
 | `make flat-timing` | own flat timing of both levels from their sign-off netlists and SPEF |
 | `make ir-mbist-slice ir-mbist-top ir-split` | IR drop with the MBIST run as workload, and the 3% split of both levels |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, the slice's port budgets, the scan chain map of each level and a MANIFEST |
-| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, and writes `build/signoff_summary.txt` (3 h 46 min on 15 cores in release 1.2; not in CI) |
+| `make eco1-source`, `make eco1-sim`, `make eco1-sim-faults` | the ECO 1 patches applied to a copy in `build/eco1/src`, every bench run on it, and the new checks failing on broken RTL copies |
+| `make eco1` | ECO 1 on the routed release 1.2 top (variant `eco1`): the patched RTL synthesized with the frozen settings, the difference carried into the database with hold buffers for the phase, placed, clocked, stitched and routed in one pass, the new logic sized on the extraction, every mode timed, GDS; `make eco1-frozen-check` compares the committed [frozen] table with the rebuilt one |
+| `make eco1-signoff eco1-clocks eco1-crossings eco1-flat-timing eco1-ir eco1-views eco1-scan eco1-check-final` | sign-off of the ECO 1 top and its own checks, each the release's target on the ECO's database and constraints; `make eco1-crossings-faults` shows the crossing check failing |
+| `make netlist-bist`, `make netlist-bist-faults`, `make netlist-bist-sdf` | `mbist` and `mbist_fault_all` on the flat netlist of the ECO 1 top with the slice netlist in all eight places, each macro checked against the interface; the check failing on a broken slice netlist; a run with cell delays in Icarus |
+| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, then ECO 1 with its sign-off, its own checks and the netlist BIST run, and writes `build/signoff_summary.txt` (3 h 46 min on 15 cores for the release 1.2 steps; the ECO 1 steps have not yet run inside it; not in CI) |
 | `make top-image-final`, `make ir-maps` | the layout pictures and IR drop maps under `runs/` |
 | `make ci` | what `.ci/run` runs on every landing |
 
 The test command is `.ci/run`. It runs the bench, coverage and mutants at
-both levels through `signoff`, places the partition and the top, holds both to their
+both levels through `signoff`, the ECO 1 bench on its patched copy, places the partition and the top, holds both to their
 floorplan and scan targets, runs `signoff --early` on both placed
 databases, and shows the top ECO's mode table failing on bad tables.

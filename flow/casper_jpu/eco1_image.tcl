@@ -10,10 +10,10 @@ set stream [open $::env(ECO1_IMAGE_ADDED)]
 set added [split [string trim [read $stream]] \n]
 close $stream
 
-# Hide the power grid, the fill and the signal wires
+# Hide the power grid, the fill and every wire, so that the cells show
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-foreach layer {V7 M8 V8 M9 V9} {
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -21,8 +21,15 @@ gui::set_display_controls "Blockages/Routing" visible false
 gui::set_display_controls "Misc/Scale bar" visible false
 gui::set_display_controls "Nets/Signal" visible false
 
-# Highlight the new registers in red, the copied logic in yellow and the hold buffers in cyan
-# Highlight groups 4, 5 and 2 are red, yellow and cyan.
+# Add the buffers of ECO 1's hold rounds, which are numbered from 11
+foreach inst [$block getInsts] {
+  if {[regexp {^holdbuf_eco1[1-9]_} [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+
+# Highlight the new registers in red, the copied logic in green and the hold buffers in cyan
+# Highlight groups 4, 5 and 2 draw red, green and cyan.
 set counts [dict create]
 set x0 1e9
 set y0 1e9
@@ -33,7 +40,7 @@ foreach name $added {
   if {$inst eq "NULL"} {
     error "image: no cell $name in the database"
   }
-  if {[string match eco1_holdbuf_* $name]} {
+  if {[string match eco1_holdbuf_* $name] || [string match holdbuf_eco1* $name]} {
     set group 2
   } elseif {[[$inst getMaster] isSequential]} {
     set group 4

@@ -279,8 +279,11 @@ row is closed, and the fix column says what was built and what stays open.
        (``flow/casper_jpu/eco1_phase.sdc``), and the integration notes state
        that allowance. On release 1.2 it left 8 ``csr_rdata`` endpoints up
        to 3.76 ps short of hold at FF; ECO 1 buffers them
-       (``runs/casper_jpu/eco_func_1.rst``). The row closes with ECO 1's
-       sign-off run.
+       (``runs/casper_jpu/eco_func_1.rst``), and ``casper_jpu_eco1``
+       ends its sign-off run in SIGNOFF PASS with the phase in every mode at
+       both corners (hold +3.91 ps at FF), flat ``func`` and ``shift`` at
+       +3.37 ps. Closed in sign-off; the flat run of all four modes on the
+       signed-off ECO 1 top comes with the release 1.3 run.
      - ``make eco1-crossings``, and sign-off of ``casper_jpu_eco1`` in every
        mode at both corners
    * - T7

@@ -393,3 +393,15 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0
      - sign-off DRC clean; 0 router markers after the top's ECO route
      - 3,803.3 um2 (top)
+   * - casper_jpu
+     - ECO 1 on the release 1.2 top: ``SURVIVORS`` and the ``ctl_clk`` phase
+       allowance (``eco_func_1``)
+     - GDS; 425 cells added, 87 removed, 0 moved, 1,117 nets rerouted;
+       ``casper_jpu_eco1`` SIGNOFF PASS (30 checks, frozen and goals met)
+     - +12.72 ps; flat +12.72 ps
+     - 0
+     - +4.19 ps at SS, +3.91 ps at FF in every mode; flat +3.09 ps at SS,
+       +3.37 ps at FF
+     - 0
+     - 0 router markers after each of its three routes; sign-off DRC clean
+     - 156,726 um2 die (unchanged)

@@ -256,8 +256,33 @@ the phase, hold at FF missed on eight ``clk`` to ``ctl_clk`` endpoints:
 is not a crossing: it is the slice boundary (``u_register_file.north_rdata_q``
 and the return merge's lanes), and ECO 1 holds it at +3.09 ps.
 
+Sign-off
+--------
+
+``signoff run signoff/casper_jpu_eco1.toml --record`` on the result::
+
+    PASS  frozen       6 of 6 items passed, 67 s
+    PASS  slack        60 of 60 items passed, 238 s
+    PASS  equiv        6 of 6 items passed, 1025 s
+    PASS  drc          3 of 3 items passed, 1728 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS casper_jpu_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +12.72 ps at SS, hold +4.19 ps at SS and +3.91 ps at FF
+in every mode, IR drop 1.83%, 341.0 mW (estimates), cells added 425,
+removed 87, resized 0, moved 0, nets rerouted 1,117 (3.7%). ``make
+top-clocks`` on the result meets every bound with the 35 new registers
+(slice pins 5.9 ps at SS and 7.4 ps at FF, ``ctl_clk`` 1.0 and 1.3 ps at the
+crossing registers, ``clk`` port registers 22.5 and 21.1 ps), and ``make
+top-check-final`` passes (chain 23 holds the 146 ``ctl_clk`` flops and
+nothing else). ``make netlist-bist`` on the ECO 1 top with the ECO's bench:
+``mbist`` clears all 64 macros in 2,594 cycles.
+
 Not run or not judged here
 --------------------------
+
+- ``make eco1-crossings``, ``eco1-flat-timing``, ``eco1-ir``,
+  ``eco1-views`` and ``eco1-scan`` have not run on the signed-off result.
 
 - Every figure above comes from the ECO run on the build of the release 1.2
   release run (``build/``, made by ``make signoff`` on ``7f91302``), by the

@@ -26,7 +26,38 @@ Release 1.3 is being built: ECO 1 on the frozen release 1.2 top adds the
 release 1.2 top as a script on that database, and
 `signoff/casper_jpu_eco1.toml` signs it off with the locked top limits, a
 [frozen] table and its own goals (`runs/casper_jpu/eco_func_1.rst`, the
-record of the ECO 1 figures below). ECO1_STATUS
+record of the ECO 1 figures below). On the build of the release 1.2
+release run, ECO 1 added 425 cells and removed 87, moved none and rerouted
+1,117 of 30,341 nets, with zero router markers after each route. Every mode
+passes the ECO's table at both corners, flat included: setup +12.72 ps at
+SS, hold +4.19 ps at SS and +3.91 ps at FF (flat +3.09 and +3.37 ps).
+`make top-clocks` meets every bound with the 35 new registers (slice pins
+5.9 and 7.4 ps, `ctl_clk` 1.0 and 1.3 ps, port registers 22.5 and
+21.1 ps), and `make top-check-final` passes.
+The whole sign-off run of `casper_jpu_eco1` (`signoff run
+signoff/casper_jpu_eco1.toml --record`) ends in SIGNOFF PASS with 30
+checks passed, its [frozen] table and goals met, and the phase timed in
+every mode: setup +12.72 ps at SS, hold +4.19 ps at SS and +3.91 ps at FF,
+equivalence with the resynthesized patched RTL proved, DRC and LVS clean, IR
+1.83%, 341.0 mW (estimates). `make netlist-bist` clears all 64 macros in
+2,594 cycles on the flat netlist of the ECO 1 top with the slice netlist in
+all eight places.
+
+Open for release 1.3:
+
+- One uninterrupted `make signoff` from a clean checkout with the ECO 1
+  steps in it, and `signoff run --release` for `bank_slice`, `casper_jpu`
+  and `casper_jpu_eco1` on that build. The ECO 1 figures above come from the
+  `eco1` targets started one by one on the release 1.2 build.
+- ECO 1's own checks after its sign-off (`eco1-crossings`,
+  `eco1-flat-timing`, `eco1-ir`, `eco1-views`, `eco1-scan`) have not run
+  on the signed-off ECO 1 top; its flat timing in `func` and `shift` ran
+  inside the ECO (flat hold +3.09 ps at SS and +3.37 ps at FF).
+- Sign-off takes twelve bench runs, so the ECO's design file plays
+  `survivors` in place of `mbist_fault_all` (which `make eco1-sim` and
+  `make netlist-bist` still play). Three BIST mutants survive there
+  (`macro_collar.v:53`, `bist_controller.v:44` and `:71`) that the
+  release's list kills; no mutant of the new logic survives.
 
 Release 1.2 is commit `7f91302`, the frozen base of ECO 1. One `make signoff` on a fresh clone of
 that commit, with an empty build folder and an empty home folder, ended in
@@ -58,8 +89,8 @@ Open, and not blocking sign-off:
   are not held by a figure for each corner, so hold repair covers the hops
   between the top and the slices (T2: read flat, the slices' registers
   stand -108.0 to +7.7 ps from the top's at SS and -39.1 to +47.4 ps at
-  FF, and the ECO's hold stage buffers the early ones); `ctl_clk` is not
-  timed with a source latency against `clk` (T6); the trunk's twins are not
+  FF, and the ECO's hold stage buffers the early ones); the `ctl_clk` phase
+  allowance at the ports is not timed in release 1.2 (T6, timed by ECO 1); the trunk's twins are not
   mirror images in detour and coupling, and the channels' M6 straps are not
   mirrored (T4).
 - The mutants that survive the bench, with their effect at the ports, in

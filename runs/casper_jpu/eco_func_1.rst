@@ -276,7 +276,9 @@ top-clocks`` on the result meets every bound with the 35 new registers
 crossing registers, ``clk`` port registers 22.5 and 21.1 ps), and ``make
 top-check-final`` passes (chain 23 holds the 146 ``ctl_clk`` flops and
 nothing else). ``make netlist-bist`` on the ECO 1 top with the ECO's bench:
-``mbist`` clears all 64 macros in 2,594 cycles.
+``mbist`` clears all 64 macros in 2,594 cycles, and ``mbist_fault_all``
+finds all 64 failing at address 200, then all 64 passing after the fault has
+gone (NETLIST BIST PASS).
 
 Not run or not judged here
 --------------------------

@@ -41,7 +41,8 @@ every mode: setup +12.72 ps at SS, hold +4.19 ps at SS and +3.91 ps at FF,
 equivalence with the resynthesized patched RTL proved, DRC and LVS clean, IR
 1.83%, 341.0 mW (estimates). `make netlist-bist` clears all 64 macros in
 2,594 cycles on the flat netlist of the ECO 1 top with the slice netlist in
-all eight places.
+all eight places (`mbist`), and in `mbist_fault_all` every macro reports its
+fail at address 200 and then passes once the fault has gone.
 
 Open for release 1.3:
 

@@ -83,7 +83,15 @@ export VIEWS_JUDGED_PY
 define VIEWS_SLICE_MATCH_PY
 import filecmp, os, sys, tomllib
 config, views = sys.argv[1:]
-macros = tomllib.load(open(config, "rb")).get("macro", [])
+def macros_of(path):
+    # A configuration's macros, with those of the files that it includes
+    table = tomllib.load(open(path, "rb"))
+    included = table.get("include", [])
+    found = list(table.get("macro", []))
+    for name in [included] if isinstance(included, str) else included:
+        found += macros_of(name)
+    return found
+macros = macros_of(config)
 macro = next((entry for entry in macros if entry["name"] == "bank_slice"), None)
 if macro is None:
     sys.exit(f"views: {config} has no bank_slice macro")

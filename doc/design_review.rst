@@ -282,8 +282,10 @@ row is closed, and the fix column says what was built and what stays open.
        (``runs/casper_jpu/eco_func_1.rst``), and ``casper_jpu_eco1``
        ends its sign-off run in SIGNOFF PASS with the phase in every mode at
        both corners (hold +3.91 ps at FF), flat ``func`` and ``shift`` at
-       +3.37 ps. Closed in sign-off; the flat run of all four modes on the
-       signed-off ECO 1 top comes with the release 1.3 run.
+       +3.37 ps. Closed in sign-off. In the release 1.3 trial run
+       (``runs/signoff_all_3.rst``), ``make eco1-flat-timing`` timed both
+       levels flat on the signed-off ECO 1 top in all four modes with the
+       phase: hold +3.1 ps at SS and +3.4 ps at FF, setup +12.7 ps.
      - ``make eco1-crossings``, and sign-off of ``casper_jpu_eco1`` in every
        mode at both corners
    * - T7

@@ -405,3 +405,17 @@ against 3% and the drop maps, is recorded in ``ir.rst``.
      - 0
      - 0 router markers after each of its three routes; sign-off DRC clean
      - 156,726 um2 die (unchanged)
+   * - both levels, ECO 1
+     - release 1.3 trial: ``make signoff`` from an empty build on
+       ``81b14c7`` with the ECO 1 steps (``signoff_all_3``)
+     - SIGNOFF RUN FAIL: ``views`` failed on its slice-macro check (fixed in
+       ``4b125d4``), so three scan and view steps were skipped; the other 27
+       steps passed, ``casper_jpu_eco1`` SIGNOFF PASS (31 checks), netlist
+       BIST 2,594 cycles; slice and top ``--release`` PASS
+     - +13.93 ps slice, +32.96 ps top, +12.72 ps ECO 1; ECO 1 flat +12.7 ps
+     - 0
+     - ECO 1 +4.19 ps at SS, +3.91 ps at FF; flat +3.1 ps at SS, +3.4 ps at
+       FF in all four modes with the phase
+     - 0
+     - sign-off DRC clean at every level; 0 router markers
+     - as release 1.2 and ECO 1

@@ -284,7 +284,9 @@ Not run or not judged here
 --------------------------
 
 - ``make eco1-crossings``, ``eco1-flat-timing``, ``eco1-ir``,
-  ``eco1-views`` and ``eco1-scan`` have not run on the signed-off result.
+  ``eco1-views`` and ``eco1-scan`` had not run on the signed-off result
+  when this record was written. They ran in the release 1.3 trial
+  (``signoff_all_3.rst``), the last two by hand after it, and passed.
 
 - Every figure above comes from the ECO run on the build of the release 1.2
   release run (``build/``, made by ``make signoff`` on ``7f91302``), by the

@@ -19,41 +19,58 @@ the pins by edge (ingress west, egress east, control and test south).
 
 ## Status
 
-Release 1.3 is being built: ECO 1 on the frozen release 1.2 top adds the
-`SURVIVORS` register (0x01C, doc/interface.rst) and times a phase of up to
-20 ps either way between `ctl_clk` and `clk` at their ports
+Release 1.3 is not yet released. It is ECO 1 on the frozen release 1.2 top,
+which adds the `SURVIVORS` register (0x01C, doc/interface.rst) and times a
+phase of up to 20 ps either way between `ctl_clk` and `clk` at their ports
 (`flow/casper_jpu/eco1_phase.sdc`). `make eco1` carries it into the routed
 release 1.2 top as a script on that database, and
 `signoff/casper_jpu_eco1.toml` signs it off with the locked top limits, a
-[frozen] table and its own goals (`runs/casper_jpu/eco_func_1.rst`, the
-record of the ECO 1 figures below). On the build of the release 1.2
-release run, ECO 1 added 425 cells and removed 87, moved none and rerouted
-1,117 of 30,341 nets, with zero router markers after each route. Every mode
-passes the ECO's table at both corners, flat included: setup +12.72 ps at
-SS, hold +4.19 ps at SS and +3.91 ps at FF (flat +3.09 and +3.37 ps).
-`make top-clocks` meets every bound with the 35 new registers (slice pins
-5.9 and 7.4 ps, `ctl_clk` 1.0 and 1.3 ps, port registers 22.5 and
-21.1 ps), and `make top-check-final` passes.
-The whole sign-off run of `casper_jpu_eco1` (`signoff run
-signoff/casper_jpu_eco1.toml --record`) ends in SIGNOFF PASS with 30
-checks passed, its [frozen] table and goals met, and the phase timed in
-every mode: setup +12.72 ps at SS, hold +4.19 ps at SS and +3.91 ps at FF,
-equivalence with the resynthesized patched RTL proved, DRC and LVS clean, IR
-1.83%, 341.0 mW (estimates). `make netlist-bist` clears all 64 macros in
-2,594 cycles on the flat netlist of the ECO 1 top with the slice netlist in
-all eight places (`mbist`), and in `mbist_fault_all` every macro reports its
-fail at address 200 and then passes once the fault has gone.
+[frozen] table and its own goals (`runs/casper_jpu/eco_func_1.rst`).
+
+The first `make signoff` with the ECO 1 steps ran on a fresh clone of
+`81b14c7` with an empty build folder and an empty home folder
+(`runs/signoff_all_3.rst`, the record of the release 1.3 figures below).
+It ended in SIGNOFF RUN FAIL: `make views` stopped on its own check, which
+looked for the slice macro only in the top's configuration file and not in
+`signoff/casper_jpu_common.toml`, which that file includes since ECO 1
+(fixed in `4b125d4`), so the top's scan shift, `eco1-views` and `eco1-scan`
+were skipped. Every other step passed, and each gave the figures of the
+builds before it to the last digit:
+
+- ECO 1 added 425 cells and removed 87, moved none and rerouted 1,117 of
+  30,341 nets, with zero router markers after each route, and the committed
+  [frozen] table equals the rebuilt one. Every mode passes at both corners,
+  flat included, with the phase: setup +12.72 ps at SS, hold +4.19 ps at SS
+  and +3.91 ps at FF (flat +3.09 and +3.37 ps).
+- `signoff run signoff/casper_jpu_eco1.toml` in the run ends in SIGNOFF PASS
+  (31 checks, [frozen] table, goals and `record` met): equivalence with the
+  resynthesized patched RTL proved, DRC and LVS clean, IR 1.83%, 341.0 mW
+  (estimates). `make top-clocks` on ECO 1 meets every bound with the 35 new
+  registers (slice pins 5.9 and 7.4 ps, `ctl_clk` 1.0 and 1.3 ps, port
+  registers 22.5 and 21.1 ps), and its `check-final` passes.
+- ECO 1's own checks in the run pass: `make netlist-bist` clears all 64
+  macros in 2,594 cycles on the flat netlist of the ECO 1 top with the
+  slice netlist in all eight places (`mbist`), and in `mbist_fault_all`
+  every macro fails and then passes; `make eco1-flat-timing` times both
+  levels flat with the phase in all four modes (setup +12.7 ps, hold
+  +3.1 ps at SS and +3.4 ps at FF); `make eco1-crossings` passes (least
+  crossing hold with the phase +3.99 ps at FF); the IR split holds at
+  most 2.283% of 3%.
+- `signoff run --release` on that build ends in SIGNOFF PASS for
+  `bank_slice` (29 checks), `casper_jpu` (30) and `casper_jpu_eco1` (31,
+  with its [frozen] table and goals), each with `lock` and `record` met.
+
+After the run, on the same build with the fix of `4b125d4` given on make's
+command line, `make views`, the release top's scan shift, `make eco1-views`
+and `make eco1-scan` passed: ECO 1's chain map puts the 35 new flops in
+chain 19 (649 flops), and the scan shift passes through all 24 chains
+against it. These were not steps of one uninterrupted run.
 
 Open for release 1.3:
 
-- One uninterrupted `make signoff` from a clean checkout with the ECO 1
-  steps in it, and `signoff run --release` for `bank_slice`, `casper_jpu`
-  and `casper_jpu_eco1` on that build. The ECO 1 figures above come from the
-  `eco1` targets started one by one on the release 1.2 build.
-- ECO 1's own checks after its sign-off (`eco1-crossings`,
-  `eco1-flat-timing`, `eco1-ir`, `eco1-views`, `eco1-scan`) have not run
-  on the signed-off ECO 1 top; its flat timing in `func` and `shift` ran
-  inside the ECO (flat hold +3.09 ps at SS and +3.37 ps at FF).
+- One uninterrupted `make signoff` on a commit that holds the fix, in
+  which every step passes, with `signoff run --release` for the three
+  configurations on its build.
 - Sign-off takes twelve bench runs, so the ECO's design file plays
   `survivors` in place of `mbist_fault_all` (which `make eco1-sim` and
   `make netlist-bist` still play). Three BIST mutants survive there
@@ -222,7 +239,7 @@ signed off.
 | `make eco1` | ECO 1 on the routed release 1.2 top (variant `eco1`): the patched RTL synthesized with the frozen settings, the difference carried into the database with hold buffers for the phase, placed, clocked, stitched and routed in one pass, the new logic sized on the extraction, every mode timed, GDS; `make eco1-frozen-check` compares the committed [frozen] table with the rebuilt one |
 | `make eco1-signoff eco1-clocks eco1-crossings eco1-flat-timing eco1-ir eco1-views eco1-scan eco1-check-final` | sign-off of the ECO 1 top and its own checks, each the release's target on the ECO's database and constraints; `make eco1-crossings-faults` shows the crossing check failing |
 | `make netlist-bist`, `make netlist-bist-faults`, `make netlist-bist-sdf` | `mbist` and `mbist_fault_all` on the flat netlist of the ECO 1 top with the slice netlist in all eight places, each macro checked against the interface; the check failing on a broken slice netlist; a run with cell delays in Icarus |
-| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, then ECO 1 with its sign-off, its own checks and the netlist BIST run, and writes `build/signoff_summary.txt` (3 h 46 min on 15 cores for the release 1.2 steps; the ECO 1 steps have not yet run inside it; not in CI) |
+| `make signoff` | rebuilds both levels to GDS, runs both sign-off runs, the MBIST IR runs and the own checks, then `make views` and the top's scan shift against its chain map, then ECO 1 with its sign-off, its own checks and the netlist BIST run, and writes `build/signoff_summary.txt` (6 h 51 min on 15 cores in the release 1.3 trial, `runs/signoff_all_3.rst`; not in CI) |
 | `make top-image-final`, `make ir-maps` | the layout pictures and IR drop maps under `runs/` |
 | `make ci` | what `.ci/run` runs on every landing |
 

@@ -91,7 +91,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
 modes = ["func", "mbist"]
-reason = "rst_n is sampled by the core domain's two-stage reset synchronizer (reset_sync), whose second stage is the core logic's synchronous reset."
+reason = "rst_n is sampled by the core domain's two-stage reset synchronizer (reset_sync), whose second stage feeds the AXI4-Lite engine; the core logic's synchronous reset follows two clk flops later."
 
 [[crossing]]
 scheme = "reset"

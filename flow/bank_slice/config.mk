@@ -56,7 +56,7 @@ SLICE_ROW_MARGIN ?= 0.27
 export CORE_AREA             = 0 $(SLICE_ROW_MARGIN) $(SLICE_WIDTH) \
                                $(shell awk 'BEGIN {print $(SLICE_HEIGHT) - $(SLICE_ROW_MARGIN)}')
 
-# Halos: four sites on the pin edges, two rows on the others
+# Halos: 20 sites (1.08 um) on both long edges of each macro, two rows on the others
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 0.54
 export PRE_FLOORPLAN_TCL     = $(SLICE_FLOW_DIR)/netlist.tcl

@@ -404,8 +404,9 @@ Bring-up
 
 Hold ``scan_en`` and ``test_mode`` at 0 in normal operation, and assert
 ``rst_n`` and ``ctl_rst_n`` for at least their minimum lengths (interface
-specification, section Resets). The streams and the register port open once
-both resets have ended. To test the memories, follow the steps of the
+specification, section Resets). ``in_`` and ``ld_`` open at R7 after ``rst_n``
+ends, whether or not ``ctl_rst_n`` is still low, and the register port opens
+once both resets have ended. To test the memories, follow the steps of the
 interface specification, section Memory BIST. A run takes 2,594 ``clk``
 cycles in the bench, overwrites the tables, and draws the ``mbist`` power
 above.

@@ -159,7 +159,8 @@ transfer takes place in a cycle in which valid and ready are both 1.
      - out
      - 1
      - ``ctl_clk``
-     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0
+     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0,
+       outside a control reset (section Resets)
    * - ``scan_en``
      - in
      - 1
@@ -257,7 +258,7 @@ ignored. Bits not listed read 0 and ignore writes. Any address not in the
 table answers ``OKAY``, reads 0 and ignores writes. The register added
 in release 1.3 (``SURVIVORS``) is listed after the main map. The AXI4-Lite port serves
 one transfer at a time, and a transfer waits for the one before it to
-respond.
+respond. A write is accepted at the later of its AW and W handshakes.
 
 Each row of the map is one field. The reset value of a field is the value
 that you read in its bits after ``rst_n``, so the word read after reset is
@@ -515,7 +516,8 @@ the value held in slice 0. ``STATUS`` bits have the following meaning.
    * - ``IDLE``
      - 1 when no row or record is in the engine: skid buffers, router,
        request drivers, bank queues, record-write lanes and reorder buffer are
-       all empty. Beats waiting in the ``out_`` register do not count.
+       all empty. Up to two formed beats waiting at ``out_`` (the ``out_``
+       register and its skid buffer) do not count.
    * - ``BIST_BUSY``
      - 1 from the response of a ``BIST_START`` write until every slice's
        controller has finished
@@ -636,8 +638,8 @@ four times the word address, and ``BIST_RESULT(m)`` of slice ``s`` is
      - 0
      - a write of 1 starts a run, reads 1 while the run is busy
 
-A slice answers every access addressed to it. A broadcast write is answered
-only by slices 0 and 7.
+Slice words not in the table read 0 and ignore writes. A slice answers every
+access addressed to it. A broadcast write is answered only by slices 0 and 7.
 
 
 Memory BIST
@@ -678,12 +680,15 @@ query.
      - Write 1 to ``IRQ_STATUS`` and load the tables again.
      - ``csr_irq`` falls, and the engine is ready for queries.
 
-From an idle engine, a run takes 2,594 ``clk`` cycles, counted from the
-address handshake of the ``CONTROL`` write to the read of ``STATUS`` that
-returns ``BIST_BUSY`` at 0, against the limit of 3,000. The figure is
-``mbist_cycles`` of the testbench run ``mbist`` (``+test=mbist``), polling
-``STATUS`` back to back. Started behind traffic, a run also waits for the
-drain.
+From an idle engine, a run takes 2,594 ``clk`` cycles, against the limit of
+3,000. The count starts at the ``CONTROL`` write's AW and W handshakes,
+taken together, and ends at the R handshake of the first read of ``STATUS``
+that returns ``BIST_BUSY`` at 0. Each read's address handshake comes two
+``ctl_clk`` edges after the previous response, which leaves one idle
+``ctl_clk`` cycle between them. A read whose address is taken 2,582 cycles
+or more after the write returns ``BIST_BUSY`` at 0. The figure is
+``mbist_cycles`` of the testbench run ``mbist`` (``+test=mbist``). Started
+behind traffic, a run also waits for the drain.
 
 Locating a failure
 ~~~~~~~~~~~~~~~~~~
@@ -777,14 +782,22 @@ Where requests meet
        seven consecutive cycles. When the bank's credits run out, the router
        stalls the beat and ``in_tready`` falls. Results still retire in
        acceptance order.
+   * - loads and lookups of one bank
+     - A record write takes the macro ahead of queued lookups, so the
+       lookups of a bank wait for as long as loads to that bank continue,
+       and ``in_tready`` can stay low for the whole burst.
    * - two loads of one row
      - Applied in order, the later wins.
    * - register write during traffic
      - See Draining writes below.
    * - register read during traffic
-     - Served at once, without stopping traffic. ``RANGE_ERRORS`` counts an
-       ID when the router issues its beat, so the IDs of beats still waiting
-       in the ingress skid buffer are not yet counted.
+     - Served without stopping traffic. With no transfer ahead of it, a read
+       raises ``csr_rvalid`` 6 ``clk`` cycles after its address handshake for
+       a top register and at most 18 for a slice register (12 for slices 3
+       and 4, 18 for slices 0 and 7, and for ``FIELD_*`` and
+       ``PROJECT_FIELD``, which are read from slice 0). ``RANGE_ERRORS``
+       counts an ID when the router issues its beat, so the IDs of beats
+       still waiting in the ingress skid buffer are not yet counted.
    * - read and write presented in the same cycle
      - Served one after the other in either order. A read of the written
        register returns the old or the new value.
@@ -806,7 +819,8 @@ Where requests meet
        and the stream ports stay held until that run has finished.
    * - draining write with ``out_tready`` held low
      - The write does not respond until the rows in the reorder buffer have
-       left through ``out_``.
+       retired. Up to two formed beats may still wait on ``out_``, and they
+       carry the old setting.
 
 Draining writes
 ~~~~~~~~~~~~~~~
@@ -818,11 +832,12 @@ beat taken into a skid buffer in the cycle of the drop is counted, and then
 waits until no row or record is left in the engine. It then applies the
 write and responds.
 
-At the ports, ``in_tready`` and ``ld_tready`` are low from shortly after the
-write is accepted until ``csr_bvalid`` rises. Every beat accepted before the
-write response uses the old setting, and the new setting applies exactly to
-the beats accepted after it. Reads and other writes never drain. A write of 0
-to ``CONTROL`` has no effect and does not drain.
+At the ports, ``in_tready`` and ``ld_tready`` fall within 8 ``clk`` cycles
+after the write is accepted, or after the response of a transfer taken before
+or with it, and stay low until ``csr_bvalid`` rises. Every beat accepted
+before the write response uses the old setting, and the new setting applies
+exactly to the beats accepted after it. Reads and other writes never drain.
+A write of 0 to ``CONTROL`` has no effect and does not drain.
 
 
 Resets
@@ -868,6 +883,10 @@ first at which the port shows the value, and they hold until the reset ends.
      - a transfer that the core had not finished answers ``SLVERR``
      - 0 at C3 and later
      - 0 at C3 and later
+   * - ``csr_irq``
+     - follows ``IRQ_STATUS`` and ``IRQ_ENABLE``, which return to 0 at E4
+     - 0 at C3 and later
+     - 0 from the earlier of the two
 
 A beat on ``in_`` or ``ld_`` accepted at E3 or earlier has been taken before
 the reset and is lost with the rest of the traffic. ``out_tvalid`` is a
@@ -904,8 +923,13 @@ leaves.
      - 1 at R7
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``
      - 1 at the first ``ctl_clk`` edge at R9 or later
-     - 1 at D4, once the core is not busy
+     - 1 at D4, or once the core has finished a transfer that it took before
+       the reset. A BIST run in progress does not hold the port.
      - 1 at the later of the two
+   * - ``csr_irq``
+     - 0 until a run finishes with ``IRQ_ENABLE`` at 1
+     - follows ``IRQ_STATUS & IRQ_ENABLE`` again from D3
+     - as for ``rst_n``
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -915,13 +939,18 @@ leaves.
      - What you see
    * - ``rst_n`` alone
      - Beats accepted before E4, rows in flight and a beat waiting on
-       ``out_`` are lost, and a load accepted before E4 may or may not have
-       reached its table. The tables keep their other contents. Every
-       register returns to its reset value, a BIST run stops, and the row
-       position restarts at 0. A register transfer that the core had not
+       ``out_`` are lost. A load accepted before E0 has reached its table,
+       and one accepted at E3 is lost. From E0 to E2 a load lands only in
+       the slices nearer the center band: slices 3 and 4 up to E2, 2 and 5
+       up to E1, and 1 and 6 at E0. The tables keep their other contents.
+       Every register returns to its reset value, a BIST run stops, and the
+       row position restarts at 0. A register transfer that the core had not
        finished answers ``SLVERR`` (a read with data 0). One that it had
-       finished answers ``OKAY``. ``in_tready`` and ``ld_tready`` rise at R7,
-       after every slice has left reset, and a beat may be accepted at R7.
+       finished answers ``OKAY``. A write whose address was taken before the
+       port closed and whose data is taken after it reopens is executed after
+       the reset and answers ``OKAY``. ``in_tready`` and ``ld_tready`` rise
+       at R7, after every slice has left reset, and a beat may be accepted at
+       R7.
    * - ``ctl_rst_n`` alone
      - The AXI4-Lite port drops its readies and its responses. A transfer in
        progress gets no response. If the core had already taken it, the

@@ -319,6 +319,10 @@ so the engine takes two rows per cycle (``spread_rows_per_cycle``). When every
 ID of a dimension hits one bank, that bank's single read per cycle limits the
 engine to one row per cycle (``hot_rows_per_cycle``), at any slice. Both are
 measured at ``in_`` over a sustained run with ``out_tready`` held high.
+Evenly spread IDs send, in every four consecutive beats, one ID of each
+dimension to each slice. Uniformly random IDs take about 1.99 rows per cycle
+(1.993 to 1.998 over three seeds of the ``workload`` case with random IDs in
+its measured beats, a variant that the testbench does not keep).
 
 
 Control and registers

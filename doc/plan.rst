@@ -574,8 +574,9 @@ as follows.
      - 4
 
 Both resets may be asserted together, in any order and overlap. The engine
-then behaves as after each reset alone, and its ports open once both have
-ended and the handshake has been adopted.
+then behaves as after each reset alone. ``in_`` and ``ld_`` open at R7 after
+``rst_n`` ends, and the register port once both have ended and the handshake
+has been adopted.
 
 
 Power and IR drop

@@ -115,6 +115,15 @@ reopen within 10 cycles of the end of ``rst_n``. The edges hold with
 ``test_mode`` at 0, so the bench does not apply them to the resets of the
 ``loads`` run, which it gives in test mode.
 
+Some statements of the interface specification have no check in the bench.
+A write whose address is taken before a core reset and whose data after it
+is marked as cut, and neither its execution nor its ``OKAY`` is checked. The
+edge up to which a load lands at a core reset in each slice, the read
+latencies of top and slice registers, the 8-cycle bound on the readies' fall
+after a draining write and ``csr_irq`` at 0 from C3 to D3 of a control reset
+were measured on the RTL in directed runs outside the bench, which it does
+not keep.
+
 Resets during BIST
 ~~~~~~~~~~~~~~~~~~
 

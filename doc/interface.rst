@@ -889,7 +889,8 @@ first at which the port shows the value, and they hold until the reset ends.
      - 0 from the earlier of the two
 
 A beat on ``in_`` or ``ld_`` accepted at E3 or earlier has been taken before
-the reset and is lost with the rest of the traffic. ``out_tvalid`` is a
+the reset. Rows still in the engine are lost with the rest of the traffic,
+and a load lands as the table Effect of each reset gives. ``out_tvalid`` is a
 registered output, and a beat that the egress still offers at E4 is whole,
 so it may be taken at E4. ``ctl_clk`` rises with every other ``clk`` edge,
 so the AXI4-Lite readies, which are ``ctl_clk`` flops, take the synchronized

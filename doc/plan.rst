@@ -228,7 +228,9 @@ The request bus is 284 bits wide.
 The return bus is 251 bits wide plus the four ready bits, so each bus edge of
 a slice has 539 pins. Credits, register responses and BIST status never
 stall. The top ties the ``ret_in_*`` inputs of slices 0 and 7 to 0 and leaves
-their ``req_out_*`` and ``ret_in_ready`` outputs open.
+their ``req_out_*`` and ``ret_in_ready`` outputs open. A slice merges its
+own register response into its neighbour's lane by OR, so ``reg_rdata`` must
+be 0 while ``reg_valid`` is 0, as every slice drives it.
 
 
 Flow control

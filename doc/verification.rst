@@ -13,6 +13,8 @@ other.
 
 The same bench tests both levels. The slice's sign-off takes it with the rest
 of the RTL and tests all eight copies of ``bank_slice`` where they stand.
+The slice also has a bench of its own, ``tb/bank_slice_tb.sv``, which drives
+one ``bank_slice`` at its ports (Slice bench, below).
 
 
 Bench runs
@@ -165,6 +167,74 @@ A run in progress ignores ``BIST_START``, so a run that ``rst_n`` failed to
 stop would end early and fail the 2,560-cycle bound. That ``rst_n`` does not
 start a run again by itself is checked by ``mbist``, which reads ``STATUS``
 ten times after its reset with no write in between.
+
+
+Slice bench
+-----------
+
+The top's register file never reads ``BIST_CONTROL`` or a slice word outside
+the slice register map, so no run of the main bench can see what a slice
+returns for them. ``tb/bank_slice_tb.sv`` therefore drives one
+``bank_slice`` at its ports, as the register file and the neighbours on both
+buses would, with ``slice_id`` taken from ``+slice``. It sends one register
+access at a time and waits up to 200 cycles for the response. Its runs are
+the ``[[extra_bench]]`` entry of ``signoff/bank_slice.toml``. Sign-off plays
+them in the slice's ``coverage`` and ``mutants`` checks but not in
+``bench``, and at a release only the main bench counts in either check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``registers``, slices 0 and 3
+     - Every word of the slice register map is read after reset against its
+       reset value, and every other word must read 0. Random writes to every
+       word are read back, in which words and bits outside the map must stay
+       0. Accesses for other slices must show at ``req_out_reg_*`` one cycle
+       later, unchanged, and are neither answered nor applied. Responses on
+       ``ret_in_reg_*`` must show at ``ret_out_reg_*`` one cycle later, also
+       back to back. Broadcast writes, with ``reg_slice`` at random, must be
+       applied by every slice, answered only by slices 0 and 7 and passed on
+       by the others. Random lookups and record writes for other slices are
+       sent alongside and must be passed on unchanged, with
+       ``ret_out_credit`` equal to ``ret_in_credit``. A second reset must
+       bring every word back to its reset value.
+   * - ``bist``, slices 7 and 3
+     - Four BIST runs. The first is started by a write addressed to the
+       slice and the second by a broadcast, and ``BIST_CONTROL`` is read
+       about 650 times through each. A read taken while
+       ``ret_out_bist_busy`` is 1, with 4 cycles of margin on each side,
+       must return 1, and one taken while it is 0 must return 0. The first
+       read after an answered start must return 1, and at least 100 reads
+       must. Busy must rise within 20 cycles of the start and stay high for
+       2,560 to 2,600 cycles (2,563 in every run), and every
+       ``BIST_RESULT`` must read 0 afterwards. The neighbour's busy and fail
+       must reach ``ret_out_bist_busy`` and ``ret_out_bist_fail`` one cycle
+       later, and ``BIST_CONTROL`` must read 0 while only the neighbour is
+       busy. The third run is made with the neighbour's busy held at 1, and
+       its reads must follow the slice's own window from the first run. The
+       fourth is stopped by ``rst_n`` after 700 cycles, and busy must then
+       stay 0 past the end of the march.
+
+``make sim-slice`` builds the bench and plays every run at ``QUEUE_DEPTH``
+14, and again on a copy of the RTL with the default set to 24, because the
+plan allows 14 to 24 and a bench may not override a parameter. Every run
+passes at both depths in about 0.1 s. ``make sim-slice-faults`` plays them
+on copies at both depths in which ``slice_registers.v`` no longer sets
+bit 0 of the ``BIST_CONTROL`` read data from the busy flag, and both
+``bist`` runs must fail with a ``BIST_CONTROL read`` error. CI runs both
+targets.
+
+The slice bench does not send lookups or record writes to the slice itself,
+so bank results, their order, ``ret_in_ready`` and the slice's own credits
+are not checked at its ports. It runs no BIST with a failing macro, writes
+no start while a run is busy, leaves scan and test mode at 0, and applies
+no ``rst_n`` during a register access. An access taken at the first clock
+edge that sees ``rst_n`` high is lost, because the slice registers ``rst_n``
+at its port, so the bench sends its first access one cycle later. The main bench plays
+lookups, loads and failing BIST runs through all eight copies in the top.
 
 
 BIST on the netlists
@@ -487,7 +557,10 @@ stage keeps three invariants that no input breaks:
        0 (draw 2)
      - None. The register file sends every broadcast write with
        ``reg_slice`` at 0, so only slice 0 takes it as its own, and slice 0
-       is the end of the north bus.
+       is the end of the north bus. At the slice's own ports an inner slice
+       whose ``slice_id`` equals ``reg_slice`` no longer passes the
+       broadcast on, and the slice bench's ``registers`` run at slice 3
+       fails on a copy with the mutation.
    * - ``slice_return_stage.v`` line 136, candidate 0 against candidate 3
        inverted (draw 2)
      - None. Candidate 0 is valid only while the stage does not send, and
@@ -549,13 +622,18 @@ the table above.
 Coverage
 --------
 
-Sign-off's coverage runs the main bench only, because the white-box probes
+Sign-off's coverage does not run the white-box build, because its probes
 do not compile against the mutated flat netlist of the mutants check. The
 saturating branch of ``RANGE_ERRORS`` (``register_file.v``, line 427)
 therefore stays uncovered there, 297 of 298 branches, and is exercised by
 ``range_preload`` in ``make sim``. No run of the ECO's design file can reach
 the saturation of ``SURVIVORS`` either, which ``survivors_preload`` exercises
 in ``make eco1-sim``.
+
+The slice's configuration excludes the two ``else`` arms of
+``slice_registers.v`` that only words outside the slice register map take.
+The top's register file never sends those words, and a release counts the
+main bench alone. The slice bench takes both arms.
 
 
 Return stage proof
@@ -622,6 +700,10 @@ Each target passes only when the check fails.
        reopen at R6 after ``rst_n`` (reopening check). ``protocol`` must fail
        on the router mutant of bank 29 (credit check), and ``mbist_resets``
        on collars that keep their BIST results through ``rst_n``.
+   * - ``sim-slice-faults``
+     - an RTL copy at each end of the ``QUEUE_DEPTH`` range whose
+       ``BIST_CONTROL`` reads 0 during a run, which both ``bist`` runs of
+       the slice bench must fail
    * - ``cases-faults``
      - a copy of the interface specification with a wrong reset value, and an
        RTL copy with a wrong ``FIELD_HIGH`` reset, which ``registers`` must fail

@@ -16,10 +16,11 @@ ci: ci-cases
 
 ci-cases: cases-check top-eco-table-faults
 
-# Run the bench, coverage and mutants at both levels, and the ECO's bench on its patched copy
+# Run the bench, coverage and mutants at both levels, the slice's own bench and its fault copy, and the ECO's bench on its patched copy
 ci-function:
 	signoff run signoff/casper_jpu.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function_top
 	signoff run signoff/bank_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function_slice
+	$(MAKE) --no-print-directory sim-slice sim-slice-faults
 	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/casper_jpu_eco1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/function_eco1
 

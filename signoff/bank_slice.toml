@@ -93,8 +93,21 @@ load_ff = 4.0
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
 
-# Code that no input reaches
+# Code that the top's register file never reaches
 [[coverage.exclude]]
 module = "slice_registers"
 text = ["end else if (reg_addr[2:0] == 3'd1) begin", "end else if (reg_addr == BIST_CONTROL) begin"]
-reason = "The slice is driven only by the top's register file, which sends the word addresses 16d to 16d+9, 0x40 to 0x47 and 0x48. The unused words 16d+10 to 16d+15 and 0x49 to 0x7F never reach a slice, so these else arms are never taken."
+reason = "The top's register file sends a slice only the word addresses 16d to 16d+9, 0x40 to 0x47 and 0x48, so in the design's bench, which alone binds at a release, these else arms are never taken. They are taken at the unused words 16d+10 to 16d+15 and 0x49 to 0x7F, which only the slice's own bench sends."
+
+# The slice's own bench drives one bank_slice at its ports. It reads back
+# BIST_CONTROL and unmapped words, which the top's register file never reads.
+[[extra_bench]]
+top = "bank_slice_tb"
+files = ["tb/bank_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=registers +slice=0 +seed=1",
+    "+test=registers +slice=3 +seed=2",
+    "+test=bist +slice=7 +seed=3",
+    "+test=bist +slice=3 +seed=4"
+]

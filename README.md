@@ -77,6 +77,15 @@ Open for release 1.3:
   (`macro_collar.v:53`, `bist_controller.v:44` and `:71`) that the
   release's list kills; no mutant of the new logic survives.
 
+The slice has a bench of its own, `tb/bank_slice_tb.sv`, which drives one
+`bank_slice` at its ports (doc/verification.rst, Slice bench). It reads
+`BIST_CONTROL` and the slice words outside the map, which the top never
+reads, and `make sim-slice-faults` shows it failing on a slice whose
+`BIST_CONTROL` reads 0 during a run, at `QUEUE_DEPTH` 14 and 24. CI plays it
+in the slice's coverage and mutants checks, while a release counts only the
+main bench there, so the release figures below are unchanged. No RTL changed
+for it.
+
 Release 1.2 is commit `7f91302`, the frozen base of ECO 1. One `make signoff` on a fresh clone of
 that commit, with an empty build folder and an empty home folder, ended in
 SIGNOFF RUN PASS with all 21 steps passed (3 h 46 min, nothing in the clone
@@ -204,7 +213,7 @@ signed off.
 | folder | contents |
 |---|---|
 | rtl/ | Verilog of both levels, one module per file, with the SRAM, clock-gate and reset-synchronizer wrappers |
-| tb/ | the top-level testbench and simulation models of the macro and the clock gate |
+| tb/ | the top-level testbench, the slice's own testbench and simulation models of the macro and the clock gate |
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated stimulus and expected results (`make cases`) |
 | designs/ | design descriptions of both levels for `signoff` |
@@ -219,6 +228,7 @@ signed off.
 |---|---|
 | `make sim` | all bench runs in Verilator, with the figures |
 | `make bench` | `signoff --only lock,design,bench` at both levels |
+| `make sim-slice`, `make sim-slice-faults` | the slice's own bench at `QUEUE_DEPTH` 14 and on a copy at 24, and the bench failing on copies whose `BIST_CONTROL` reads 0 during a run |
 | `make model` | the Murphi models of the bus protocol (not in CI) |
 | `make sim-proof`, `make sim-proof-faults` | the bounded proof that the return stage's line-136 mutant equals the stage, and the proof failing on a copy with candidate 2 (SymbiYosys, not in CI) |
 | `make slice-place`, `make slice-check` | the partition through placement, and its floorplan check |
@@ -244,6 +254,6 @@ signed off.
 | `make ci` | what `.ci/run` runs on every landing |
 
 The test command is `.ci/run`. It runs the bench, coverage and mutants at
-both levels through `signoff`, the ECO 1 bench on its patched copy, places the partition and the top, holds both to their
+both levels through `signoff`, `make sim-slice` and `make sim-slice-faults`, the ECO 1 bench on its patched copy, places the partition and the top, holds both to their
 floorplan and scan targets, runs `signoff --early` on both placed
 databases, and shows the top ECO's mode table failing on bad tables.
